@@ -1,0 +1,142 @@
+===========================
+Ferberite-DCR design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the
+requirements and the plan alone. Each finding below has a concrete failing case. R1 to R12 come from
+the first round. S1 to S6 come from a second round on the revised plan, because the fix of R1
+changed the architecture. Every fix is in "Ferberite-DCR specification" and "Ferberite-DCR
+interface". No requirement was eased.
+
+Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-off checks and own scripts are named by kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 100 m with P = 10,240 the measurement burst lies 591 samples (37 decimated) from the
+       reference burst, outside 16 lags of one shared window, so almost every distance posted a
+       wrong but valid result
+     - serious
+     - each channel gets its own window, the offset D goes to the solver, lags -8 to 7 around
+       it, one NCO per band from the earlier pre-roll
+     - model cases offset_few_*, offset_hundreds_*, offset_thousands_* at both signs, replayed bit for bit by the bench
+   * - R2
+     - sinks 4.1 mm from the clock pins gave 4.4 ns insertion at ss (mux 0.89 ns, gated leaf
+       1.16 ns) against 4.0 ns
+     - serious
+     - no sink beyond 3.1 mm, column moved west, inverting mux gates within 0.7 ns, gates at
+       branch level, budget 3.75 ns
+     - CI floorplan check of the largest pin-to-sink distance, own script insertion and skew in
+       FUNC_90 and FUNC_72
+   * - R3
+     - adc hold at ss missed by 2.1 to 3.1 ns on all 24 bits, since the 1.5 ns minimum delay is
+       fixed and the tree is 3.7 ns
+     - serious
+     - about 2.5 ns of delay per bit at ss, hold repaired at ss and ff
+     - signoff hold FUNC_90 and FUNC_72 at ss and ff, signoff early on the placed database
+   * - R4
+     - a ring reset during a commit loaded defaults into the core, and a core reset reloaded
+       writes that were never committed
+     - serious
+     - commit copy written only by a commit, handshake that survives a ring reset, core reset
+       asks for the commit copy again
+     - bench runs reset_ring_in_commit (each core cycle) and reset_core_in_frame (each ring
+       cycle)
+   * - R5
+     - with N = 8, a new NCO word and N = 4 committed in window 6 mixed two sets, and an equality
+       test on the window count could stop results
+     - serious
+     - shadow set reaches the working set only at an average start, count compare that cannot
+       be passed over
+     - bench run commit_mid_average (each window and the skip), result within (N+1)P + 10,000
+       cycles
+   * - R6
+     - after a head change an A-head period inside the B range kept lock, so the next average
+       used a misplaced window
+     - serious
+     - synchronised rate_sel in the core, a change restarts the framer, no result from an
+       average that spans it
+     - model case rate_change, bench runs switch_after_result and switch_mid_window
+   * - R7
+     - 1,024 windows of 24-bit words wrap 32 bits, and one fixed 18-bit slice cannot serve N = 1
+       and N = 256
+     - serious above N = 256
+     - N = 2^k up to 256, operands are bits [23+k:6+k], AVG_LOG2 above 8 refused
+     - model cases full_scale_n1 and full_scale_n256, bench run ring_errors
+   * - R8
+     - closing the extractor gate at the window end flushed stale products into the next output
+       0, and at 24 taps the pre-roll was mixed before the NCO cleared
+     - minor
+     - gates open until the last write, NCO cleared at the earlier pre-roll, pipelines at their
+       own
+     - model cases window_edges, window_start and window_end at 16 and 24 taps (words 0 and 511)
+   * - R9
+     - in SCAN_SHIFT the ring tree is 4 ns ahead of the core tree, so a ring-to-core hop missed
+       hold by 3.9 ns
+     - minor
+     - core flops first and ring flops last in every chain
+     - signoff hold SCAN_SHIFT at ss and ff, own script scan_stitch (zero ring-to-core hops),
+       own script scan_shift
+   * - R10
+     - 4 x 416.54 + 150 + 60 + 150 = 2,026 um of macros and channels in a 2,028 um core left no
+       room and pushed west-east nets through full channels
+     - minor
+     - channel widths set from the outline, with a south strip
+     - CI floorplan check, global route overflow in runs/
+   * - R11
+     - the switch-over was counted to the enable edge (62.5 ns), while the first full pulse ends
+       later, and a third stage gives 101 ns
+     - minor
+     - exactly two stages, figures restated (now 70.8 ns and 66.7 ns)
+     - own script switchover report, RTL and zero-delay netlist, rate_sel just after an old
+       clock edge
+   * - R12
+     - behind a gating cell the timer could trace core_clk latency through the enable flop
+     - minor
+     - core_clk created with -combinational on the mux output
+     - signoff timing, mux output arrival in each mode equals the gate path
+   * - S1
+     - with P = 16,650 each window start rounded to 16 moves by up to 15 samples between windows,
+       so the averaged windows are not coherent
+     - serious
+     - exact reference start, one rounded offset D held for the whole average
+     - model case period_odd
+   * - S2
+     - at P = 12,288 with an offset near P/2 the next pair's NCO clear falls inside the later
+       window (12,288 - 6,144 < 8,192)
+     - serious
+     - P_MIN = 2 x (8192 + 8 + 120) = 16,640
+     - model cases offset_half_pos and offset_half_neg at 24 taps, bench run framer_period_limits
+   * - S3
+     - the result receiver had no clock that follows the mux, so in FUNC_72 it could not time
+       res_* against either sample clock
+     - serious
+     - core_clk_out forwarded beside res_*
+     - signoff port budgets on res_* in FUNC_90 and FUNC_72 at ss and ff
+   * - S4
+     - rate_sel 0, 1, 0 within a switch, with A qualified only by stage2 of B, let both stage2
+       flops reach 1 and both gates open
+     - serious
+     - stability rule of 6 smp_b periods, each side qualified by the other side's stage1 and
+       stage2
+     - bench assertion on the stability rule, own script switchover report with a reversal at
+       83.3 ns
+   * - S5
+     - with N = 1 a commit landing just before the next average start replaced S and K while the
+       correlator and solver still ran on the last average
+     - serious
+     - result set captured at average done
+     - model cases commit_constants and commit_n256, bench run commit_in_backend
+   * - S6
+     - at power-up the commit copy held random bits, and the core, asking for it out of reset,
+       could start measuring with them
+     - serious
+     - commit copy and handshake cleared when both resets are seen low
+     - bench run reset_both_min from a random state, own script four-state reset simulation
