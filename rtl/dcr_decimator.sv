@@ -1,0 +1,99 @@
+// Decimate-by-16 filter rail built from one multiply-accumulate per sixteen taps.
+module dcr_decimator #(
+  parameter int FILTER_TAPS = 16,
+  parameter int MACS        = (FILTER_TAPS + 15) / 16
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
+  input  logic signed [17:0] sample,
+  input  logic [MACS*16-1:0] coefficients,   // tap of each MAC for this sample
+  input  logic               block_first,
+  input  logic               block_last,
+  input  logic               block_emit,
+  output logic               out_valid,
+  output logic [23:0]        out_data
+);
+
+  logic [1:0]         first_pipe;
+  logic [2:0]         last_pipe;
+  logic [2:0]         emit_pipe;
+  logic               dump;
+  logic               sum_valid;
+  logic [24:0]        sum;              // output bits and the rounding bit
+
+  // CONTROL PIPELINE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pipe <= '0;
+      last_pipe  <= '0;
+      emit_pipe  <= '0;
+      sum_valid  <= 1'b0;
+      out_valid  <= 1'b0;
+    end else if (clear) begin
+      first_pipe <= '0;
+      last_pipe  <= '0;
+      emit_pipe  <= '0;
+      sum_valid  <= 1'b0;
+      out_valid  <= 1'b0;
+    end else begin
+      first_pipe <= {first_pipe[0], block_first};
+      last_pipe  <= {last_pipe[1:0], block_last};
+      emit_pipe  <= {emit_pipe[1:0], block_emit};
+      sum_valid  <= dump & emit_pipe[2];
+      out_valid  <= sum_valid;
+    end
+  end
+
+  // The accumulators hold a whole block in the cycle after its last product.
+  assign dump = last_pipe[2];
+
+  // MULTIPLY-ACCUMULATES
+  // MAC k sums block m and its total joins output m + k, so the later MACs hand their totals
+  // down a chain of hold registers, one block per step.
+  genvar k;
+  generate
+    for (k = 0; k < MACS; k++) begin : mac
+      logic signed [26:0] low;
+      logic signed [25:0] high;
+      logic signed [33:0] product;
+      logic signed [39:0] accumulator;
+      logic signed [39:0] older;
+      logic signed [39:0] total;
+
+      always_ff @(posedge clk) begin
+        low         <= sample * $signed({1'b0, coefficients[16*k +: 8]});
+        high        <= sample * $signed(coefficients[16*k+8 +: 8]);
+        product     <= (34'(high) <<< 8) + 34'(low);
+        accumulator <= (first_pipe[1] ? 40'sd0 : accumulator) + 40'(product);
+      end
+
+      if (k + 1 < MACS) begin : link
+        assign older = mac[k+1].hold.carried;
+      end else begin : tail
+        assign older = '0;
+      end
+
+      assign total = accumulator + older;
+
+      if (k > 0) begin : hold
+        logic signed [39:0] carried;
+
+        always_ff @(posedge clk) begin
+          if (dump) begin
+            carried <= total;
+          end
+        end
+      end
+    end
+  endgenerate
+
+  // ROUNDED OUTPUT
+  always_ff @(posedge clk) begin
+    if (dump) begin
+      sum <= mac[0].total[37:13];
+    end
+    out_data <= sum[24:1] + {23'd0, sum[0]};
+  end
+
+endmodule

@@ -1,0 +1,2043 @@
+`timescale 1ns/1ps
+
+module dcr_tb;
+  import dcr_tb_model::*;
+
+  // DEVICE
+  logic smp_a;
+  logic smp_b;
+  logic rst_n;
+  logic rate_sel;
+  logic [11:0] adc_ref;
+  logic [11:0] adc_meas;
+  logic res_valid;
+  logic [63:0] res_data;
+  logic res_ready;
+  logic core_clk_out;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic ring_din;
+  logic ring_frame;
+  logic ring_dout;
+  logic scan_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  dcr dut (
+    .smp_a(smp_a),
+    .smp_b(smp_b),
+    .rst_n(rst_n),
+    .rate_sel(rate_sel),
+    .adc_ref(adc_ref),
+    .adc_meas(adc_meas),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .core_clk_out(core_clk_out),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_din(ring_din),
+    .ring_frame(ring_frame),
+    .ring_dout(ring_dout),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // SETTINGS OF THE RUN
+  localparam real SWITCH_LIMIT = 83.328;      // six smp_b periods
+  localparam real CLOCK_TO_OUT = 3.0;         // converter, within 1.5 .. 4.5 ns
+  localparam int HISTORY = 131072;            // captured samples remembered
+  localparam int LINES = 1 << 20;
+  localparam int CASES = 2;
+  localparam int WRITES = 256;
+
+  string test = "workload";
+  int seed = 1;
+  real period_a = 11.111;
+  real period_b = 13.888;
+  real phase_b = 4.123;
+  real watchdog_ns = 5.0e6;
+  bit judging = 0;
+  bit trace = 0;
+
+  // CHECKS
+  int checks = 0;
+  int failures = 0;
+  longint latency_max = -1;
+  longint latency_count = 0;
+  real switch_max = 0.0;
+  int switch_count = 0;
+
+  function automatic void fail(string what);
+    failures++;
+    if (failures <= 12)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, what);
+  endfunction
+
+  function automatic void check(bit ok, string what);
+    checks++;
+    if (!ok)
+      fail(what);
+  endfunction
+
+  function automatic void note(string what);
+    $display("%0.3f ns: %s", $realtime, what);
+  endfunction
+
+  bit finished = 0;
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    $display("FIGURE cycles %0d", core_cycle);
+    if (latency_count > 0)
+      $display("FIGURE result_latency_cycles %0d", latency_max);
+    if (switch_count > 0)
+      $display("FIGURE switch_over_ns %0.3f", switch_max);
+    $display("%0d checks, %0d failed, %0d results, run %s", checks, failures, results_seen, test);
+    if (failures == 0 && checks > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d of %0d checks failed", failures, checks);
+    $finish;
+  endtask
+
+  initial begin
+    while (failures == 0)
+      #100;
+    #2000;
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going after %0.0f ns", test, watchdog_ns));
+  end
+
+  // CLOCKS
+  // Each sample clock loop also launches the converter data CLOCK_TO_OUT after its rising edge
+  // and checks there that a steady core clock followed the edge.
+  initial begin
+    smp_a = 0;
+    #1;
+    forever begin
+      #(period_a / 2.0);
+      rise_a = $realtime;
+      if (rst_n === 1'b1 && selected_source == 1)
+        rises_since_reset++;
+      smp_a = 1;
+      #(CLOCK_TO_OUT);
+      if (rate_sel === 1'b0)
+        converter_edge();
+      steady_check(1, rise_a);
+      #(period_a / 2.0 - CLOCK_TO_OUT);
+      fall_a = $realtime;
+      smp_a = 0;
+    end
+  end
+
+  initial begin
+    smp_b = 0;
+    #(phase_b);
+    forever begin
+      #(period_b / 2.0);
+      rise_b = $realtime;
+      if (rst_n === 1'b1 && selected_source == 2)
+        rises_since_reset++;
+      smp_b = 1;
+      #(CLOCK_TO_OUT);
+      if (rate_sel === 1'b1)
+        converter_edge();
+      steady_check(2, rise_b);
+      #(period_b / 2.0 - CLOCK_TO_OUT);
+      fall_b = $realtime;
+      smp_b = 0;
+    end
+  end
+
+  // The ring clock low phase can be stretched once to move ring edges against core edges.
+  real ring_stretch = 0.0;
+  initial begin
+    ring_clk = 0;
+    #7;
+    forever begin
+      #25 ring_clk = 1;
+      #25 ring_clk = 0;
+      if (ring_stretch > 0.0) begin
+        #(ring_stretch);
+        ring_stretch = 0.0;
+      end
+    end
+  end
+
+  initial begin
+    scan_clk = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+  end
+
+  // TEST CASES
+  logic [23:0] period_lines [0:CASES*LINES-1];
+  logic [31:0] config_lines [0:CASES*WRITES-1];
+  logic [31:0] commit_lines [0:CASES*WRITES-1];
+  logic [63:0] expect_lines [0:CASES*64-1];
+  logic [31:0] last_lines [0:CASES*64-1];
+  string case_name [CASES];
+  longint case_period [CASES];
+  int config_count [CASES];
+  int commit_count [CASES];
+  int expect_count [CASES];
+  int last_count [CASES];
+  longint meta [string];
+  int case_word [CASES];            // word of config.hex
+  int case_commit_word [CASES];     // word of config.hex followed by commit.hex
+  int case_ref_line [CASES];
+  int case_meas_line [CASES];
+  longint case_offset [CASES];
+
+  logic [63:0] word_table [$];
+  logic [31:0] image_table [$];     // 128 registers per known set
+  int image_word [$];
+
+  function automatic longint meta_value(int slot, string key, longint fallback);
+    string name = $sformatf("%0d:%s", slot, key);
+    return meta.exists(name) ? meta[name] : fallback;
+  endfunction
+
+  // hex lines without comments
+  function automatic int count_lines(string file);
+    int handle;
+    int count;
+    string line;
+    handle = $fopen(file, "r");
+    if (handle == 0)
+      return -1;
+    count = 0;
+    for (int guard = 0; guard < 2 * LINES; guard++) begin
+      if ($fgets(line, handle) == 0)
+        break;
+      if (line.len() > 1 && line.substr(0, 1) != "//" && line.substr(0, 0) != "#")
+        count++;
+    end
+    $fclose(handle);
+    return count;
+  endfunction
+
+  function automatic void read_meta(int slot, string file);
+    int handle;
+    string line;
+    string key;
+    longint value;
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", file));
+      return;
+    end
+    for (int guard = 0; guard < 1000; guard++) begin
+      if ($fgets(line, handle) == 0)
+        break;
+      if (line.len() < 2 || line.substr(0, 0) == "#")
+        continue;
+      if ($sscanf(line, "%s %d", key, value) == 2)
+        meta[$sformatf("%0d:%s", slot, key)] = value;
+    end
+    $fclose(handle);
+  endfunction
+
+  // registers of a set: defaults, then the writes of config.hex and optionally commit.hex
+  logic [31:0] bank [128];           // the bench's register bank
+  logic [31:0] copy_image [128];     // the bench's commit copy
+  logic [31:0] image [128];          // scratch set
+  logic [31:0] saved_copy [128];
+
+  function automatic void build_image(int slot, bit with_commit);
+    int address;
+    for (int a = 0; a < 128; a++)
+      image[a] = register_default(a);
+    for (int i = 0; i < config_count[slot]; i++) begin
+      address = config_lines[slot * WRITES + 2 * i];
+      if (register_writable(address) && !write_refused(address, config_lines[slot * WRITES + 2 * i + 1]))
+        image[address] = config_lines[slot * WRITES + 2 * i + 1] & register_mask(address);
+    end
+    if (with_commit)
+      for (int i = 0; i < commit_count[slot]; i++) begin
+        address = commit_lines[slot * WRITES + 2 * i];
+        if (register_writable(address) && !write_refused(address, commit_lines[slot * WRITES + 2 * i + 1]))
+          image[address] = commit_lines[slot * WRITES + 2 * i + 1] & register_mask(address);
+      end
+  endfunction
+
+  function automatic int add_image(logic [63:0] word);
+    for (int a = 0; a < 128; a++)
+      image_table.push_back(image[a]);
+    word_table.push_back(word);
+    image_word.push_back(word_table.size() - 1);
+    return word_table.size() - 1;
+  endfunction
+
+  // registers of a set: 0 the bench's bank, 1 the commit copy, 2 the scratch set
+  function automatic logic [31:0] set_register(int source, int address);
+    if (source == 0)
+      return bank[address];
+    if (source == 1)
+      return copy_image[address];
+    return image[address];
+  endfunction
+
+  // the word of a register set, found among the known sets, AVG_LOG2 and CONTROL aside
+  function automatic int word_of(int source);
+    bit match;
+    for (int k = 0; k < image_word.size(); k++) begin
+      match = 1;
+      for (int a = 0; a < 128; a++)
+        if (a != ADDRESS_CONTROL && a != ADDRESS_AVG_LOG2 && register_writable(a)
+            && set_register(source, a) != image_table[k * 128 + a])
+          match = 0;
+      if (match)
+        return image_word[k];
+    end
+    return -1;
+  endfunction
+
+  function automatic setting_t setting_of(int source);
+    setting_t setting;
+    logic [31:0] control;
+    control = set_register(source, ADDRESS_CONTROL);
+    setting.enable = control[0];
+    setting.thresh_ref = set_register(source, ADDRESS_THRESH_REF);
+    setting.thresh_meas = set_register(source, ADDRESS_THRESH_MEAS);
+    setting.window_offset = set_register(source, ADDRESS_WINDOW_OFFSET);
+    setting.avg_log2 = set_register(source, ADDRESS_AVG_LOG2);
+    setting.word = word_of(source);
+    return setting;
+  endfunction
+
+  task automatic load_case(int slot, string name);
+    string folder;
+    int lines;
+    int first_ref;
+    int first_meas;
+    longint offset;
+    logic [11:0] sample;
+    folder = {"tests/cases/", name, "/"};
+    case_name[slot] = name;
+    read_meta(slot, {folder, "meta.txt"});
+    case_period[slot] = meta_value(slot, "period", -1);
+    lines = count_lines({folder, "period.hex"});
+    if (lines != case_period[slot] || lines < PERIOD_MIN || lines > LINES) begin
+      fail($sformatf("case %s: period.hex has %0d lines, meta period %0d", name, lines, case_period[slot]));
+      return;
+    end
+    $readmemh({folder, "period.hex"}, period_lines, slot * LINES, slot * LINES + lines - 1);
+
+    config_count[slot] = count_lines({folder, "config.hex"});
+    for (int i = 0; i < WRITES; i++)
+      config_lines[slot * WRITES + i] = '1;
+    $readmemh({folder, "config.hex"}, config_lines, slot * WRITES, slot * WRITES + 2 * config_count[slot] - 1);
+    commit_count[slot] = count_lines({folder, "commit.hex"});
+    if (commit_count[slot] > 0)
+      $readmemh({folder, "commit.hex"}, commit_lines, slot * WRITES, slot * WRITES + 2 * commit_count[slot] - 1);
+    else
+      commit_count[slot] = 0;
+
+    expect_count[slot] = count_lines({folder, "expect.hex"});
+    if (expect_count[slot] < 1 || expect_count[slot] > 64) begin
+      fail($sformatf("case %s: %0d expected words", name, expect_count[slot]));
+      return;
+    end
+    $readmemh({folder, "expect.hex"}, expect_lines, slot * 64, slot * 64 + expect_count[slot] - 1);
+    last_count[slot] = count_lines({folder, "last_sample.hex"});
+    if (last_count[slot] > 0)
+      $readmemh({folder, "last_sample.hex"}, last_lines, slot * 64, slot * 64 + last_count[slot] - 1);
+    else
+      last_count[slot] = 0;
+    check(expect_count[slot] == meta_value(slot, "results", -1),
+          $sformatf("case %s: expect.hex against meta results", name));
+    check(meta_value(slot, "filter_taps", FILTER_TAPS) == FILTER_TAPS,
+          $sformatf("case %s is made for %0d taps", name, meta_value(slot, "filter_taps", 0)));
+
+    // Without a commit every average of a periodic stream gives the same word.
+    build_image(slot, 0);
+    case_word[slot] = add_image(expect_lines[slot * 64]);
+    case_commit_word[slot] = -1;
+    if (commit_count[slot] > 0) begin
+      build_image(slot, 1);
+      case_commit_word[slot] = add_image(expect_lines[slot * 64 + expect_count[slot] - 1]);
+    end else
+      for (int i = 1; i < expect_count[slot]; i++)
+        check(expect_lines[slot * 64 + i] == expect_lines[slot * 64],
+              $sformatf("case %s: words differ without a commit", name));
+
+    // burst lines and offset, for placing stimulus events
+    build_image(slot, 0);
+    first_ref = -1;
+    first_meas = -1;
+    for (int line = 0; line < lines; line++) begin
+      sample = period_lines[slot * LINES + line][11:0];
+      if (first_ref < 0 && magnitude($signed(sample)) >= image[ADDRESS_THRESH_REF])
+        first_ref = line;
+      sample = period_lines[slot * LINES + line][23:12];
+      if (first_meas < 0 && magnitude($signed(sample)) >= image[ADDRESS_THRESH_MEAS])
+        first_meas = line;
+    end
+    case_ref_line[slot] = first_ref;
+    case_meas_line[slot] = first_meas;
+    offset = first_meas - first_ref;
+    if (offset > 0)
+      offset = offset - lines;
+    if (offset < -(lines >>> 1))
+      offset = offset + lines;
+    case_offset[slot] = ((offset + 8) >>> 4) << 4;
+    note($sformatf("case %s: period %0d, bursts at lines %0d and %0d, offset %0d, %0d words", name,
+                   lines, first_ref, first_meas, case_offset[slot], expect_count[slot]));
+  endtask
+
+  // line of the stream that lies in the given part of the period, at least margin samples from
+  // every line above half a threshold
+  function automatic bit quiet_line(int slot, longint line, int margin);
+    logic [11:0] sample;
+    longint probe;
+    for (longint k = line - margin; k <= line + margin; k++) begin
+      probe = ((k % case_period[slot]) + case_period[slot]) % case_period[slot];
+      sample = period_lines[slot * LINES + probe][11:0];
+      if (magnitude($signed(sample)) >= 256)
+        return 0;
+      sample = period_lines[slot * LINES + probe][23:12];
+      if (magnitude($signed(sample)) >= 256)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // first quiet line at or after a line, modulo the period
+  function automatic longint quiet_after(int slot, longint line, int margin);
+    for (longint k = 0; k < case_period[slot]; k += 16)
+      if (quiet_line(slot, (line + k) % case_period[slot], margin))
+        return (line + k) % case_period[slot];
+    fail($sformatf("case %s has no quiet stretch of %0d samples", case_name[slot], 2 * margin));
+    return 0;
+  endfunction
+
+  // CONVERTER
+  // Drives the stream on the selected sample clock. A pass through period.hex can be trimmed by
+  // quiet lines, filler samples can be inserted once, and a channel can be blanked in one pass.
+  bit stream_on = 0;
+  int stream_case = 0;
+  longint stream_index = 0;
+  longint stream_line = 0;
+  longint stream_pass = 0;
+  longint blank_meas_pass = -1;
+  longint blank_ref_pass = -1;
+  longint trim_at = -1;
+  longint trim_lines = 0;
+  longint pause_at = -1;
+  int pause_samples = 0;
+  longint pin_index = -1;
+  longint pin_line = -1;
+
+  function automatic void converter_edge();
+    logic [23:0] value;
+    longint index;
+    longint line;
+    value = '0;
+    index = -1;
+    line = -1;
+    if (stream_on) begin
+      if (pause_samples > 0 && stream_line == pause_at) begin
+        pause_samples--;
+      end else begin
+        if (trim_lines > 0 && stream_line == trim_at)
+          stream_line = stream_line + trim_lines;
+        line = stream_line;
+        value = period_lines[stream_case * LINES + stream_line];
+        if (stream_pass == blank_meas_pass)
+          value[23:12] = '0;
+        if (stream_pass == blank_ref_pass)
+          value[11:0] = '0;
+        index = stream_index;
+        stream_index++;
+        stream_line++;
+        if (stream_line >= case_period[stream_case]) begin
+          stream_line = 0;
+          stream_pass++;
+        end
+      end
+    end
+    adc_ref = value[11:0];
+    adc_meas = value[23:12];
+    pin_index = index;
+    pin_line = line;
+  endfunction
+
+  task automatic start_stream(int slot);
+    stream_case = slot;
+    stream_index = 0;
+    stream_line = 0;
+    stream_pass = 0;
+    blank_meas_pass = -1;
+    blank_ref_pass = -1;
+    trim_lines = 0;
+    pause_samples = 0;
+    stream_on = 1;
+  endtask
+
+  task automatic wait_index(longint index);
+    while (stream_index < index)
+      @(posedge smp_a or posedge smp_b);
+  endtask
+
+  // wait until the given line of the period has just been driven
+  task automatic wait_line(longint line);
+    longint pass;
+    pass = stream_line > line ? stream_pass + 1 : stream_pass;
+    while (!(stream_pass > pass || (stream_pass == pass && stream_line > line)))
+      @(posedge smp_a or posedge smp_b);
+  endtask
+
+  // FRAMER HYPOTHESES
+  FramerModel hyps [$];
+  longint core_cycle = 0;
+  longint capture_index [HISTORY];
+  longint rate_restart_cycle = -1;
+  int status_locked = -1;           // agreed values, -1 while the hypotheses differ
+  int status_configured = -1;
+  real status_changed = 0.0;
+  string last_kill = "";
+
+  function automatic void reset_hypotheses();
+    FramerModel first;
+    first = new();
+    hyps.delete();
+    hyps.push_back(first);
+  endfunction
+
+  function automatic void prune();
+    FramerModel kept [$];
+    bit duplicate;
+    foreach (hyps[i]) begin
+      duplicate = 0;
+      foreach (kept[j])
+        if (kept[j].same(hyps[i]))
+          duplicate = 1;
+      if (!duplicate)
+        kept.push_back(hyps[i]);
+    end
+    hyps = kept;
+    if (hyps.size() > 24) begin
+      fail($sformatf("%0d framing outcomes open at once", hyps.size()));
+      hyps = '{hyps[0]};
+    end
+  endfunction
+
+  function automatic void summarize();
+    int locked;
+    int configured;
+    locked = hyps.size() > 0 ? hyps[0].locked : -1;
+    configured = hyps.size() > 0 ? hyps[0].configured : -1;
+    foreach (hyps[i]) begin
+      if (hyps[i].locked != locked)
+        locked = -1;
+      if (hyps[i].configured != configured || (hyps[i].change_active && !hyps[i].configured))
+        configured = -1;
+    end
+    if (locked != status_locked || configured != status_configured) begin
+      status_changed = $realtime;
+      if (trace)
+        note($sformatf("model: locked %0d configured %0d at core cycle %0d, %0d outcomes", locked,
+                       configured, core_cycle, hyps.size()));
+    end
+    status_locked = locked;
+    status_configured = configured;
+  endfunction
+
+  function automatic void step_hypotheses(longint n, int sample_ref, int sample_meas);
+    FramerModel forks [$];
+    FramerModel other;
+    foreach (hyps[i]) begin
+      if (rate_restart_cycle >= 0 && n >= rate_restart_cycle) begin
+        other = hyps[i].lose(n);
+        if (other != null)
+          forks.push_back(other);
+      end
+      hyps[i].step(n, sample_ref, sample_meas, forks);
+    end
+    if (rate_restart_cycle >= 0 && n >= rate_restart_cycle)
+      rate_restart_cycle = -1;
+    if (forks.size() > 0) begin
+      foreach (forks[i])
+        hyps.push_back(forks[i]);
+      prune();
+    end
+    summarize();
+  endfunction
+
+  function automatic void propose_all(setting_t value, bit certain);
+    foreach (hyps[i])
+      hyps[i].propose(value, certain);
+  endfunction
+
+  function automatic void settle_all();
+    FramerModel other;
+    FramerModel forks [$];
+    foreach (hyps[i]) begin
+      other = hyps[i].settle(core_cycle);
+      if (other != null)
+        forks.push_back(other);
+    end
+    foreach (forks[i])
+      hyps.push_back(forks[i]);
+    prune();
+    summarize();
+  endfunction
+
+  // keep the hypotheses for which keep[i] is set; fail when none is left
+  function automatic void keep_hypotheses(bit keep [$], string why [$]);
+    FramerModel kept [$];
+    foreach (hyps[i])
+      if (keep[i])
+        kept.push_back(hyps[i]);
+      else
+        last_kill = why[i];
+    if (kept.size() == 0) begin
+      fail(why.size() > 0 ? why[0] : "no framing outcome left");
+      foreach (hyps[i])
+        note($sformatf("outcome %0d: %s", i, hyps[i].describe()));
+      return;
+    end
+    hyps = kept;
+    prune();
+    summarize();
+  endfunction
+
+  always @(posedge core_clk_out)
+    if (judging) begin
+      core_cycle++;
+      capture_index[core_cycle % HISTORY] = pin_index;
+      step_hypotheses(core_cycle, $signed(adc_ref), $signed(adc_meas));
+    end
+
+  // RESULT RECEIVER
+  // Samples res_* at the falling edge of core_clk_out, where they are stable, and drives
+  // res_ready there for the next rising edge.
+  int ready_mode = 0;               // 0 always 1, 1 random, 2 forced
+  int ready_percent = 50;
+  bit ready_force = 1;
+  bit receive_valid = 0;
+  bit receive_block = 0;
+  bit receive_transfer = 0;
+  logic [63:0] receive_data = '0;
+  longint block_since = -1;
+  int results_seen = 0;
+  longint result_cycle = -1;
+  logic [63:0] result_word = '0;
+  longint result_stream_index = -1;
+  longint result_interval = -1;
+  longint transfers = 0;
+  bit replay_last_check = 0;
+  int replay_slot = 0;
+  int replay_number = 0;
+  longint ready_rise_cycle = -1;
+  longint latency_last = -1;
+
+  function automatic void result_arrived(longint cycle, logic [63:0] word);
+    bit keep [$];
+    string why [$];
+    expected_t head;
+    longint latency;
+    longint matched_last;
+    matched_last = -1;
+    foreach (hyps[i]) begin
+      keep.push_back(1);
+      why.push_back("");
+      if (hyps[i].expected.size() == 0) begin
+        keep[i] = 0;
+        why[i] = $sformatf("result %h at core cycle %0d that no average explains", word, cycle);
+        continue;
+      end
+      head = hyps[i].expected[0];
+      if (cycle <= head.last) begin
+        keep[i] = 0;
+        why[i] = $sformatf("result %h at core cycle %0d before its last windowed sample %0d",
+                           word, cycle, head.last);
+      end else if (head.checked && word != word_table[head.word]) begin
+        keep[i] = 0;
+        why[i] = $sformatf("result word %h, expected %h (average %0d, last sample at cycle %0d)",
+                           word, word_table[head.word], head.number, head.last);
+      end else begin
+        matched_last = head.last;
+        hyps[i].expected.pop_front();
+      end
+    end
+    keep_hypotheses(keep, why);
+    if (matched_last >= 0) begin
+      latency = cycle - matched_last;
+      check(latency <= LATENCY_LIMIT, $sformatf("result %0d cycles after its last windowed sample", latency));
+      if (latency > latency_max)
+        latency_max = latency;
+      latency_last = latency;
+      latency_count++;
+      result_stream_index = capture_index[matched_last % HISTORY];
+      note($sformatf("result %h at core cycle %0d, latency %0d, last windowed sample %0d", word,
+                     cycle, latency, result_stream_index));
+      if (replay_last_check && replay_number < last_count[replay_slot]) begin
+        check(result_stream_index == last_lines[replay_slot * 64 + replay_number],
+              $sformatf("result %0d of %s: last windowed sample %0d, model %0d", replay_number,
+                        case_name[replay_slot], result_stream_index,
+                        last_lines[replay_slot * 64 + replay_number]));
+      end
+    end
+    replay_number++;
+    if (result_cycle >= 0)
+      result_interval = cycle - result_cycle;
+    results_seen++;
+    result_cycle = cycle;
+    result_word = word;
+  endfunction
+
+  // a result that had to post by now and did not: dropped when the port blocked every edge of
+  // its window, else missing
+  function automatic void result_deadlines(longint cycle);
+    bit keep [$];
+    string why [$];
+    bit any;
+    expected_t head;
+    any = 0;
+    foreach (hyps[i]) begin
+      keep.push_back(1);
+      why.push_back("");
+      while (hyps[i].expected.size() > 0 && hyps[i].expected[0].last + LATENCY_LIMIT < cycle) begin
+        head = hyps[i].expected[0];
+        if (block_since >= 0 && block_since <= head.last + 1) begin
+          hyps[i].expected.pop_front();
+          hyps[i].drops++;
+          hyps[i].drops_changed = cycle;
+        end else begin
+          keep[i] = 0;
+          why[i] = $sformatf("no result within %0d cycles of the last windowed sample at cycle %0d (average %0d)",
+                             LATENCY_LIMIT, head.last, head.number);
+          any = 1;
+          break;
+        end
+      end
+    end
+    if (any)
+      keep_hypotheses(keep, why);
+  endfunction
+
+  always @(negedge core_clk_out)
+    if (judging && rst_n === 1'b1) begin
+      if (receive_block) begin
+        check(res_valid === 1'b1, "res_valid fell while the word was held");
+        check(res_data === receive_data, $sformatf("held word changed from %h to %h", receive_data, res_data));
+      end else if (res_valid === 1'b1 && (!receive_valid || receive_transfer)) begin
+        check(!$isunknown(res_data), "res_data unknown while res_valid");
+        result_arrived(core_cycle, res_data);
+      end
+      check(!$isunknown(res_valid), "res_valid unknown after reset");
+      result_deadlines(core_cycle);
+
+      if (ready_rise_cycle >= 0 && core_cycle + 1 >= ready_rise_cycle) begin
+        ready_rise_cycle = -1;
+        ready_force = 1;
+      end
+      case (ready_mode)
+        0: res_ready = 1;
+        1: res_ready = $urandom_range(99) < ready_percent;
+        default: res_ready = ready_force;
+      endcase
+
+      receive_valid = res_valid === 1'b1;
+      receive_data = res_data;
+      receive_transfer = receive_valid && res_ready;
+      if (receive_transfer)
+        transfers++;
+      if (receive_valid && !res_ready) begin
+        if (!receive_block)
+          block_since = core_cycle + 1;
+        receive_block = 1;
+      end else begin
+        receive_block = 0;
+        block_since = -1;
+      end
+    end
+
+  // core reset: the port is empty and the model starts over
+  always @(negedge rst_n)
+    if (judging) begin
+      receive_valid = 0;
+      receive_block = 0;
+      receive_transfer = 0;
+      block_since = -1;
+      foreach (hyps[i])
+        hyps[i].core_reset(core_cycle);
+      prune();
+      summarize();
+    end
+
+  // res_valid is low whenever the core is in reset
+  always @(posedge smp_a)
+    if (judging && rst_n === 1'b0 && $realtime - reset_fell > 1.0)
+      check(res_valid === 1'b0, "res_valid high during core reset");
+
+  // CLOCK MUX MONITOR
+  // Every core_clk_out pulse must be a whole high phase of the selected sample clock, the clock
+  // stops low in reset and during a switch, and a switch ends within six smp_b periods.
+  real rise_a = -1.0;
+  real fall_a = -1.0;
+  real rise_b = -1.0;
+  real fall_b = -1.0;
+  real core_rise = -1.0;
+  int core_source = 0;              // 1 smp_a, 2 smp_b
+  int selected_source = 1;
+  bit switching = 0;
+  real switch_start = 0.0;
+  bit core_steady = 0;
+  real reset_fell = -1.0e9;
+  real reset_rose = -1.0e9;
+  int rises_since_reset = 0;
+  bit first_pulse_pending = 0;
+  longint core_pulses = 0;
+
+  function automatic void steady_check(int source, real rise);
+    if (judging && core_steady && !switching && selected_source == source && rst_n === 1'b1) begin
+      checks++;
+      if (core_rise != rise)
+        fail($sformatf("smp_%s rose without a core_clk_out pulse", source == 1 ? "a" : "b"));
+    end
+  endfunction
+
+  always @(posedge core_clk_out) begin
+    real now;
+    now = $realtime;
+    if (judging) begin
+      core_pulses++;
+      core_rise = now;
+      if (rise_a == now)
+        core_source = 1;
+      else if (rise_b == now)
+        core_source = 2;
+      else begin
+        core_source = 0;
+        fail("core_clk_out rose without a sample clock edge");
+      end
+      if (rst_n !== 1'b1)
+        check(now - reset_fell < period_b, "core_clk_out pulse during core reset");
+      if (first_pulse_pending && rst_n === 1'b1) begin
+        first_pulse_pending = 0;
+        check(core_source == selected_source, "first pulse after reset from the deselected clock");
+        check(rises_since_reset == 5, $sformatf("first core_clk_out pulse at rise %0d of the selected clock after rst_n, expected 5",
+                                                rises_since_reset));
+        core_steady = 1;
+      end
+      if (switching && core_source != selected_source && core_source != 0)
+        check(now - switch_start < SWITCH_LIMIT, "old clock still running at the mux output");
+      if (!switching && core_steady)
+        check(core_source == selected_source, "core_clk_out pulse from the deselected clock");
+    end
+  end
+
+  always @(negedge core_clk_out) begin
+    real now;
+    now = $realtime;
+    if (judging && core_rise >= 0.0 && !(reset_fell >= core_rise - period_b && reset_fell <= now + 0.01)) begin
+      if (core_source == 1)
+        check(fall_a == now && rise_a == core_rise, "core_clk_out pulse is not a whole smp_a high phase");
+      else if (core_source == 2)
+        check(fall_b == now && rise_b == core_rise, "core_clk_out pulse is not a whole smp_b high phase");
+      if (switching && core_source == selected_source) begin
+        switching = 0;
+        switch_count++;
+        if (now - switch_start > switch_max)
+          switch_max = now - switch_start;
+        check(now - switch_start <= SWITCH_LIMIT, $sformatf("switch-over took %0.3f ns", now - switch_start));
+        note($sformatf("switch-over to smp_%s in %0.3f ns", selected_source == 1 ? "a" : "b", now - switch_start));
+        rate_restart_cycle = core_cycle + 2;
+      end
+    end
+  end
+
+  always @(rate_sel)
+    if (judging) begin
+      selected_source = rate_sel === 1'b1 ? 2 : 1;
+      switching = rst_n === 1'b1 && core_steady;
+      switch_start = $realtime;
+    end
+
+  always @(negedge rst_n) begin
+    reset_fell = $realtime;
+    core_steady = 0;
+    switching = 0;
+  end
+
+  always @(posedge rst_n) begin
+    reset_rose = $realtime;
+    rises_since_reset = 0;
+    first_pulse_pending = 1;
+    selected_source = rate_sel === 1'b1 ? 2 : 1;
+  end
+
+  // SELECT RULE
+  // The bench's own stimulus must keep rate_sel still for six smp_b periods after each change,
+  // and from 100 ns before rst_n rises until core_clk runs.
+  real rate_changed = -1.0e9;
+  bit awaiting_core_clock = 0;
+
+  always @(rate_sel)
+    if (judging) begin
+      assert ($realtime - rate_changed >= SWITCH_LIMIT - 0.001)
+      else begin
+        fail("select rule: rate_sel changed within six smp_b periods of its last change");
+        $error("select rule broken by the bench");
+      end
+      assert (!awaiting_core_clock)
+      else begin
+        fail("select rule: rate_sel changed between rst_n rising and core_clk starting");
+        $error("select rule broken by the bench");
+      end
+      rate_changed = $realtime;
+    end
+
+  always @(posedge rst_n)
+    if (judging) begin
+      assert ($realtime - rate_changed >= 100.0)
+      else begin
+        fail("select rule: rate_sel changed less than 100 ns before rst_n rose");
+        $error("select rule broken by the bench");
+      end
+      awaiting_core_clock = 1;
+    end
+
+  always @(posedge core_clk_out)
+    if (rst_n === 1'b1)
+      awaiting_core_clock = 0;
+
+  // RING MODEL
+  // The bench keeps its own copy of the frame register and the register bank, checks ring_dout
+  // against it at every falling edge, and checks each response as it shifts out.
+  logic [39:0] frame_value = '0;
+  logic [39:0] frame_known = '1;
+  int ring_release = 0;             // rising edges seen since ring_rst_n rose
+  int shift_count = 40;             // shift edges since the last execute edge
+  logic [39:0] response_seen = '0;
+  logic [39:0] response_expected = '0;
+  logic [39:0] response_mask = '0;
+  bit response_open = 0;
+  logic [39:0] last_response = '0;
+  int responses = 0;
+  longint ring_edges = 0;
+  longint commit_edge = -1000;      // ring edge of the last COMMIT write
+  longint commit_cycle = -1;
+  real quiet_transfer_after = 0.0;  // no transfer can be in flight after this time
+  real ring_reset_fell = -1.0e9;
+  real ring_reset_rose = -1.0e9;
+  bit commit_uncertain = 0;         // the next COMMIT write leaves its outcome open
+
+  function automatic void bank_defaults();
+    for (int a = 0; a < 128; a++)
+      bank[a] = register_default(a);
+  endfunction
+
+  function automatic void status_expectation(output logic [31:0] value, output logic [31:0] mask);
+    real now;
+    now = $realtime;
+    value = '0;
+    mask = 32'hFFFF_FF00;
+    if (rst_n === 1'b0 && now - reset_fell >= 200.0) begin
+      value[1] = 1;
+      mask[7:0] = 8'hF7;
+      return;
+    end
+    if (rst_n !== 1'b1 || now - reset_rose < 400.0)
+      return;
+    mask[1] = 1;
+    if (now - status_changed >= 300.0) begin
+      if (status_locked >= 0) begin
+        mask[0] = 1;
+        value[0] = status_locked;
+      end
+      if (status_configured >= 0) begin
+        mask[2] = 1;
+        value[2] = status_configured;
+      end
+    end
+    if (now - rate_changed >= 400.0) begin
+      mask[3] = 1;
+      value[3] = rate_sel;
+    end
+    if (drops_settled()) begin
+      mask[7:4] = 4'hF;
+      value[7:4] = hyps[0].drops[3:0];
+    end
+  endfunction
+
+  // the dropped count is known when every outcome agrees and no post is due
+  function automatic bit drops_settled();
+    if (hyps.size() == 0)
+      return 0;
+    foreach (hyps[i]) begin
+      if (hyps[i].drops != hyps[0].drops || core_cycle - hyps[i].drops_changed < 40)
+        return 0;
+      if (hyps[i].expected.size() > 0 && hyps[i].expected[0].last < core_cycle + 40)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void execute_frame();
+    bit write;
+    int address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit error;
+    setting_t setting;
+    write = frame_value[39];
+    address = frame_value[38:32];
+    data = frame_value[31:0];
+    error = 0;
+    value = '0;
+    mask = '1;
+    if (!(&frame_known)) begin
+      fail("ring frame executed with unknown bits");
+      return;
+    end
+    if (address == ADDRESS_COMMIT) begin
+      value = '0;
+      mask = 32'hFFFF_FFFC;
+      if (write) begin
+        value[0] = 1;
+        mask[0] = 1;
+        commit_edge = ring_edges;
+        commit_cycle = core_cycle;
+        quiet_transfer_after = $realtime + 2500.0;
+        for (int a = 0; a < 128; a++)
+          copy_image[a] = bank[a];
+        setting = setting_of(0);
+        propose_all(setting, !commit_uncertain);
+      end else if ($realtime > quiet_transfer_after && rst_n === 1'b1 && $realtime - reset_rose > 2500.0) begin
+        mask = '1;
+      end
+    end else if (address == ADDRESS_STATUS) begin
+      status_expectation(value, mask);
+      error = write;
+    end else if (address == ADDRESS_ID) begin
+      value = ID_VALUE;
+      error = write;
+    end else if (!register_mapped(address)) begin
+      error = 1;
+    end else begin
+      if (write) begin
+        if (write_refused(address, data))
+          error = 1;
+        else
+          bank[address] = data & register_mask(address);
+      end
+      value = bank[address];
+    end
+    frame_value = {error, address[6:0], value};
+    frame_known = {1'b1, 7'h7F, mask};
+    response_expected = frame_value;
+    response_mask = frame_known;
+    response_open = 1;
+    shift_count = 0;
+  endfunction
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_fell = $realtime;
+    frame_value = '0;
+    frame_known = '1;
+    ring_release = 0;
+    response_open = 0;
+    shift_count = 40;
+  end
+
+  always @(posedge ring_rst_n)
+    ring_reset_rose = $realtime;
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    if (ring_rst_n !== 1'b1) begin
+      frame_value = '0;
+      frame_known = '1;
+      ring_release = 0;
+      response_open = 0;
+      shift_count = 40;
+      bank_defaults();
+    end else if (ring_release < 2) begin
+      ring_release++;
+    end else if (ring_frame === 1'b1) begin
+      execute_frame();
+    end else begin
+      frame_value = {frame_value[38:0], ring_din === 1'b1};
+      frame_known = {frame_known[38:0], ring_din === 1'b0 || ring_din === 1'b1};
+      if (shift_count < 40)
+        shift_count++;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (judging) begin
+      if (frame_known[39])
+        check(ring_dout === frame_value[39], $sformatf("ring_dout %b, expected %b", ring_dout, frame_value[39]));
+      if (response_open && shift_count < 40) begin
+        response_seen[39 - shift_count] = ring_dout;
+        if (shift_count == 39) begin
+          response_open = 0;
+          last_response = response_seen;
+          responses++;
+          check(((response_seen ^ response_expected) & response_mask) == '0,
+                $sformatf("ring response to %s %02h: error %b value %h, expected error %b value %h (mask %h)",
+                          response_expected[38:32] == ADDRESS_COMMIT ? "COMMIT" : "address",
+                          response_expected[38:32], response_seen[39], response_seen[31:0],
+                          response_expected[39], response_expected[31:0], response_mask[31:0]));
+        end
+      end
+    end
+  end
+
+  // RING MASTER
+  task automatic ring_cycle(bit din, bit frame);
+    @(negedge ring_clk);
+    #1;
+    ring_din = din;
+    ring_frame = frame;
+  endtask
+
+  task automatic ring_send(bit write, int address, logic [31:0] data);
+    logic [39:0] command;
+    command = {write, address[6:0], data};
+    for (int i = 39; i >= 0; i--)
+      ring_cycle(command[i], 0);
+    ring_cycle(0, 1);
+  endtask
+
+  task automatic ring_flush();
+    for (int i = 0; i < 40; i++)
+      ring_cycle(0, 0);
+  endtask
+
+  task automatic ring_write(int address, logic [31:0] data);
+    ring_send(1, address, data);
+  endtask
+
+  task automatic ring_read(int address, output logic [31:0] value);
+    int earlier;
+    ring_send(0, address, 32'h0);
+    earlier = responses;
+    ring_flush();
+    ring_cycle(0, 0);
+    check(responses == earlier + 1, $sformatf("no response to a read of %02h", address));
+    value = last_response[31:0];
+  endtask
+
+  // commit the bank and wait until the transfer is back at idle
+  task automatic commit(longint limit_ns = 20000);
+    logic [31:0] value;
+    real start;
+    ring_write(ADDRESS_COMMIT, 32'h0);
+    start = $realtime;
+    value = 32'h3;
+    while (value[1:0] != 2'b00 && $realtime - start < limit_ns)
+      ring_read(ADDRESS_COMMIT, value);
+    check(value[1:0] == 2'b00, "commit still in flight");
+    settle_all();
+  endtask
+
+  // after a core reset: wait until STATUS shows the core configured
+  task automatic wait_configured(longint limit_ns = 20000);
+    logic [31:0] value;
+    real start;
+    start = $realtime;
+    value = 32'h0;
+    while (!value[2] && $realtime - start < limit_ns)
+      ring_read(ADDRESS_STATUS, value);
+    check(value[2] == 1'b1, "core not configured after reset");
+    settle_all();
+  endtask
+
+  task automatic write_config(int slot, int avg_log2 = -1, bit with_commit_file = 0);
+    int address;
+    logic [31:0] data;
+    for (int i = 0; i < config_count[slot]; i++) begin
+      address = config_lines[slot * WRITES + 2 * i];
+      data = config_lines[slot * WRITES + 2 * i + 1];
+      if (address == ADDRESS_COMMIT)
+        continue;
+      if (address == ADDRESS_AVG_LOG2 && avg_log2 >= 0)
+        data = avg_log2;
+      ring_write(address, data);
+    end
+    if (with_commit_file)
+      write_commit_file(slot, avg_log2);
+  endtask
+
+  task automatic write_commit_file(int slot, int avg_log2 = -1);
+    int address;
+    logic [31:0] data;
+    for (int i = 0; i < commit_count[slot]; i++) begin
+      address = commit_lines[slot * WRITES + 2 * i];
+      data = commit_lines[slot * WRITES + 2 * i + 1];
+      if (address == ADDRESS_COMMIT)
+        continue;
+      if (address == ADDRESS_AVG_LOG2 && avg_log2 >= 0)
+        data = avg_log2;
+      ring_write(address, data);
+    end
+  endtask
+
+  // RESETS
+  // Both resets low together for the specification's 300 ns clear the commit copy.
+  task automatic both_resets(real length, bit ring_first_release);
+    rst_n = 0;
+    ring_rst_n = 0;
+    #(length);
+    if (ring_first_release) begin
+      ring_rst_n = 1;
+      #3.7;
+      rst_n = 1;
+    end else begin
+      rst_n = 1;
+      #3.7;
+      ring_rst_n = 1;
+    end
+    both_low_cleared();
+  endtask
+
+  function automatic void both_low_cleared();
+    for (int a = 0; a < 128; a++)
+      copy_image[a] = register_default(a);
+    foreach (hyps[i])
+      hyps[i].propose(default_setting(), 1);
+  endfunction
+
+  task automatic core_reset(real length);
+    rst_n = 0;
+    #(length);
+    core_release();
+  endtask
+
+  // after the release the core asks for the commit copy again
+  task automatic core_release();
+    setting_t setting;
+    rst_n = 1;
+    setting = setting_of(1);
+    foreach (hyps[i])
+      hyps[i].propose(setting, 1);
+  endtask
+
+  task automatic ring_reset(real length);
+    ring_rst_n = 0;
+    #(length);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic power_on(bit select);
+    rst_n = 0;
+    ring_rst_n = 0;
+    rate_sel = select;
+    res_ready = 0;
+    ring_din = 0;
+    ring_frame = 0;
+    adc_ref = '0;
+    adc_meas = '0;
+    bank_defaults();
+    reset_hypotheses();
+    #20;
+    judging = 1;
+    check(res_valid === 1'b0, "res_valid not low in reset");
+    check(ring_dout === 1'b0, "ring_dout not low in ring reset");
+    #280;
+    if (seed % 2 == 0) begin
+      ring_rst_n = 1;
+      #3.7;
+      rst_n = 1;
+    end else begin
+      rst_n = 1;
+      #3.7;
+      ring_rst_n = 1;
+    end
+    both_low_cleared();
+    wait_configured();
+  endtask
+
+  // REPLAY
+  // Plays one case as the model wrote it: config.hex, then the stream from line 0, with the
+  // case's commit, rate change, blanked burst and res_ready interval at their samples.
+  task automatic replay(int slot, int wanted = -1, bit clean_start = 1);
+    longint commit_at;
+    longint rate_at;
+    longint low_at;
+    longint high_at;
+    longint limit;
+    int first;
+    if (wanted < 0)
+      wanted = expect_count[slot];
+    write_config(slot);
+    commit();
+    if (trace)
+      note($sformatf("replay %s: shadow enable %0d thresholds %0d %0d offset %0d k %0d word %0d, %s",
+                     case_name[slot], hyps[0].shadow.enable, hyps[0].shadow.thresh_ref,
+                     hyps[0].shadow.thresh_meas, hyps[0].shadow.window_offset, hyps[0].shadow.avg_log2,
+                     hyps[0].shadow.word, hyps[0].describe()));
+    replay_slot = slot;
+    replay_number = 0;
+    replay_last_check = clean_start;
+    first = results_seen;
+    commit_at = meta_value(slot, "commit_sample", -1);
+    rate_at = meta_value(slot, "rate_sel_sample", -1);
+    low_at = meta_value(slot, "ready_low_sample", -1);
+    high_at = meta_value(slot, "ready_high_sample", -1);
+    blank_meas_pass = -1;
+    start_stream(slot);
+    blank_meas_pass = meta_value(slot, "meas_blank_period", -1);
+    limit = meta_value(slot, "max_cycles", 1000000) + 20000;
+    fork
+      if (commit_at >= 0) begin
+        wait_index(commit_at);
+        write_commit_file(slot);
+        commit();
+      end
+      if (rate_at >= 0) begin
+        wait_index(rate_at);
+        @(posedge smp_a or posedge smp_b);
+        #0.5;
+        rate_sel = ~rate_sel;
+      end
+      if (low_at >= 0) begin
+        wait_index(low_at);
+        ready_mode = 2;
+        ready_force = 0;
+        wait_index(high_at);
+        ready_force = 1;
+      end
+    join_none
+    wait_results(first + wanted, limit);
+    if (meta_value(slot, "dropped", 0) > 0)
+      check_dropped(meta_value(slot, "dropped", 0));
+    ready_mode = 0;
+    replay_last_check = 0;
+  endtask
+
+  task automatic wait_results(int count, longint limit_cycles);
+    longint start;
+    start = core_cycle;
+    while (results_seen < count && core_cycle - start < limit_cycles && failures == 0)
+      @(posedge smp_a);
+    check(results_seen >= count, $sformatf("%0d results after %0d core cycles, expected %0d",
+                                           results_seen, core_cycle - start, count));
+  endtask
+
+  task automatic check_dropped(int count);
+    logic [31:0] value;
+    while (!drops_settled())
+      @(posedge smp_a);
+    ring_read(ADDRESS_STATUS, value);
+    check(value[7:4] == count[3:0], $sformatf("STATUS dropped count %0d, expected %0d", value[7:4], count % 16));
+  endtask
+
+  // stop the stream and let the framer time out before a new case
+  task automatic stop_stream();
+    stream_on = 0;
+    while (status_locked != 0)
+      @(posedge smp_a);
+    repeat (40) @(posedge smp_a);
+  endtask
+
+  // STIMULUS HELPERS
+  task automatic sample_edge();
+    if (rate_sel === 1'b1)
+      @(posedge smp_b);
+    else
+      @(posedge smp_a);
+  endtask
+
+  task automatic cycles(longint count);
+    repeat (count)
+      sample_edge();
+  endtask
+
+  // wait until the stream stands at a line that is quiet on both channels
+  task automatic wait_quiet(int margin);
+    for (int guard = 0; guard < 100000; guard++) begin
+      if (quiet_line(stream_case, stream_line, margin))
+        return;
+      cycles(16);
+    end
+    fail("no quiet stretch found in the stream");
+  endtask
+
+  // one outcome left, locked, with the given slot of its average just taken
+  task automatic wait_slot(int slot, longint limit = 2000000);
+    longint start;
+    start = core_cycle;
+    while (!(hyps.size() == 1 && hyps[0].locked && hyps[0].average_open && hyps[0].slot == slot)
+           && core_cycle - start < limit && failures == 0)
+      @(posedge core_clk_out);
+    check(core_cycle - start < limit, $sformatf("framer model never reached slot %0d", slot));
+  endtask
+
+  task automatic wait_locked(longint limit = 2000000);
+    longint start;
+    start = core_cycle;
+    while (!(hyps.size() == 1 && hyps[0].locked) && core_cycle - start < limit && failures == 0)
+      @(posedge core_clk_out);
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    ring_read(ADDRESS_STATUS, value);
+  endtask
+
+  task automatic read_all_registers();
+    logic [31:0] value;
+    for (int address = 0; address < 128; address++)
+      ring_send(0, address, 32'hFFFF_FFFF);
+    ring_flush();
+  endtask
+
+  // every outcome forgets a change that the ring lost
+  function automatic void cancel_changes();
+    foreach (hyps[i])
+      hyps[i].change_active = 0;
+    prune();
+  endfunction
+
+  function automatic void save_copy();
+    for (int a = 0; a < 128; a++)
+      saved_copy[a] = copy_image[a];
+  endfunction
+
+  function automatic void restore_copy();
+    for (int a = 0; a < 128; a++)
+      copy_image[a] = saved_copy[a];
+  endfunction
+
+  // a new case on the running core: stop, let the framer time out, configure, start again
+  task automatic next_case(int slot, int wanted);
+    stream_on = 0;
+    while (status_locked != 0)
+      @(posedge smp_a);
+    cycles(64);
+    bank_defaults_known();
+    replay(slot, wanted);
+  endtask
+
+  // ring writes of a set replace only what the case files name, so start each case from the
+  // defaults of every register the previous case changed
+  task automatic bank_defaults_known();
+    for (int a = 1; a < 128; a++)
+      if (register_writable(a) && bank[a] != register_default(a))
+        ring_write(a, register_default(a));
+  endtask
+
+  function automatic string case_list(string fallback);
+    string value;
+    if ($value$plusargs("cases=%s", value))
+      return value;
+    return fallback;
+  endfunction
+
+  function automatic string list_item(string list, int index);
+    int count;
+    int from;
+    count = 0;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (count == index)
+          return list.substr(from, i - 1);
+        count++;
+        from = i + 1;
+      end
+    return "";
+  endfunction
+
+  function automatic int plus_int(string key, int fallback);
+    int value;
+    if ($value$plusargs({key, "=%d"}, value))
+      return value;
+    return fallback;
+  endfunction
+
+  // RUNS
+  // Sustained workload: six results back to back at N = 1, then further cases on the same core.
+  task automatic run_workload();
+    string list;
+    longint interval;
+    list = case_list("sustained_t16,period_odd_t16,full_scale_n1_t16");
+    load_case(0, list_item(list, 0));
+    power_on(0);
+    replay(0);
+    interval = ((1 << meta_value(0, "avg_log2", 0)) + 1) * case_period[0];
+    check(result_interval == interval, $sformatf("results %0d cycles apart, expected %0d", result_interval, interval));
+    $display("FIGURE result_interval_cycles %0d", result_interval);
+    for (int i = 1; list_item(list, i) != ""; i++) begin
+      load_case(1, list_item(list, i));
+      next_case(1, plus_int("per_case", 1));
+    end
+  endtask
+
+  // FUNC_72: every case on smp_b, rate_sel = 1 throughout
+  task automatic run_func72();
+    string list;
+    list = case_list({"offset_few_pos_t16,offset_few_neg_t16,offset_hundreds_pos_t16,",
+                      "offset_hundreds_neg_t16,offset_thousands_pos_t16,offset_thousands_neg_t16,",
+                      "offset_half_pos_t16,offset_half_neg_t16,filter12_t16,filter16_t16,",
+                      "window_edges_t16,window_start_t16,window_end_t16"});
+    load_case(0, list_item(list, 0));
+    power_on(1);
+    replay(0, plus_int("per_case", 1));
+    for (int i = 1; list_item(list, i) != ""; i++) begin
+      load_case(i % 2, list_item(list, i));
+      next_case(i % 2, plus_int("per_case", 1));
+    end
+    check(rate_sel === 1'b1, "rate_sel left 1");
+  endtask
+
+  // Switch-over under traffic: in mid-window (the model's rate_change case), after average done
+  // while the back end runs, while a word is held, and reversed after six smp_b periods.
+  task automatic run_switch();
+    logic [31:0] value;
+    int earlier;
+    load_case(0, case_list("rate_change_t16"));
+    power_on(0);
+    replay(0);
+
+    // after average done, the pending result must still post
+    earlier = results_seen;
+    while (!(hyps.size() == 1 && hyps[0].expected.size() > 0 && hyps[0].expected[0].last + 200 < core_cycle))
+      @(posedge core_clk_out);
+    wait_quiet(400);
+    sample_edge();
+    #0.5;
+    rate_sel = ~rate_sel;
+    wait_results(earlier + 2, 400000);
+    read_status(value);
+
+    // while a word is held
+    ready_mode = 2;
+    ready_force = 0;
+    earlier = results_seen;
+    wait_results(earlier + 1, 400000);
+    cycles(200);
+    wait_quiet(400);
+    sample_edge();
+    #0.5;
+    rate_sel = ~rate_sel;
+    cycles(300);
+    check(res_valid === 1'b1, "held word lost over a switch");
+    ready_force = 1;
+    cycles(20);
+    ready_mode = 0;
+
+    // reversal after exactly six smp_b periods
+    wait_results(earlier + 2, 400000);
+    wait_quiet(400);
+    sample_edge();
+    #0.5;
+    rate_sel = ~rate_sel;
+    #(SWITCH_LIMIT + 0.05);
+    rate_sel = ~rate_sel;
+    earlier = results_seen;
+    wait_results(earlier + 1, 400000);
+    read_status(value);
+  endtask
+
+  // Core reset alone in mid-traffic, a held word and the dropped count, and a long reset with
+  // commits waiting for the core.
+  task automatic run_reset_core();
+    logic [31:0] value;
+    int earlier;
+    load_case(0, case_list("sustained_t16"));
+    power_on(0);
+    replay(0, 1);
+
+    // mid-window, res_ready high and the stream running from the first cycle after release
+    wait_slot(1);
+    cycles(2000);
+    wait_quiet(600);
+    core_reset(100.0);
+    wait_configured();
+    read_status(value);
+    earlier = results_seen;
+    wait_results(earlier + 1, 200000);
+
+    // a held word and one dropped result, then a reset clears both
+    ready_mode = 2;
+    ready_force = 0;
+    wait_results(earlier + 2, 200000);
+    while (!(hyps.size() == 1 && hyps[0].drops == 1))
+      @(posedge core_clk_out);
+    check_dropped(1);
+    wait_quiet(600);
+    core_reset(100.0);
+    ready_force = 1;
+    check(res_valid === 1'b0, "res_valid after a core reset");
+    wait_configured();
+    check_dropped(0);
+    ready_mode = 0;
+
+    // long reset: a COMMIT offers a copy that waits for the core, a second COMMIT and a write stay
+    // pending, and the core gets the bank as it stands at the second copy (N = 4 here, the word
+    // does not depend on N)
+    wait_results(results_seen + 1, 200000);
+    wait_quiet(600);
+    rst_n = 0;
+    #300;
+    read_status(value);
+    write_config(0, 1);
+    ring_write(ADDRESS_COMMIT, 32'h0);
+    ring_read(ADDRESS_COMMIT, value);
+    check(value[1:0] == 2'b10, $sformatf("COMMIT status %b with the core in reset, expected 10", value[1:0]));
+    ring_write(ADDRESS_COMMIT, 32'h0);
+    ring_write(ADDRESS_AVG_LOG2, 32'd2);
+    copy_image[ADDRESS_AVG_LOG2] = 32'd2;
+    ring_read(ADDRESS_COMMIT, value);
+    check(value[1:0] == 2'b11, $sformatf("COMMIT status %b with a second commit waiting, expected 11", value[1:0]));
+    read_status(value);
+    core_release();
+    value = 32'h3;
+    for (int guard = 0; guard < 40 && value[1:0] != 2'b00; guard++)
+      ring_read(ADDRESS_COMMIT, value);
+    check(value[1:0] == 2'b00, "commits never completed after the core reset");
+    settle_all();
+    wait_results(results_seen + 1, 300000);
+  endtask
+
+  // Ring reset alone in mid-traffic, in the middle of a write frame, with the first frame at the
+  // first edge that may act; the core keeps its set, and a later core reset gets the commit copy.
+  task automatic run_reset_ring();
+    logic [31:0] value;
+    logic [39:0] command;
+    int earlier;
+    load_case(0, case_list("sustained_t16"));
+    power_on(0);
+    replay(0, 1);
+
+    wait_slot(1);
+    command = {1'b1, 7'(ADDRESS_THRESH_REF), 32'd77};
+    for (int i = 39; i >= 20; i--)
+      ring_cycle(command[i], 0);
+    @(negedge ring_clk);
+    #5;
+    ring_rst_n = 0;
+    #1;
+    check(ring_dout === 1'b0, "ring_dout not 0 right after ring_rst_n fell");
+    ring_din = 1;
+    ring_frame = 1;
+    #99;
+    ring_rst_n = 1;
+
+    // edges 1 and 2 after the release must neither shift nor execute
+    @(negedge ring_clk);
+    #1;
+    ring_din = 1;
+    ring_frame = 0;
+    @(negedge ring_clk);
+    #1;
+    ring_din = 0;
+    ring_frame = 1;
+    command = {1'b0, 7'(ADDRESS_WINDOW_OFFSET), 32'h1357_9BDF};
+    for (int i = 37; i >= 0; i--)
+      ring_cycle(command[i], 0);
+    ring_cycle(0, 1);
+    earlier = responses;
+    ring_flush();
+    ring_cycle(0, 0);
+    check(responses == earlier + 1, "no response to the first frame after ring reset");
+    read_all_registers();
+    read_status(value);
+
+    // the core goes on with the committed set
+    earlier = results_seen;
+    wait_results(earlier + 1, 200000);
+
+    // a core reset reloads the commit copy, which the ring reset kept
+    wait_quiet(600);
+    core_reset(100.0);
+    wait_configured();
+    wait_results(earlier + 2, 200000);
+    read_status(value);
+  endtask
+
+  // Both resets at the specification's minimum from a running state
+  task automatic run_reset_both_min();
+    logic [31:0] value;
+    int delay;
+    load_case(0, case_list("sustained_t16"));
+    power_on(0);
+    ready_mode = 1;
+    replay(0, 1);
+
+    delay = $urandom_range(30000, 1000);
+    fork
+      for (int i = 0; i < 200; i++)
+        ring_send(0, i % 16, 32'h0);
+      begin
+        cycles(delay);
+        both_resets(300.0, seed % 2);
+      end
+    join_any
+    disable fork;
+    ring_din = 0;
+    ring_frame = 0;
+    ring_flush();
+    ready_mode = 0;
+    wait_configured();
+    read_all_registers();
+    read_status(value);
+    check(value[2] == 1'b1 && value[0] == 1'b0, "after both resets the core must be configured with measuring disabled");
+    cycles(3 * case_period[0]);
+    read_status(value);
+    check(results_seen == replay_number, "results while measuring was disabled");
+
+    write_config(0);
+    commit();
+    wait_results(results_seen + 1, 200000);
+  endtask
+
+  // ring_rst_n at the minimum length, started in each core cycle of a commit transfer. The two
+  // sets give different words, so each following result shows which set the core holds.
+  task automatic run_reset_ring_in_commit();
+    logic [31:0] commit_status;
+    real t_exec;
+    real delta;
+    bit target_new;
+    bit landed;
+    int steps;
+    load_case(0, case_list("commit_constants_t16"));
+    power_on(0);
+    write_config(0, 0);
+    commit();
+    start_stream(0);
+    wait_results(results_seen + 1, 200000);
+    target_new = 1;
+    steps = plus_int("steps", 42);
+    for (int step = 0; step < steps && failures == 0; step++) begin
+      wait_slot(1);
+      write_config(0, 0, target_new);
+      save_copy();
+      delta = -60.0 + step * 11.111;
+      @(posedge ring_clk);
+      t_exec = $realtime + 2050.0;
+      fork
+        ring_send(1, ADDRESS_COMMIT, 32'h0);
+        begin
+          #(2050.0 + delta);
+          ring_reset(100.0);
+        end
+      join
+      ring_din = 0;
+      ring_frame = 0;
+      landed = delta > 50.0;
+      if (!landed) begin
+        cancel_changes();
+        restore_copy();
+      end
+      note($sformatf("ring reset %0.1f ns after the COMMIT edge: %s", delta, landed ? "committed" : "lost"));
+      cycles(200);
+      ring_flush();
+      ring_read(ADDRESS_COMMIT, commit_status);
+      if (landed)
+        settle_all();
+      if (landed)
+        target_new = !target_new;
+      wait_results(results_seen + 1, 200000);
+    end
+  endtask
+
+  // rst_n at the minimum length, started in each ring cycle of a ring write frame. The frame
+  // writes CONTROL = 0 without a commit, so a core that reloads from the bank never locks.
+  task automatic run_reset_core_in_frame();
+    logic [31:0] value;
+    int steps;
+    load_case(0, case_list("sustained_t16"));
+    power_on(0);
+    write_config(0);
+    commit();
+    start_stream(0);
+    wait_results(results_seen + 1, 200000);
+    steps = plus_int("steps", 41);
+    for (int step = 0; step < steps && failures == 0; step++) begin
+      wait_line((case_ref_line[0] - 1200 - 45 * step + case_period[0]) % case_period[0]);
+      @(posedge ring_clk);
+      fork
+        ring_send(1, ADDRESS_CONTROL, 32'h0);
+        begin
+          repeat (step)
+            @(posedge ring_clk);
+          #12.3;
+          core_reset(100.0);
+        end
+      join
+      wait_configured();
+      if (step % 8 == 7 || step == steps - 1)
+        wait_results(results_seen + 1, 200000);
+      else begin
+        wait_locked();
+        cycles(60);
+        read_status(value);
+        check(value[0] == 1'b1, $sformatf("not locked after the core reset in ring cycle %0d", step));
+      end
+    end
+  endtask
+
+  // Commits in each window and in the skipped interferogram (then landing while the back end
+  // runs), and commits aimed at the average start edge, where either set may win.
+  task automatic run_commit_mid_average();
+    int positions_x [$] = '{1, 2, 0, 1, 2};
+    int positions_y [$] = '{1, 2, 3, 4, 0};
+    bit on_new;
+    int position;
+    longint start_cycle;
+    real start_time;
+    real grid;
+    load_case(0, case_list("commit_constants_t16"));
+    power_on(0);
+    replay(0);
+    on_new = 1;
+    for (int k = 0; k < positions_x.size() + positions_y.size() && failures == 0; k++) begin
+      position = on_new ? positions_y[k / 2] : positions_x[k / 2];
+      wait_slot(position == 0 ? (on_new ? 4 : 2) : position);
+      if (position == 0) begin
+        while (!(hyps.size() == 1 && hyps[0].slot == 0))
+          @(posedge core_clk_out);
+      end
+      cycles(500);
+      write_config(0, -1, !on_new);
+      commit();
+      on_new = !on_new;
+      wait_results(results_seen + 1, 400000);
+    end
+
+    // aimed at the start edge: COMMIT edge 60 to 160 ns ahead of it
+    for (int k = 0; k < plus_int("aimed", 4) && failures == 0; k++) begin
+      wait_slot(on_new ? 4 : 2);
+      write_config(0, -1, !on_new);
+      while (!(hyps.size() == 1 && hyps[0].slot == 0))
+        @(posedge core_clk_out);
+      start_cycle = hyps[0].last_event + hyps[0].last_period;
+      start_time = $realtime + (start_cycle - core_cycle) * (rate_sel ? period_b : period_a);
+      @(posedge ring_clk);
+      grid = start_time - (60.0 + 33.3 * k) - ($realtime + 2050.0);
+      ring_stretch = grid - 50.0 * $floor(grid / 50.0);
+      @(posedge ring_clk);
+      commit();
+      on_new = !on_new;
+      wait_results(results_seen + 1, 400000);
+      wait_results(results_seen + 1, 400000);
+    end
+  endtask
+
+  // Ring access: defaults, every read-back, read-only, unmapped and refused values
+  task automatic run_ring_errors();
+    logic [31:0] value;
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+    power_on(0);
+    read_all_registers();
+
+    foreach (patterns[p])
+      for (int address = 0; address < 128; address++)
+        if (address != ADDRESS_COMMIT)
+          ring_write(address, patterns[p] ^ (32'h0101_0101 * address));
+    read_all_registers();
+    foreach (patterns[p])
+      for (int address = 0; address < 128; address++)
+        if (address != ADDRESS_COMMIT)
+          ring_write(address, register_default(address));
+
+    // field limits
+    ring_write(ADDRESS_AVG_LOG2, 32'd8);
+    ring_write(ADDRESS_AVG_LOG2, 32'd9);
+    ring_write(ADDRESS_AVG_LOG2, 32'h0000_0010);
+    ring_write(ADDRESS_AVG_LOG2, 32'hFFFF_FFFF);
+    ring_write(ADDRESS_AVG_LOG2, 32'd0);
+    foreach (patterns[p]) begin
+      ring_write(ADDRESS_PHASE_PERIOD0, 32'h0000_FFFF);
+      ring_write(ADDRESS_PHASE_PERIOD1, 32'h0000_0000);
+      ring_write(ADDRESS_PHASE_PERIOD0, 32'h0001_0000);
+      ring_write(ADDRESS_PHASE_PERIOD1, 32'hFFFF_FFFF);
+    end
+    ring_write(ADDRESS_ID, 32'h0);
+    ring_write(ADDRESS_STATUS, 32'hFF);
+    ring_write(ADDRESS_COEF + FILTER_TAPS, 32'h1234);
+    ring_write(ADDRESS_COEF - 1, 32'h1234);
+
+    // a daisy chain of two: only the last 40 bits stay in this block
+    for (int i = 0; i < 40; i++)
+      ring_cycle(i % 3 == 0, 0);
+    ring_send(0, ADDRESS_ID, 32'h0);
+    ring_flush();
+
+    // commit status and a commit of the defaults
+    ring_write(ADDRESS_COMMIT, 32'hDEAD_BEEF);
+    value = 32'h3;
+    for (int guard = 0; guard < 20 && value[1:0] != 2'b00; guard++)
+      ring_read(ADDRESS_COMMIT, value);
+    check(value[1:0] == 2'b00, "commit of the defaults never completed");
+    settle_all();
+    #3000;
+    ring_read(ADDRESS_COMMIT, value);
+
+    // STATUS during a core reset and with rate_sel at 1
+    rst_n = 0;
+    #400;
+    read_status(value);
+    check(value[1] == 1'b1, "STATUS does not show the core in reset");
+    core_release();
+    wait_configured();
+    #1000;
+    rate_sel = 1;
+    #1000;
+    read_status(value);
+    check(value[3] == 1'b1, "STATUS does not show rate_sel");
+    rate_sel = 0;
+    #1000;
+    read_status(value);
+
+    // a ring reset returns the bank to its defaults
+    for (int address = 4; address < 16; address++)
+      ring_write(address, 32'h0003_0000 + address);
+    ring_reset(100.0);
+    cycles(10);
+    read_all_registers();
+  endtask
+
+  // Back-pressure: the model's case, then enough dropped results to wrap the count, and a new
+  // result on the edge that accepts the held word
+  task automatic run_backpressure();
+    int drops;
+    longint latency;
+    load_case(0, case_list("backpressure_t16"));
+    power_on(0);
+    replay(0);
+    latency = latency_last;
+
+    drops = meta_value(0, "dropped", 0);
+    ready_mode = 2;
+    ready_force = 0;
+    wait_results(results_seen + 1, 200000);
+    for (int k = 0; k < plus_int("wrap", 15) && failures == 0; k++) begin
+      while (!(hyps.size() == 1 && hyps[0].drops == drops + 1))
+        @(posedge core_clk_out);
+      drops++;
+      check_dropped(drops);
+    end
+    ready_force = 1;
+    ready_mode = 1;
+    wait_results(results_seen + 2, 200000);
+    ready_mode = 2;
+    ready_force = 0;
+    wait_results(results_seen + 1, 200000);
+
+    // accept the held word on the edge where the next result posts
+    while (!(hyps.size() == 1 && hyps[0].expected.size() > 0))
+      @(posedge core_clk_out);
+    ready_rise_cycle = hyps[0].expected[0].last + latency;
+    wait_results(results_seen + 1, 200000);
+    ready_mode = 0;
+    check_dropped(drops);
+    wait_results(results_seen + 1, 200000);
+  endtask
+
+  // Framer: a lost measurement burst (model case), a lost reference burst, period steps at and
+  // beyond the tolerance, a period below P_MIN, and measuring disabled by a commit
+  task automatic run_framer_limits();
+    logic [31:0] value;
+    load_case(0, case_list("meas_loss_t16"));
+    power_on(0);
+    replay(0);
+
+    // lost reference burst
+    wait_slot(1);
+    blank_ref_pass = stream_pass + 1;
+    wait_results(results_seen + 1, 300000);
+    blank_ref_pass = -1;
+
+    // period steps of 4 keep lock, 5 lose it
+    wait_results(results_seen + 1, 300000);
+    wait_quiet(600);
+    pause_at = stream_line + 200;
+    pause_samples = 4;
+    wait_results(results_seen + 2, 300000);
+    wait_quiet(600);
+    pause_at = stream_line + 200;
+    pause_samples = 5;
+    wait_results(results_seen + 1, 300000);
+
+    // one sample short of P_MIN never locks
+    wait_quiet(600);
+    trim_at = stream_line + 200;
+    trim_lines = 1;
+    cycles(5 * case_period[0]);
+    read_status(value);
+    trim_lines = 0;
+    wait_results(results_seen + 1, 300000);
+
+    // measuring disabled: the running average still posts, then nothing
+    wait_slot(1);
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    commit();
+    wait_results(results_seen + 1, 300000);
+    cycles(3 * case_period[0]);
+    read_status(value);
+    stream_on = 0;
+    ring_write(ADDRESS_CONTROL, 32'h1);
+    commit();
+    start_stream(0);
+    wait_results(results_seen + 1, 300000);
+  endtask
+
+  task automatic run_selected();
+    case (test)
+      "workload": run_workload();
+      "func72": run_func72();
+      "switch": run_switch();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both_min": run_reset_both_min();
+      "reset_ring_in_commit": run_reset_ring_in_commit();
+      "reset_core_in_frame": run_reset_core_in_frame();
+      "commit_mid_average": run_commit_mid_average();
+      "ring_errors": run_ring_errors();
+      "backpressure": run_backpressure();
+      "framer_limits": run_framer_limits();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+  endtask
+
+  // MAIN
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name))
+      test = name;
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("period_ns=%f", period_a));
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    void'($urandom(seed));
+    phase_b = 1.0 + (seed % 7) * 1.7;
+    rst_n = 0;
+    ring_rst_n = 0;
+    rate_sel = 0;
+    res_ready = 0;
+    ring_din = 0;
+    ring_frame = 0;
+    adc_ref = '0;
+    adc_meas = '0;
+    if (period_a < 5.0 || period_a > 20.0) begin
+      fail($sformatf("+period_ns=%0f is not the smp_a period", period_a));
+      finish_run();
+    end
+    run_selected();
+    finish_run();
+  end
+
+endmodule
