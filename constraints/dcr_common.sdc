@@ -1,0 +1,30 @@
+# FORWARDED CLOCK
+create_generated_clock -name core_clk_out -source [get_pins u_clock_mux/u_test_mux/Y] -master_clock core_clk \
+    -divide_by 1 [get_ports core_clk_out]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {smp_a smp_b ring_clk scan_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X \
+    [get_ports {rst_n rate_sel adc_ref[*] adc_meas[*] res_ready ring_rst_n ring_din ring_frame test_mode scan_en scan_in[*]}]
+set_load 0.050 [get_ports {res_valid res_data[*] core_clk_out ring_dout scan_out[*]}]
+
+# The SRAM pins are characterised up to 0.04 ns only, and no cell of the kit meets that, so the
+# limit is dropped from the flow's copy of their view and held here for the whole design.
+set_max_transition 1.0 [current_design]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its own delays get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# ASYNCHRONOUS INPUTS
+# rate_sel, rst_n and ring_rst_n change at any time and meet only synchronisers and asynchronous
+# clears. Their delay is bounded to 5 ns so that every synchroniser sees an edge within the switch-over
+# margin, and they carry no hold requirement.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports {rate_sel rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rate_sel rst_n ring_rst_n}]
