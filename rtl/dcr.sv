@@ -202,9 +202,9 @@ module dcr #(
   logic        gate_enable_ref;
   logic        gate_enable_meas;
   logic        first_window_ref;
+  logic        first_window_meas;
   logic        write_done_ref;
   logic        write_done_meas;
-  logic        first_window_meas;
   logic        avg_done;
   logic [20:0] avg_offset;
 
@@ -477,7 +477,6 @@ module dcr #(
   );
 
   // BACK END
-  // The interpolators take D over 16 bits, which covers offsets below 32768 samples.
   logic        backend_gate_enable;
   logic        result_valid;
   logic [63:0] result_word;
@@ -490,7 +489,7 @@ module dcr #(
   logic [50:0] magnitude0;
   logic [23:0] phase0;
   logic        delay_valid0;
-  logic [31:0] group_delay0;
+  logic [39:0] group_delay0;
   logic [23:0] peak_phase0;
   logic        lag_valid1;
   logic [3:0]  lag_index1;
@@ -501,7 +500,7 @@ module dcr #(
   logic [50:0] magnitude1;
   logic [23:0] phase1;
   logic        delay_valid1;
-  logic [31:0] group_delay1;
+  logic [39:0] group_delay1;
   logic [23:0] peak_phase1;
 
   dcr_correlator u_corr0 (
@@ -546,7 +545,7 @@ module dcr #(
     .test_enable  (scan_en),
     .gate_enable  (backend_gate_enable),
     .avg_done     (avg_done),
-    .avg_offset   (avg_offset[15:0]),
+    .avg_offset   (avg_offset),
     .vector_valid (vector_valid0),
     .vector_index (vector_index0),
     .magnitude    (magnitude0),
@@ -598,7 +597,7 @@ module dcr #(
     .test_enable  (scan_en),
     .gate_enable  (backend_gate_enable),
     .avg_done     (avg_done),
-    .avg_offset   (avg_offset[15:0]),
+    .avg_offset   (avg_offset),
     .vector_valid (vector_valid1),
     .vector_index (vector_index1),
     .magnitude    (magnitude1),

@@ -61,7 +61,6 @@ module dcr_averager (
   end
 
   // READ WAIT
-  // The old word reaches the read register two edges after the request.
   always_ff @(posedge clk) begin
     wait_first <= request_first;
     wait_index <= request_index;

@@ -19,8 +19,6 @@ module dcr_decimator #(
   logic [2:0]         last_pipe;
   logic [2:0]         emit_pipe;
   logic               dump;
-  logic               sum_valid;
-  logic [24:0]        sum;              // output bits and the rounding bit
 
   // CONTROL PIPELINE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -28,20 +26,17 @@ module dcr_decimator #(
       first_pipe <= '0;
       last_pipe  <= '0;
       emit_pipe  <= '0;
-      sum_valid  <= 1'b0;
       out_valid  <= 1'b0;
     end else if (clear) begin
       first_pipe <= '0;
       last_pipe  <= '0;
       emit_pipe  <= '0;
-      sum_valid  <= 1'b0;
       out_valid  <= 1'b0;
     end else begin
       first_pipe <= {first_pipe[0], block_first};
       last_pipe  <= {last_pipe[1:0], block_last};
       emit_pipe  <= {emit_pipe[1:0], block_emit};
-      sum_valid  <= dump & emit_pipe[2];
-      out_valid  <= sum_valid;
+      out_valid  <= dump & emit_pipe[2];
     end
   end
 
@@ -50,10 +45,13 @@ module dcr_decimator #(
 
   // MULTIPLY-ACCUMULATES
   // MAC k sums block m and its total joins output m + k, so the later MACs hand their totals
-  // down a chain of hold registers, one block per step.
+  // down a chain of hold registers, one block per step. MAC 0 starts each block at 8192, which
+  // is the rounding constant of the output, so the output needs no adder of its own.
   genvar k;
   generate
     for (k = 0; k < MACS; k++) begin : mac
+      localparam logic signed [39:0] START = (k == 0) ? 40'sd8192 : 40'sd0;
+
       logic signed [26:0] low;
       logic signed [25:0] high;
       logic signed [33:0] product;
@@ -65,7 +63,7 @@ module dcr_decimator #(
         low         <= sample * $signed({1'b0, coefficients[16*k +: 8]});
         high        <= sample * $signed(coefficients[16*k+8 +: 8]);
         product     <= (34'(high) <<< 8) + 34'(low);
-        accumulator <= (first_pipe[1] ? 40'sd0 : accumulator) + 40'(product);
+        accumulator <= (first_pipe[1] ? START : accumulator) + 40'(product);
       end
 
       if (k + 1 < MACS) begin : link
@@ -91,9 +89,8 @@ module dcr_decimator #(
   // ROUNDED OUTPUT
   always_ff @(posedge clk) begin
     if (dump) begin
-      sum <= mac[0].total[37:13];
+      out_data <= mac[0].total[37:14];
     end
-    out_data <= sum[24:1] + {23'd0, sum[0]};
   end
 
 endmodule

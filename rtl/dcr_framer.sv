@@ -38,14 +38,12 @@ module dcr_framer #(
   localparam logic [20:0] PERIOD_MIN = 21'd16640;
   localparam logic [20:0] PERIOD_MAX = 21'd1048576;
   localparam logic [21:0] TOLERANCE  = 22'd4;
-  localparam logic [21:0] TIMEOUT    = 22'd5;            // tolerance plus one
 
-  // The stream and the window controls leave three cycles after the framer decides, which
-  // matches the NCO latency from its clear to its sine and cosine registers.
-  localparam int STREAM_DELAY  = 5;
-  localparam int CONTROL_DELAY = 3;
+  // The window controls leave four cycles after the framer's pulses, which matches the NCO
+  // latency from its clear to its sine and cosine registers.
+  localparam int STREAM_DELAY  = 6;
+  localparam int CONTROL_DELAY = 4;
 
-  // Window counts start at the framer's pre-roll pulse, three cycles ahead of the stream.
   localparam logic [13:0] WINDOW_FIRST = 14'(PREROLL + CONTROL_DELAY);
   localparam logic [13:0] WINDOW_LAST  = 14'(PREROLL + CONTROL_DELAY + 8191);
 
@@ -56,11 +54,16 @@ module dcr_framer #(
   logic [21:0] sample_time;            // sample index of this cycle's decision
   logic [12:0] holdoff_ref;
   logic [12:0] holdoff_meas;
+  logic        armed_ref;              // holdoff_ref is zero
+  logic        armed_meas;
   logic        has_event;              // e0 seen
   logic        has_period;             // previous period valid
   logic        previous_good;
   logic [20:0] period_count;           // samples since the last reference event
+  logic        period_in_range;        // period_count within the limits
   logic [21:0] difference;             // period_count minus the previous period
+  logic        difference_close;       // difference within the tolerance
+  logic        difference_timeout;     // difference one past the tolerance
   logic        meas_seen;
   logic [21:0] meas_time;
   logic [8:0]  window_index;
@@ -180,15 +183,17 @@ module dcr_framer #(
   assign idle         = ~measuring | (rate_sel_core != rate_seen);
   assign above_ref    = magnitude_ref >= work_thresh_ref;
   assign above_meas   = magnitude_meas >= work_thresh_meas;
-  assign trigger_ref  = ~idle & (holdoff_ref == 13'd0) & above_ref;
-  assign trigger_meas = ~idle & (holdoff_meas == 13'd0) & above_meas;
+  assign trigger_ref  = ~idle & armed_ref & above_ref;
+  assign trigger_meas = ~idle & armed_meas & above_meas;
 
   // LOCK DECISION
+  // Every count compare is kept in a flag register, so a decision is a few gates behind the
+  // threshold compare.
   assign period_event  = trigger_ref & has_event;
-  assign period_good   = (period_count >= PERIOD_MIN) & (period_count <= PERIOD_MAX) & (meas_seen | trigger_meas);
-  assign period_close  = has_period & ($signed(difference) >= -$signed(TOLERANCE)) & ($signed(difference) <= $signed(TOLERANCE));
+  assign period_good   = period_in_range & (meas_seen | trigger_meas);
+  assign period_close  = has_period & difference_close;
   assign accept        = period_good & period_close;
-  assign timeout       = difference == TIMEOUT;
+  assign timeout       = difference_timeout;
   assign loss          = locked & (idle | timeout | (period_event & ~accept));
   assign restart       = idle | loss;
   assign gain          = ~locked & period_event & accept & previous_good;
@@ -203,6 +208,8 @@ module dcr_framer #(
       locked        <= 1'b0;
       holdoff_ref   <= '0;
       holdoff_meas  <= '0;
+      armed_ref     <= 1'b1;
+      armed_meas    <= 1'b1;
       has_event     <= 1'b0;
       has_period    <= 1'b0;
       previous_good <= 1'b0;
@@ -213,6 +220,8 @@ module dcr_framer #(
       locked        <= 1'b0;
       holdoff_ref   <= '0;
       holdoff_meas  <= '0;
+      armed_ref     <= 1'b1;
+      armed_meas    <= 1'b1;
       has_event     <= 1'b0;
       has_period    <= 1'b0;
       previous_good <= 1'b0;
@@ -226,14 +235,18 @@ module dcr_framer #(
 
       if (trigger_ref) begin
         holdoff_ref <= HOLDOFF;
-      end else if (holdoff_ref != 13'd0) begin
+        armed_ref   <= 1'b0;
+      end else if (!armed_ref) begin
         holdoff_ref <= holdoff_ref - 13'd1;
+        armed_ref   <= holdoff_ref == 13'd1;
       end
 
       if (trigger_meas) begin
         holdoff_meas <= HOLDOFF;
-      end else if (holdoff_meas != 13'd0) begin
+        armed_meas   <= 1'b0;
+      end else if (!armed_meas) begin
         holdoff_meas <= holdoff_meas - 13'd1;
+        armed_meas   <= holdoff_meas == 13'd1;
       end
 
       if (trigger_ref) begin
@@ -260,20 +273,38 @@ module dcr_framer #(
   end
 
   // PERIOD COUNTERS
+  // The flags follow their counts by equality, because the counts step by one between events.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      period_count <= '0;
-      difference   <= '0;
-      meas_time    <= '0;
+      period_count       <= '0;
+      period_in_range    <= 1'b0;
+      difference         <= '0;
+      difference_close   <= 1'b1;
+      difference_timeout <= 1'b0;
+      meas_time          <= '0;
     end else begin
       if (trigger_ref) begin
-        period_count <= 21'd1;
-        difference   <= 22'd1 - {1'b0, period_count};
+        period_count       <= 21'd1;
+        period_in_range    <= 1'b0;
+        difference         <= 22'd1 - {1'b0, period_count};
+        difference_close   <= period_count <= 21'd5;
+        difference_timeout <= 1'b0;
       end else begin
         if (period_count != '1) begin
           period_count <= period_count + 21'd1;
+          if (period_count == PERIOD_MIN - 21'd1) begin
+            period_in_range <= 1'b1;
+          end else if (period_count == PERIOD_MAX) begin
+            period_in_range <= 1'b0;
+          end
         end
         difference <= difference + 22'd1;
+        if (difference == -(TOLERANCE + 22'd1)) begin
+          difference_close <= 1'b1;
+        end else if (difference == TOLERANCE) begin
+          difference_close <= 1'b0;
+        end
+        difference_timeout <= difference == TOLERANCE;
       end
 
       if (trigger_meas) begin

@@ -5,13 +5,13 @@ module dcr_interpolator (
   input  logic        test_enable,
   input  logic        gate_enable,
   input  logic        avg_done,
-  input  logic [15:0] avg_offset,
+  input  logic [20:0] avg_offset,
   input  logic        vector_valid,
   input  logic [3:0]  vector_index,
   input  logic [50:0] magnitude,
   input  logic [23:0] phase,
   output logic        delay_valid,
-  output logic [31:0] group_delay,
+  output logic [39:0] group_delay,
   output logic [23:0] peak_phase
 );
 
@@ -30,7 +30,7 @@ module dcr_interpolator (
 
   logic        gated_clk;
 
-  logic [11:0] offset;         // D / 16
+  logic [16:0] offset;         // D / 16
   logic [3:0]  peak_index;
   logic        need_next;      // peak found, its right neighbour not yet seen
   logic [53:0] register_a;     // left neighbour, numerator, remainder
@@ -64,7 +64,7 @@ module dcr_interpolator (
   logic        numerator_negative;
   logic        finish;
   logic [15:0] quotient;
-  logic [15:0] lag_base;
+  logic [17:0] lag_base;
   logic [16:0] fraction;
 
   // CLOCK GATE
@@ -160,7 +160,7 @@ module dcr_interpolator (
       quotient           <= '0;
       delay_valid        <= 1'b0;
     end else if (avg_done) begin
-      offset      <= avg_offset[15:4];
+      offset      <= avg_offset[20:4];
       fetching    <= 1'b0;
       add_valid   <= 1'b0;
       compared    <= 1'b0;
@@ -278,7 +278,7 @@ module dcr_interpolator (
 
   // GROUP DELAY
   // A positive numerator moves the peak left, so the fraction takes the sign of c - a.
-  assign lag_base = {{4{offset[11]}}, offset} + {{12{~peak_index[3]}}, ~peak_index[3], peak_index[2:0]};
+  assign lag_base = {offset[16], offset} + {{14{~peak_index[3]}}, ~peak_index[3], peak_index[2:0]};
 
   always_comb begin
     if (peak_index == 4'd0 || peak_index == 4'd15) begin
@@ -292,7 +292,7 @@ module dcr_interpolator (
 
   always_ff @(posedge gated_clk) begin
     if (finish) begin
-      group_delay <= {lag_base, 16'd0} + {{15{fraction[16]}}, fraction};
+      group_delay <= {{6{lag_base[17]}}, lag_base, 16'd0} + {{23{fraction[16]}}, fraction};
     end
   end
 

@@ -11,6 +11,7 @@ module dcr_nco (
   logic [31:0] phase;
   logic [7:0]  sine_index;
   logic [7:0]  cosine_index;
+  logic [1:0]  quadrant;
   logic [14:0] sine_value;
   logic [14:0] cosine_value;
   logic [14:0] sine_magnitude;
@@ -31,7 +32,11 @@ module dcr_nco (
 
   // QUADRANT
   // Odd quadrants read the table backwards, and cosine always reads the mirror of sine.
-  assign sine_index   = phase[30] ? ~phase[29:22] : phase[29:22];
+  always_ff @(posedge clk) begin
+    sine_index <= phase[30] ? ~phase[29:22] : phase[29:22];
+    quadrant   <= phase[31:30];
+  end
+
   assign cosine_index = ~sine_index;
 
   dcr_sine_table u_sine_table (
@@ -48,8 +53,8 @@ module dcr_nco (
   always_ff @(posedge clk) begin
     sine_magnitude   <= sine_value;
     cosine_magnitude <= cosine_value;
-    sine_negative    <= phase[31];
-    cosine_negative  <= phase[31] ^ phase[30];
+    sine_negative    <= quadrant[1];
+    cosine_negative  <= quadrant[1] ^ quadrant[0];
   end
 
   // SIGN

@@ -10,10 +10,10 @@ module dcr_solver (
   input  logic [31:0] disp_coef,
   input  logic [31:0] refract_init,
   input  logic        delay_valid0,
-  input  logic [31:0] group_delay0,
+  input  logic [39:0] group_delay0,
   input  logic [23:0] peak_phase0,
   input  logic        delay_valid1,
-  input  logic [31:0] group_delay1,
+  input  logic [39:0] group_delay1,
   input  logic [23:0] peak_phase1,
   output logic        backend_gate_enable,
   output logic        result_valid,
@@ -38,13 +38,13 @@ module dcr_solver (
   localparam logic [5:0] BAND_KEEP      = 6'd2;   // T = phi * K >> 24, opd = G
   localparam logic [5:0] BAND_ABSOLUTE  = 6'd3;   // |G|
   localparam logic [5:0] BAND_DIVIDEND  = 6'd4;   // acc, low = |G| * 65536, opd = K
-  localparam logic [5:0] BAND_CYCLES    = 6'd5;   // |G| * 65536 / K in 32 divide steps
+  localparam logic [5:0] BAND_CYCLES    = 6'd5;   // |G| * 65536 / K in 36 divide steps
   localparam logic [5:0] BAND_QUOTIENT  = 6'd6;   // opd = |q|
   localparam logic [5:0] BAND_SIGN      = 6'd7;   // q
   localparam logic [5:0] BAND_PHASE     = 6'd8;   // opd = (phi >> 8) - 32768
   localparam logic [5:0] BAND_WRAP      = 6'd9;   // q - (phi >> 8) + 32768
   localparam logic [5:0] BAND_ORDER     = 6'd10;  // low = M, acc = phi * K >> 24, opd = K
-  localparam logic [5:0] BAND_REFINE    = 6'd11;  // T = M * K + (phi * K >> 24) in 9 Booth steps
+  localparam logic [5:0] BAND_REFINE    = 6'd11;  // T = M * K + (phi * K >> 24) in 11 Booth steps
   localparam logic [5:0] BAND_END       = 6'd12;  // keep T, next band
   localparam logic [5:0] PATH_START     = 6'd13;  // low = S, opd = T0
   localparam logic [5:0] PATH_PRODUCT   = 6'd14;  // S * T0 in 17 Booth steps
@@ -104,7 +104,7 @@ module dcr_solver (
 
   logic [31:0] selected_period;
   logic [23:0] selected_phase;
-  logic [31:0] selected_delay;
+  logic [39:0] selected_delay;
   logic [31:0] selected_refined;   // phi * K >> 24 of the band
 
   logic [2:0]  booth_bits;
@@ -172,11 +172,11 @@ module dcr_solver (
       BAND_ABSOLUTE, BAND_SIGN: begin
         kind         = ADD;
         steps        = 6'd1;
-        add_subtract = selected_delay[31];
+        add_subtract = selected_delay[39];
       end
       BAND_CYCLES: begin
         kind  = DIV;
-        steps = 6'd32;
+        steps = 6'd36;
       end
       BAND_WRAP, DIFFERENCE: begin
         kind  = ADD;
@@ -184,7 +184,7 @@ module dcr_solver (
       end
       BAND_REFINE: begin
         kind  = MUL;
-        steps = 6'd9;
+        steps = 6'd11;
       end
       PATH_PRODUCT, SHIFT_PRODUCT, DISPERSION: begin
         kind  = MUL;
@@ -403,23 +403,25 @@ module dcr_solver (
         end
         BAND_KEEP: begin
           acc <= '0;
-          opd <= {{17{selected_delay[31]}}, selected_delay};
+          opd <= {{9{selected_delay[39]}}, selected_delay};
         end
+        // The divide takes |G| below 2^36, about sixteen times the largest delay an interpolator
+        // forms from a 21-bit offset, so bits 39:36 of |G| are left out.
         BAND_DIVIDEND: begin
-          acc <= {34'd0, acc[31:16]};
-          low <= {acc[15:0], 32'd0};
+          acc <= {34'd0, acc[35:20]};
+          low <= {acc[19:0], 28'd0};
           opd <= {17'd0, selected_period};
         end
         BAND_QUOTIENT: begin
           acc <= '0;
-          opd <= {17'd0, low[31:0]};
+          opd <= {13'd0, low[35:0]};
         end
         BAND_PHASE: begin
           opd <= {{34{~selected_phase[23]}}, selected_phase[22:8]};
         end
         BAND_ORDER: begin
           acc            <= {18'd0, selected_refined};
-          low            <= {30'd0, acc[33:16]};
+          low            <= {26'd0, acc[37:16]};
           opd            <= {17'd0, selected_period};
           booth_previous <= 1'b0;
         end
@@ -475,7 +477,7 @@ module dcr_solver (
     if (running && kind == MOVE && pc == BAND_KEEP && !band) begin
       refined0 <= {16'd0, acc[29:0], low[47:46]};
     end else if (running && kind == MOVE && pc == BAND_END && !band) begin
-      refined0 <= {acc[29:0], low[47:30]};
+      refined0 <= {acc[25:0], low[47:26]};
     end else if (running && kind == MOVE && pc == DISPERSION_END) begin
       refined0 <= dispersion_product[63:16];
     end
@@ -485,7 +487,7 @@ module dcr_solver (
     if (running && kind == MOVE && pc == BAND_KEEP && band) begin
       refined1 <= {16'd0, acc[29:0], low[47:46]};
     end else if (running && kind == MOVE && pc == BAND_END && band) begin
-      refined1 <= {acc[29:0], low[47:30]};
+      refined1 <= {acc[25:0], low[47:26]};
     end else if (running && kind == MOVE && pc == DISPERSION_END) begin
       refined1 <= {32'd0, dispersion_product[15:0]};
     end
