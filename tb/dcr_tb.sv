@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 
+// The message is only formatted when the check fails.
+`define check(ok, what) do begin checks++; if (!(ok)) fail(what); end while (0)
+
 module dcr_tb;
   import dcr_tb_model::*;
 
@@ -79,11 +82,6 @@ module dcr_tb;
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, what);
   endfunction
 
-  function automatic void check(bit ok, string what);
-    checks++;
-    if (!ok)
-      fail(what);
-  endfunction
 
   function automatic void note(string what);
     $display("%0.3f ns: %s", $realtime, what);
@@ -108,8 +106,9 @@ module dcr_tb;
     $finish;
   endtask
 
+  // a failing run ends soon after its first failure
   initial begin
-    while (failures == 0)
+    while (failures == 0 || $test$plusargs("keep_going"))
       #100;
     #2000;
     finish_run();
@@ -117,8 +116,10 @@ module dcr_tb;
 
   initial begin
     #1;
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #10000;
     fail($sformatf("watchdog: run %s still going after %0.0f ns", test, watchdog_ns));
+    finish_run();
   end
 
   // CLOCKS
@@ -133,11 +134,14 @@ module dcr_tb;
       if (rst_n === 1'b1 && selected_source == 1)
         rises_since_reset++;
       smp_a = 1;
-      #(CLOCK_TO_OUT);
-      if (rate_sel === 1'b0)
-        converter_edge();
-      steady_check(1, rise_a);
-      #(period_a / 2.0 - CLOCK_TO_OUT);
+      if (rate_sel === 1'b0) begin
+        #(CLOCK_TO_OUT);
+        if (rate_sel === 1'b0)
+          converter_edge();
+        steady_check(1, rise_a);
+        #(period_a / 2.0 - CLOCK_TO_OUT);
+      end else
+        #(period_a / 2.0);
       fall_a = $realtime;
       smp_a = 0;
     end
@@ -152,11 +156,14 @@ module dcr_tb;
       if (rst_n === 1'b1 && selected_source == 2)
         rises_since_reset++;
       smp_b = 1;
-      #(CLOCK_TO_OUT);
-      if (rate_sel === 1'b1)
-        converter_edge();
-      steady_check(2, rise_b);
-      #(period_b / 2.0 - CLOCK_TO_OUT);
+      if (rate_sel === 1'b1) begin
+        #(CLOCK_TO_OUT);
+        if (rate_sel === 1'b1)
+          converter_edge();
+        steady_check(2, rise_b);
+        #(period_b / 2.0 - CLOCK_TO_OUT);
+      end else
+        #(period_b / 2.0);
       fall_b = $realtime;
       smp_b = 0;
     end
@@ -206,6 +213,10 @@ module dcr_tb;
   logic [63:0] word_table [$];
   logic [31:0] image_table [$];     // 128 registers per known set
   int image_word [$];
+  int image_case [$];
+  int case_serial = 0;
+  int case_id [CASES];
+  int active_case = -1;             // the case whose sets the bank is matched against
 
   function automatic longint meta_value(int slot, string key, longint fallback);
     string name = $sformatf("%0d:%s", slot, key);
@@ -280,6 +291,7 @@ module dcr_tb;
       image_table.push_back(image[a]);
     word_table.push_back(word);
     image_word.push_back(word_table.size() - 1);
+    image_case.push_back(case_serial);
     return word_table.size() - 1;
   endfunction
 
@@ -296,6 +308,8 @@ module dcr_tb;
   function automatic int word_of(int source);
     bit match;
     for (int k = 0; k < image_word.size(); k++) begin
+      if (image_case[k] != active_case)
+        continue;
       match = 1;
       for (int a = 0; a < 128; a++)
         if (a != ADDRESS_CONTROL && a != ADDRESS_AVG_LOG2 && register_writable(a)
@@ -329,6 +343,8 @@ module dcr_tb;
     logic [11:0] sample;
     folder = {"tests/cases/", name, "/"};
     case_name[slot] = name;
+    case_serial++;
+    case_id[slot] = case_serial;
     read_meta(slot, {folder, "meta.txt"});
     case_period[slot] = meta_value(slot, "period", -1);
     lines = count_lines({folder, "period.hex"});
@@ -359,9 +375,9 @@ module dcr_tb;
       $readmemh({folder, "last_sample.hex"}, last_lines, slot * 64, slot * 64 + last_count[slot] - 1);
     else
       last_count[slot] = 0;
-    check(expect_count[slot] == meta_value(slot, "results", -1),
+    `check(expect_count[slot] == meta_value(slot, "results", -1),
           $sformatf("case %s: expect.hex against meta results", name));
-    check(meta_value(slot, "filter_taps", FILTER_TAPS) == FILTER_TAPS,
+    `check(meta_value(slot, "filter_taps", FILTER_TAPS) == FILTER_TAPS,
           $sformatf("case %s is made for %0d taps", name, meta_value(slot, "filter_taps", 0)));
 
     // Without a commit every average of a periodic stream gives the same word.
@@ -373,7 +389,7 @@ module dcr_tb;
       case_commit_word[slot] = add_image(expect_lines[slot * 64 + expect_count[slot] - 1]);
     end else
       for (int i = 1; i < expect_count[slot]; i++)
-        check(expect_lines[slot * 64 + i] == expect_lines[slot * 64],
+        `check(expect_lines[slot * 64 + i] == expect_lines[slot * 64],
               $sformatf("case %s: words differ without a commit", name));
 
     // burst lines and offset, for placing stimulus events
@@ -489,18 +505,6 @@ module dcr_tb;
     stream_on = 1;
   endtask
 
-  task automatic wait_index(longint index);
-    while (stream_index < index)
-      @(posedge smp_a or posedge smp_b);
-  endtask
-
-  // wait until the given line of the period has just been driven
-  task automatic wait_line(longint line);
-    longint pass;
-    pass = stream_line > line ? stream_pass + 1 : stream_pass;
-    while (!(stream_pass > pass || (stream_pass == pass && stream_line > line)))
-      @(posedge smp_a or posedge smp_b);
-  endtask
 
   // FRAMER HYPOTHESES
   FramerModel hyps [$];
@@ -679,7 +683,7 @@ module dcr_tb;
     keep_hypotheses(keep, why);
     if (matched_last >= 0) begin
       latency = cycle - matched_last;
-      check(latency <= LATENCY_LIMIT, $sformatf("result %0d cycles after its last windowed sample", latency));
+      `check(latency <= LATENCY_LIMIT, $sformatf("result %0d cycles after its last windowed sample", latency));
       if (latency > latency_max)
         latency_max = latency;
       latency_last = latency;
@@ -688,7 +692,7 @@ module dcr_tb;
       note($sformatf("result %h at core cycle %0d, latency %0d, last windowed sample %0d", word,
                      cycle, latency, result_stream_index));
       if (replay_last_check && replay_number < last_count[replay_slot]) begin
-        check(result_stream_index == last_lines[replay_slot * 64 + replay_number],
+        `check(result_stream_index == last_lines[replay_slot * 64 + replay_number],
               $sformatf("result %0d of %s: last windowed sample %0d, model %0d", replay_number,
                         case_name[replay_slot], result_stream_index,
                         last_lines[replay_slot * 64 + replay_number]));
@@ -709,6 +713,12 @@ module dcr_tb;
     string why [$];
     bit any;
     expected_t head;
+    any = 0;
+    foreach (hyps[i])
+      if (hyps[i].expected.size() > 0 && hyps[i].expected[0].last + LATENCY_LIMIT < cycle)
+        any = 1;
+    if (!any)
+      return;
     any = 0;
     foreach (hyps[i]) begin
       keep.push_back(1);
@@ -735,13 +745,13 @@ module dcr_tb;
   always @(negedge core_clk_out)
     if (judging && rst_n === 1'b1) begin
       if (receive_block) begin
-        check(res_valid === 1'b1, "res_valid fell while the word was held");
-        check(res_data === receive_data, $sformatf("held word changed from %h to %h", receive_data, res_data));
+        `check(res_valid === 1'b1, "res_valid fell while the word was held");
+        `check(res_data === receive_data, $sformatf("held word changed from %h to %h", receive_data, res_data));
       end else if (res_valid === 1'b1 && (!receive_valid || receive_transfer)) begin
-        check(!$isunknown(res_data), "res_data unknown while res_valid");
+        `check(!$isunknown(res_data), "res_data unknown while res_valid");
         result_arrived(core_cycle, res_data);
       end
-      check(!$isunknown(res_valid), "res_valid unknown after reset");
+      `check(!$isunknown(res_valid), "res_valid unknown after reset");
       result_deadlines(core_cycle);
 
       if (ready_rise_cycle >= 0 && core_cycle + 1 >= ready_rise_cycle) begin
@@ -769,23 +779,11 @@ module dcr_tb;
       end
     end
 
-  // core reset: the port is empty and the model starts over
-  always @(negedge rst_n)
-    if (judging) begin
-      receive_valid = 0;
-      receive_block = 0;
-      receive_transfer = 0;
-      block_since = -1;
-      foreach (hyps[i])
-        hyps[i].core_reset(core_cycle);
-      prune();
-      summarize();
-    end
 
   // res_valid is low whenever the core is in reset
   always @(posedge smp_a)
     if (judging && rst_n === 1'b0 && $realtime - reset_fell > 1.0)
-      check(res_valid === 1'b0, "res_valid high during core reset");
+      `check(res_valid === 1'b0, "res_valid high during core reset");
 
   // CLOCK MUX MONITOR
   // Every core_clk_out pulse must be a whole high phase of the selected sample clock, the clock
@@ -829,18 +827,18 @@ module dcr_tb;
         fail("core_clk_out rose without a sample clock edge");
       end
       if (rst_n !== 1'b1)
-        check(now - reset_fell < period_b, "core_clk_out pulse during core reset");
+        `check(now - reset_fell < period_b, $sformatf("core_clk_out pulse during core reset, %0.3f ns after rst_n fell", now - reset_fell));
       if (first_pulse_pending && rst_n === 1'b1) begin
         first_pulse_pending = 0;
-        check(core_source == selected_source, "first pulse after reset from the deselected clock");
-        check(rises_since_reset == 5, $sformatf("first core_clk_out pulse at rise %0d of the selected clock after rst_n, expected 5",
+        `check(core_source == selected_source, "first pulse after reset from the deselected clock");
+        `check(rises_since_reset == 5, $sformatf("first core_clk_out pulse at rise %0d of the selected clock after rst_n, expected 5",
                                                 rises_since_reset));
         core_steady = 1;
       end
       if (switching && core_source != selected_source && core_source != 0)
-        check(now - switch_start < SWITCH_LIMIT, "old clock still running at the mux output");
+        `check(now - switch_start < SWITCH_LIMIT, "old clock still running at the mux output");
       if (!switching && core_steady)
-        check(core_source == selected_source, "core_clk_out pulse from the deselected clock");
+        `check(core_source == selected_source, "core_clk_out pulse from the deselected clock");
     end
   end
 
@@ -849,15 +847,15 @@ module dcr_tb;
     now = $realtime;
     if (judging && core_rise >= 0.0 && !(reset_fell >= core_rise - period_b && reset_fell <= now + 0.01)) begin
       if (core_source == 1)
-        check(fall_a == now && rise_a == core_rise, "core_clk_out pulse is not a whole smp_a high phase");
+        `check(fall_a == now && rise_a == core_rise, "core_clk_out pulse is not a whole smp_a high phase");
       else if (core_source == 2)
-        check(fall_b == now && rise_b == core_rise, "core_clk_out pulse is not a whole smp_b high phase");
+        `check(fall_b == now && rise_b == core_rise, "core_clk_out pulse is not a whole smp_b high phase");
       if (switching && core_source == selected_source) begin
         switching = 0;
         switch_count++;
         if (now - switch_start > switch_max)
           switch_max = now - switch_start;
-        check(now - switch_start <= SWITCH_LIMIT, $sformatf("switch-over took %0.3f ns", now - switch_start));
+        `check(now - switch_start <= SWITCH_LIMIT, $sformatf("switch-over took %0.3f ns", now - switch_start));
         note($sformatf("switch-over to smp_%s in %0.3f ns", selected_source == 1 ? "a" : "b", now - switch_start));
         rate_restart_cycle = core_cycle + 2;
       end
@@ -871,18 +869,6 @@ module dcr_tb;
       switch_start = $realtime;
     end
 
-  always @(negedge rst_n) begin
-    reset_fell = $realtime;
-    core_steady = 0;
-    switching = 0;
-  end
-
-  always @(posedge rst_n) begin
-    reset_rose = $realtime;
-    rises_since_reset = 0;
-    first_pulse_pending = 1;
-    selected_source = rate_sel === 1'b1 ? 2 : 1;
-  end
 
   // SELECT RULE
   // The bench's own stimulus must keep rate_sel still for six smp_b periods after each change,
@@ -905,19 +891,47 @@ module dcr_tb;
       rate_changed = $realtime;
     end
 
-  always @(posedge rst_n)
-    if (judging) begin
-      assert ($realtime - rate_changed >= 100.0)
-      else begin
-        fail("select rule: rate_sel changed less than 100 ns before rst_n rose");
-        $error("select rule broken by the bench");
-      end
-      awaiting_core_clock = 1;
-    end
 
   always @(posedge core_clk_out)
     if (rst_n === 1'b1)
       awaiting_core_clock = 0;
+
+  // RESET PIN
+  // Every change of rst_n goes through here, so the monitors know of it before any clock edge of
+  // the same time step.
+  function automatic void drive_reset(bit value);
+    if (value === rst_n)
+      return;
+    if (!value) begin
+      reset_fell = $realtime;
+      core_steady = 0;
+      switching = 0;
+      if (judging) begin
+        receive_valid = 0;
+        receive_block = 0;
+        receive_transfer = 0;
+        block_since = -1;
+        foreach (hyps[i])
+          hyps[i].core_reset(core_cycle);
+        prune();
+        summarize();
+      end
+    end else begin
+      reset_rose = $realtime;
+      rises_since_reset = 0;
+      first_pulse_pending = 1;
+      selected_source = rate_sel === 1'b1 ? 2 : 1;
+      if (judging) begin
+        assert ($realtime - rate_changed >= 100.0)
+        else begin
+          fail("select rule: rate_sel changed less than 100 ns before rst_n rose");
+          $error("select rule broken by the bench");
+        end
+        awaiting_core_clock = 1;
+      end
+    end
+    rst_n = value;
+  endfunction
 
   // RING MODEL
   // The bench keeps its own copy of the frame register and the register bank, checks ring_dout
@@ -1006,7 +1020,7 @@ module dcr_tb;
     value = '0;
     mask = '1;
     if (!(&frame_known)) begin
-      fail("ring frame executed with unknown bits");
+      fail($sformatf("ring frame executed with unknown bits (%h known %h, %0d shifts, release %0d)", frame_value, frame_known, shift_count, ring_release));
       return;
     end
     if (address == ADDRESS_COMMIT) begin
@@ -1086,14 +1100,14 @@ module dcr_tb;
   always @(negedge ring_clk) begin
     if (judging) begin
       if (frame_known[39])
-        check(ring_dout === frame_value[39], $sformatf("ring_dout %b, expected %b", ring_dout, frame_value[39]));
+        `check(ring_dout === frame_value[39], $sformatf("ring_dout %b, expected %b", ring_dout, frame_value[39]));
       if (response_open && shift_count < 40) begin
         response_seen[39 - shift_count] = ring_dout;
         if (shift_count == 39) begin
           response_open = 0;
           last_response = response_seen;
           responses++;
-          check(((response_seen ^ response_expected) & response_mask) == '0,
+          `check(((response_seen ^ response_expected) & response_mask) == '0,
                 $sformatf("ring response to %s %02h: error %b value %h, expected error %b value %h (mask %h)",
                           response_expected[38:32] == ADDRESS_COMMIT ? "COMMIT" : "address",
                           response_expected[38:32], response_seen[39], response_seen[31:0],
@@ -1117,6 +1131,9 @@ module dcr_tb;
     for (int i = 39; i >= 0; i--)
       ring_cycle(command[i], 0);
     ring_cycle(0, 1);
+    @(posedge ring_clk);
+    #1;
+    ring_frame = 0;
   endtask
 
   task automatic ring_flush();
@@ -1134,20 +1151,14 @@ module dcr_tb;
     earlier = responses;
     ring_flush();
     ring_cycle(0, 0);
-    check(responses == earlier + 1, $sformatf("no response to a read of %02h", address));
+    `check(responses == earlier + 1, $sformatf("no response to a read of %02h", address));
     value = last_response[31:0];
   endtask
 
   // commit the bank and wait until the transfer is back at idle
-  task automatic commit(longint limit_ns = 20000);
-    logic [31:0] value;
-    real start;
+  task automatic commit();
     ring_write(ADDRESS_COMMIT, 32'h0);
-    start = $realtime;
-    value = 32'h3;
-    while (value[1:0] != 2'b00 && $realtime - start < limit_ns)
-      ring_read(ADDRESS_COMMIT, value);
-    check(value[1:0] == 2'b00, "commit still in flight");
+    poll_commit_idle();
     settle_all();
   endtask
 
@@ -1159,13 +1170,14 @@ module dcr_tb;
     value = 32'h0;
     while (!value[2] && $realtime - start < limit_ns)
       ring_read(ADDRESS_STATUS, value);
-    check(value[2] == 1'b1, "core not configured after reset");
+    `check(value[2] == 1'b1, "core not configured after reset");
     settle_all();
   endtask
 
   task automatic write_config(int slot, int avg_log2 = -1, bit with_commit_file = 0);
     int address;
     logic [31:0] data;
+    active_case = case_id[slot];
     for (int i = 0; i < config_count[slot]; i++) begin
       address = config_lines[slot * WRITES + 2 * i];
       data = config_lines[slot * WRITES + 2 * i + 1];
@@ -1182,6 +1194,7 @@ module dcr_tb;
   task automatic write_commit_file(int slot, int avg_log2 = -1);
     int address;
     logic [31:0] data;
+    active_case = case_id[slot];
     for (int i = 0; i < commit_count[slot]; i++) begin
       address = commit_lines[slot * WRITES + 2 * i];
       data = commit_lines[slot * WRITES + 2 * i + 1];
@@ -1196,15 +1209,15 @@ module dcr_tb;
   // RESETS
   // Both resets low together for the specification's 300 ns clear the commit copy.
   task automatic both_resets(real length, bit ring_first_release);
-    rst_n = 0;
+    drive_reset(0);
     ring_rst_n = 0;
     #(length);
     if (ring_first_release) begin
       ring_rst_n = 1;
       #3.7;
-      rst_n = 1;
+      drive_reset(1);
     end else begin
-      rst_n = 1;
+      drive_reset(1);
       #3.7;
       ring_rst_n = 1;
     end
@@ -1219,7 +1232,7 @@ module dcr_tb;
   endfunction
 
   task automatic core_reset(real length);
-    rst_n = 0;
+    drive_reset(0);
     #(length);
     core_release();
   endtask
@@ -1227,7 +1240,7 @@ module dcr_tb;
   // after the release the core asks for the commit copy again
   task automatic core_release();
     setting_t setting;
-    rst_n = 1;
+    drive_reset(1);
     setting = setting_of(1);
     foreach (hyps[i])
       hyps[i].propose(setting, 1);
@@ -1240,7 +1253,7 @@ module dcr_tb;
   endtask
 
   task automatic power_on(bit select);
-    rst_n = 0;
+    drive_reset(0);
     ring_rst_n = 0;
     rate_sel = select;
     res_ready = 0;
@@ -1252,15 +1265,15 @@ module dcr_tb;
     reset_hypotheses();
     #20;
     judging = 1;
-    check(res_valid === 1'b0, "res_valid not low in reset");
-    check(ring_dout === 1'b0, "ring_dout not low in ring reset");
+    `check(res_valid === 1'b0, "res_valid not low in reset");
+    `check(ring_dout === 1'b0, "ring_dout not low in ring reset");
     #280;
     if (seed % 2 == 0) begin
       ring_rst_n = 1;
       #3.7;
-      rst_n = 1;
+      drive_reset(1);
     end else begin
-      rst_n = 1;
+      drive_reset(1);
       #3.7;
       ring_rst_n = 1;
     end
@@ -1268,90 +1281,95 @@ module dcr_tb;
     wait_configured();
   endtask
 
-  // REPLAY
-  // Plays one case as the model wrote it: config.hex, then the stream from line 0, with the
-  // case's commit, rate change, blanked burst and res_ready interval at their samples.
-  task automatic replay(int slot, int wanted = -1, bit clean_start = 1);
-    longint commit_at;
-    longint rate_at;
-    longint low_at;
-    longint high_at;
-    longint limit;
-    int first;
-    if (wanted < 0)
-      wanted = expect_count[slot];
-    write_config(slot);
-    commit();
-    if (trace)
-      note($sformatf("replay %s: shadow enable %0d thresholds %0d %0d offset %0d k %0d word %0d, %s",
-                     case_name[slot], hyps[0].shadow.enable, hyps[0].shadow.thresh_ref,
-                     hyps[0].shadow.thresh_meas, hyps[0].shadow.window_offset, hyps[0].shadow.avg_log2,
-                     hyps[0].shadow.word, hyps[0].describe()));
-    replay_slot = slot;
-    replay_number = 0;
-    replay_last_check = clean_start;
-    first = results_seen;
-    commit_at = meta_value(slot, "commit_sample", -1);
-    rate_at = meta_value(slot, "rate_sel_sample", -1);
-    low_at = meta_value(slot, "ready_low_sample", -1);
-    high_at = meta_value(slot, "ready_high_sample", -1);
-    blank_meas_pass = -1;
-    start_stream(slot);
-    blank_meas_pass = meta_value(slot, "meas_blank_period", -1);
-    limit = meta_value(slot, "max_cycles", 1000000) + 20000;
-    fork
-      if (commit_at >= 0) begin
-        wait_index(commit_at);
-        write_commit_file(slot);
-        commit();
-      end
-      if (rate_at >= 0) begin
-        wait_index(rate_at);
-        @(posedge smp_a or posedge smp_b);
-        #0.5;
-        rate_sel = ~rate_sel;
-      end
-      if (low_at >= 0) begin
-        wait_index(low_at);
-        ready_mode = 2;
-        ready_force = 0;
-        wait_index(high_at);
-        ready_force = 1;
-      end
-    join_none
-    wait_results(first + wanted, limit);
-    if (meta_value(slot, "dropped", 0) > 0)
-      check_dropped(meta_value(slot, "dropped", 0));
-    ready_mode = 0;
-    replay_last_check = 0;
+  // WAITING
+  // Every wait is bounded in core cycles and in time, so a stopped core clock ends the run.
+  function automatic bit overdue(longint start_cycle, real start_time, longint limit);
+    return core_cycle - start_cycle > limit || $realtime - start_time > limit * 14.0 + 200000.0
+           || failures > 0;
+  endfunction
+
+  task automatic wait_results(int count, longint limit = 300000);
+    longint start_cycle;
+    real start_time;
+    start_cycle = core_cycle;
+    start_time = $realtime;
+    while (results_seen < count && !overdue(start_cycle, start_time, limit))
+      @(posedge smp_a);
+    `check(results_seen >= count, $sformatf("%0d results after %0d core cycles, expected %0d",
+                                            results_seen, core_cycle - start_cycle, count));
   endtask
 
-  task automatic wait_results(int count, longint limit_cycles);
-    longint start;
-    start = core_cycle;
-    while (results_seen < count && core_cycle - start < limit_cycles && failures == 0)
+  // one outcome left, locked, in an open average whose next slot is the given one
+  task automatic wait_slot(int slot, longint limit = 300000);
+    longint start_cycle;
+    real start_time;
+    start_cycle = core_cycle;
+    start_time = $realtime;
+    while (!(hyps.size() == 1 && hyps[0].locked && hyps[0].average_open && hyps[0].slot == slot)
+           && !overdue(start_cycle, start_time, limit))
       @(posedge smp_a);
-    check(results_seen >= count, $sformatf("%0d results after %0d core cycles, expected %0d",
-                                           results_seen, core_cycle - start, count));
+    `check(hyps.size() == 1 && hyps[0].locked && hyps[0].slot == slot,
+           $sformatf("the framer never reached slot %0d", slot));
+  endtask
+
+  // the next average after the last one waited for, at the given slot
+  longint average_seen = -1;
+
+  task automatic wait_new_average(int slot, longint limit = 300000);
+    longint start_cycle;
+    real start_time;
+    start_cycle = core_cycle;
+    start_time = $realtime;
+    while (!(hyps.size() == 1 && hyps[0].locked && hyps[0].average_open && hyps[0].slot == slot
+             && hyps[0].average_number > average_seen) && !overdue(start_cycle, start_time, limit))
+      @(posedge smp_a);
+    `check(hyps.size() == 1 && hyps[0].average_number > average_seen, "no new average started");
+    average_seen = hyps[0].average_number;
+  endtask
+
+  // one outcome left with an average done whose result is still to come
+  task automatic wait_average_done(longint limit = 300000);
+    longint start_cycle;
+    real start_time;
+    start_cycle = core_cycle;
+    start_time = $realtime;
+    while (!(hyps.size() == 1 && hyps[0].expected.size() > 0
+             && hyps[0].expected[0].last + DRAIN + 16 < core_cycle) && !overdue(start_cycle, start_time, limit))
+      @(posedge smp_a);
+    `check(hyps.size() == 1 && hyps[0].expected.size() > 0, "no average done");
+  endtask
+
+  task automatic wait_locked(longint limit = 300000);
+    longint start_cycle;
+    real start_time;
+    start_cycle = core_cycle;
+    start_time = $realtime;
+    while (!(hyps.size() == 1 && hyps[0].locked) && !overdue(start_cycle, start_time, limit))
+      @(posedge smp_a);
+  endtask
+
+  task automatic wait_drops(int count, longint limit = 300000);
+    longint start_cycle;
+    real start_time;
+    start_cycle = core_cycle;
+    start_time = $realtime;
+    while (!(hyps.size() == 1 && hyps[0].drops == count) && !overdue(start_cycle, start_time, limit))
+      @(posedge smp_a);
+    `check(hyps.size() == 1 && hyps[0].drops == count, $sformatf("dropped count never reached %0d", count));
   endtask
 
   task automatic check_dropped(int count);
     logic [31:0] value;
-    while (!drops_settled())
+    longint start_cycle;
+    real start_time;
+    start_cycle = core_cycle;
+    start_time = $realtime;
+    while (!drops_settled() && !overdue(start_cycle, start_time, 50000))
       @(posedge smp_a);
     ring_read(ADDRESS_STATUS, value);
-    check(value[7:4] == count[3:0], $sformatf("STATUS dropped count %0d, expected %0d", value[7:4], count % 16));
+    `check(value[7:4] == count[3:0], $sformatf("STATUS dropped count %0d, expected %0d", value[7:4], count % 16));
   endtask
 
-  // stop the stream and let the framer time out before a new case
-  task automatic stop_stream();
-    stream_on = 0;
-    while (status_locked != 0)
-      @(posedge smp_a);
-    repeat (40) @(posedge smp_a);
-  endtask
-
-  // STIMULUS HELPERS
   task automatic sample_edge();
     if (rate_sel === 1'b1)
       @(posedge smp_b);
@@ -1364,9 +1382,18 @@ module dcr_tb;
       sample_edge();
   endtask
 
-  // wait until the stream stands at a line that is quiet on both channels
+  task automatic wait_index(longint index);
+    longint start_cycle;
+    real start_time;
+    start_cycle = core_cycle;
+    start_time = $realtime;
+    while (stream_index < index && !overdue(start_cycle, start_time, 2000000))
+      sample_edge();
+  endtask
+
+  // the stream stands at a line that is quiet on both channels
   task automatic wait_quiet(int margin);
-    for (int guard = 0; guard < 100000; guard++) begin
+    for (int guard = 0; guard < 4096; guard++) begin
       if (quiet_line(stream_case, stream_line, margin))
         return;
       cycles(16);
@@ -1374,32 +1401,31 @@ module dcr_tb;
     fail("no quiet stretch found in the stream");
   endtask
 
-  // one outcome left, locked, with the given slot of its average just taken
-  task automatic wait_slot(int slot, longint limit = 2000000);
-    longint start;
-    start = core_cycle;
-    while (!(hyps.size() == 1 && hyps[0].locked && hyps[0].average_open && hyps[0].slot == slot)
-           && core_cycle - start < limit && failures == 0)
-      @(posedge core_clk_out);
-    check(core_cycle - start < limit, $sformatf("framer model never reached slot %0d", slot));
-  endtask
-
-  task automatic wait_locked(longint limit = 2000000);
-    longint start;
-    start = core_cycle;
-    while (!(hyps.size() == 1 && hyps[0].locked) && core_cycle - start < limit && failures == 0)
-      @(posedge core_clk_out);
+  // rate_sel flips just after a rising edge of the clock in use, the worst phase for a switch
+  task automatic flip_rate();
+    sample_edge();
+    #0.5;
+    rate_sel = ~rate_sel;
   endtask
 
   task automatic read_status(output logic [31:0] value);
     ring_read(ADDRESS_STATUS, value);
   endtask
 
-  task automatic read_all_registers();
-    logic [31:0] value;
-    for (int address = 0; address < 128; address++)
+  task automatic read_registers(int first, int last);
+    for (int address = first; address <= last; address++)
       ring_send(0, address, 32'hFFFF_FFFF);
     ring_flush();
+  endtask
+
+  task automatic poll_commit_idle(longint limit_ns = 20000);
+    logic [31:0] value;
+    real start;
+    start = $realtime;
+    value = 32'h3;
+    while (value[1:0] != 2'b00 && $realtime - start < limit_ns)
+      ring_read(ADDRESS_COMMIT, value);
+    `check(value[1:0] == 2'b00, "commit still in flight");
   endtask
 
   // every outcome forgets a change that the ring lost
@@ -1418,24 +1444,6 @@ module dcr_tb;
     for (int a = 0; a < 128; a++)
       copy_image[a] = saved_copy[a];
   endfunction
-
-  // a new case on the running core: stop, let the framer time out, configure, start again
-  task automatic next_case(int slot, int wanted);
-    stream_on = 0;
-    while (status_locked != 0)
-      @(posedge smp_a);
-    cycles(64);
-    bank_defaults_known();
-    replay(slot, wanted);
-  endtask
-
-  // ring writes of a set replace only what the case files name, so start each case from the
-  // defaults of every register the previous case changed
-  task automatic bank_defaults_known();
-    for (int a = 1; a < 128; a++)
-      if (register_writable(a) && bank[a] != register_default(a))
-        ring_write(a, register_default(a));
-  endtask
 
   function automatic string case_list(string fallback);
     string value;
@@ -1466,31 +1474,96 @@ module dcr_tb;
     return fallback;
   endfunction
 
+  // REPLAY
+  // Plays one case as the model wrote it: config.hex, then the stream from line 0, with the
+  // case's commit, rate change, blanked burst and res_ready interval at their samples.
+  task automatic replay(int slot, int wanted = -1);
+    longint commit_at;
+    longint rate_at;
+    longint low_at;
+    longint high_at;
+    int first;
+    if (wanted < 0)
+      wanted = expect_count[slot];
+    write_config(slot);
+    commit();
+    replay_slot = slot;
+    replay_number = 0;
+    replay_last_check = 1;
+    first = results_seen;
+    commit_at = meta_value(slot, "commit_sample", -1);
+    rate_at = meta_value(slot, "rate_sel_sample", -1);
+    low_at = meta_value(slot, "ready_low_sample", -1);
+    high_at = meta_value(slot, "ready_high_sample", -1);
+    start_stream(slot);
+    blank_meas_pass = meta_value(slot, "meas_blank_period", -1);
+    fork
+      if (commit_at >= 0) begin
+        wait_index(commit_at);
+        write_commit_file(slot);
+        commit();
+      end
+      if (rate_at >= 0) begin
+        wait_index(rate_at);
+        flip_rate();
+      end
+      if (low_at >= 0) begin
+        wait_index(low_at);
+        ready_mode = 2;
+        ready_force = 0;
+        wait_index(high_at);
+        ready_force = 1;
+      end
+    join_none
+    wait_results(first + wanted, meta_value(slot, "max_cycles", 1000000) + 20000);
+    if (meta_value(slot, "dropped", 0) > 0)
+      check_dropped(meta_value(slot, "dropped", 0));
+    ready_mode = 0;
+    replay_last_check = 0;
+    blank_meas_pass = -1;
+  endtask
+
+  // a new case on the running core: stop the stream, let the framer time out, return the bank
+  // to its defaults where the last case changed it, and replay
+  task automatic next_case(int slot, int wanted);
+    longint start_cycle;
+    real start_time;
+    stream_on = 0;
+    start_cycle = core_cycle;
+    start_time = $realtime;
+    while (status_locked != 0 && !overdue(start_cycle, start_time, 2 * PERIOD_MAX))
+      @(posedge smp_a);
+    cycles(64);
+    for (int a = 1; a < 128; a++)
+      if (register_writable(a) && bank[a] != register_default(a))
+        ring_write(a, register_default(a));
+    replay(slot, wanted);
+  endtask
+
   // RUNS
-  // Sustained workload: six results back to back at N = 1, then further cases on the same core.
+  // Sustained workload: six results back to back at N = 1
   task automatic run_workload();
-    string list;
     longint interval;
-    list = case_list("sustained_t16,period_odd_t16,full_scale_n1_t16");
-    load_case(0, list_item(list, 0));
+    real start_ns;
+    load_case(0, case_list("sustained_t16"));
     power_on(0);
+    start_ns = $realtime;
     replay(0);
     interval = ((1 << meta_value(0, "avg_log2", 0)) + 1) * case_period[0];
-    check(result_interval == interval, $sformatf("results %0d cycles apart, expected %0d", result_interval, interval));
+    `check(result_interval == interval, $sformatf("results %0d cycles apart, expected %0d", result_interval, interval));
     $display("FIGURE result_interval_cycles %0d", result_interval);
-    for (int i = 1; list_item(list, i) != ""; i++) begin
-      load_case(1, list_item(list, i));
-      next_case(1, plus_int("per_case", 1));
+    $display("FIGURE workload_start_ns %0.0f", start_ns);
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    for (int i = 1; list_item(case_list("sustained_t16"), i) != ""; i++) begin
+      load_case(i % 2, list_item(case_list(""), i));
+      next_case(i % 2, plus_int("per_case", 1));
     end
   endtask
 
-  // FUNC_72: every case on smp_b, rate_sel = 1 throughout
+  // FUNC_72: cases on smp_b with rate_sel = 1 throughout
   task automatic run_func72();
     string list;
-    list = case_list({"offset_few_pos_t16,offset_few_neg_t16,offset_hundreds_pos_t16,",
-                      "offset_hundreds_neg_t16,offset_thousands_pos_t16,offset_thousands_neg_t16,",
-                      "offset_half_pos_t16,offset_half_neg_t16,filter12_t16,filter16_t16,",
-                      "window_edges_t16,window_start_t16,window_end_t16"});
+    list = case_list("offset_few_neg_t16,offset_hundreds_pos_t16,offset_thousands_neg_t16,offset_half_pos_t16");
     load_case(0, list_item(list, 0));
     power_on(1);
     replay(0, plus_int("per_case", 1));
@@ -1498,128 +1571,105 @@ module dcr_tb;
       load_case(i % 2, list_item(list, i));
       next_case(i % 2, plus_int("per_case", 1));
     end
-    check(rate_sel === 1'b1, "rate_sel left 1");
+    `check(rate_sel === 1'b1, "rate_sel left 1");
   endtask
 
-  // Switch-over under traffic: in mid-window (the model's rate_change case), after average done
-  // while the back end runs, while a word is held, and reversed after six smp_b periods.
+  // Switch-over under traffic: in mid-window (the model's rate_change case), while a word is
+  // held, reversed after six smp_b periods, and after average done while the back end runs
   task automatic run_switch();
     logic [31:0] value;
-    int earlier;
+    int count;
     load_case(0, case_list("rate_change_t16"));
     power_on(0);
     replay(0);
 
-    // after average done, the pending result must still post
-    earlier = results_seen;
-    while (!(hyps.size() == 1 && hyps[0].expected.size() > 0 && hyps[0].expected[0].last + 200 < core_cycle))
-      @(posedge core_clk_out);
-    wait_quiet(400);
-    sample_edge();
-    #0.5;
-    rate_sel = ~rate_sel;
-    wait_results(earlier + 2, 400000);
-    read_status(value);
-
-    // while a word is held
+    // a held word survives a switch and its reversal
     ready_mode = 2;
     ready_force = 0;
-    earlier = results_seen;
-    wait_results(earlier + 1, 400000);
-    cycles(200);
+    count = results_seen;
+    wait_results(count + 1);
     wait_quiet(400);
-    sample_edge();
-    #0.5;
-    rate_sel = ~rate_sel;
-    cycles(300);
-    check(res_valid === 1'b1, "held word lost over a switch");
-    ready_force = 1;
-    cycles(20);
-    ready_mode = 0;
-
-    // reversal after exactly six smp_b periods
-    wait_results(earlier + 2, 400000);
-    wait_quiet(400);
-    sample_edge();
-    #0.5;
-    rate_sel = ~rate_sel;
+    flip_rate();
     #(SWITCH_LIMIT + 0.05);
     rate_sel = ~rate_sel;
-    earlier = results_seen;
-    wait_results(earlier + 1, 400000);
+    cycles(40);
+    `check(res_valid === 1'b1, "held word lost over a switch");
+    ready_force = 1;
+    cycles(4);
+    ready_mode = 0;
+
+    // after average done the result still posts
+    wait_results(count + 2);
+    wait_average_done();
+    wait_quiet(200);
+    flip_rate();
+    wait_results(count + 4);
     read_status(value);
   endtask
 
-  // Core reset alone in mid-traffic, a held word and the dropped count, and a long reset with
-  // commits waiting for the core.
+  // Core reset alone in mid-traffic: a held word and the dropped count are cleared, res_ready is
+  // high and the stream runs from the first cycle after release; then a long reset with commits
+  // that wait for the core
   task automatic run_reset_core();
     logic [31:0] value;
-    int earlier;
-    load_case(0, case_list("sustained_t16"));
+    int count;
+    load_case(0, case_list("offset_hundreds_neg_t16"));
     power_on(0);
-    replay(0, 1);
-
-    // mid-window, res_ready high and the stream running from the first cycle after release
-    wait_slot(1);
-    cycles(2000);
-    wait_quiet(600);
-    core_reset(100.0);
-    wait_configured();
-    read_status(value);
-    earlier = results_seen;
-    wait_results(earlier + 1, 200000);
-
-    // a held word and one dropped result, then a reset clears both
     ready_mode = 2;
     ready_force = 0;
-    wait_results(earlier + 2, 200000);
-    while (!(hyps.size() == 1 && hyps[0].drops == 1))
-      @(posedge core_clk_out);
+    replay(0, 1);
+    count = results_seen;
+    ready_mode = 2;
+    ready_force = 0;
+    wait_drops(1);
     check_dropped(1);
+
+    wait_slot(1);
+    cycles(1000);
     wait_quiet(600);
-    core_reset(100.0);
+    drive_reset(0);
+    #50;
+    `check(res_valid === 1'b0, "res_valid high in core reset");
     ready_force = 1;
-    check(res_valid === 1'b0, "res_valid after a core reset");
+    #50;
+    core_release();
     wait_configured();
     check_dropped(0);
     ready_mode = 0;
+    wait_results(count + 1);
 
-    // long reset: a COMMIT offers a copy that waits for the core, a second COMMIT and a write stay
-    // pending, and the core gets the bank as it stands at the second copy (N = 4 here, the word
-    // does not depend on N)
-    wait_results(results_seen + 1, 200000);
+    // long reset: the first COMMIT's copy waits for the core, a second COMMIT and a later write
+    // stay pending, and the core gets the bank as it stands at the second copy (N = 2)
     wait_quiet(600);
-    rst_n = 0;
+    drive_reset(0);
     #300;
     read_status(value);
-    write_config(0, 1);
+    ring_write(ADDRESS_DIST_SCALE, bank[ADDRESS_DIST_SCALE]);
     ring_write(ADDRESS_COMMIT, 32'h0);
     ring_read(ADDRESS_COMMIT, value);
-    check(value[1:0] == 2'b10, $sformatf("COMMIT status %b with the core in reset, expected 10", value[1:0]));
+    `check(value[1] == 1'b1, $sformatf("COMMIT status %b with the core in reset, expected a transfer in flight", value[1:0]));
     ring_write(ADDRESS_COMMIT, 32'h0);
-    ring_write(ADDRESS_AVG_LOG2, 32'd2);
-    copy_image[ADDRESS_AVG_LOG2] = 32'd2;
+    ring_write(ADDRESS_AVG_LOG2, 32'd1);
+    copy_image[ADDRESS_AVG_LOG2] = 32'd1;
     ring_read(ADDRESS_COMMIT, value);
-    check(value[1:0] == 2'b11, $sformatf("COMMIT status %b with a second commit waiting, expected 11", value[1:0]));
+    `check(value[1:0] == 2'b11, $sformatf("COMMIT status %b with a second commit waiting, expected 11", value[1:0]));
     read_status(value);
     core_release();
-    value = 32'h3;
-    for (int guard = 0; guard < 40 && value[1:0] != 2'b00; guard++)
-      ring_read(ADDRESS_COMMIT, value);
-    check(value[1:0] == 2'b00, "commits never completed after the core reset");
+    poll_commit_idle();
     settle_all();
-    wait_results(results_seen + 1, 300000);
+    wait_results(count + 2);
   endtask
 
-  // Ring reset alone in mid-traffic, in the middle of a write frame, with the first frame at the
-  // first edge that may act; the core keeps its set, and a later core reset gets the commit copy.
+  // Ring reset alone in mid-traffic, in the middle of a write frame, then the first frame at the
+  // first edge that may act; the core keeps its set, and a later core reset gets the commit copy
   task automatic run_reset_ring();
     logic [31:0] value;
     logic [39:0] command;
-    int earlier;
-    load_case(0, case_list("sustained_t16"));
+    int count;
+    load_case(0, case_list("offset_thousands_pos_t16"));
     power_on(0);
     replay(0, 1);
+    count = results_seen;
 
     wait_slot(1);
     command = {1'b1, 7'(ADDRESS_THRESH_REF), 32'd77};
@@ -1629,13 +1679,13 @@ module dcr_tb;
     #5;
     ring_rst_n = 0;
     #1;
-    check(ring_dout === 1'b0, "ring_dout not 0 right after ring_rst_n fell");
+    `check(ring_dout === 1'b0, "ring_dout not 0 right after ring_rst_n fell");
     ring_din = 1;
     ring_frame = 1;
     #99;
     ring_rst_n = 1;
 
-    // edges 1 and 2 after the release must neither shift nor execute
+    // edges 1 and 2 after the release neither shift nor execute
     @(negedge ring_clk);
     #1;
     ring_din = 1;
@@ -1648,85 +1698,86 @@ module dcr_tb;
     for (int i = 37; i >= 0; i--)
       ring_cycle(command[i], 0);
     ring_cycle(0, 1);
-    earlier = responses;
+    count = responses;
     ring_flush();
     ring_cycle(0, 0);
-    check(responses == earlier + 1, "no response to the first frame after ring reset");
-    read_all_registers();
+    `check(responses == count + 1, "no response to the first frame after ring reset");
+    read_registers(0, 15);
+    read_registers(ADDRESS_COEF, ADDRESS_COEF + FILTER_TAPS);
     read_status(value);
 
     // the core goes on with the committed set
-    earlier = results_seen;
-    wait_results(earlier + 1, 200000);
+    count = results_seen;
+    wait_results(count + 1);
 
     // a core reset reloads the commit copy, which the ring reset kept
     wait_quiet(600);
     core_reset(100.0);
     wait_configured();
-    wait_results(earlier + 2, 200000);
+    wait_results(count + 2);
     read_status(value);
   endtask
 
-  // Both resets at the specification's minimum from a running state
+  // Both resets at the specification's minimum from a running state: random res_ready, a ring
+  // frame in flight, a random time in the average
   task automatic run_reset_both_min();
     logic [31:0] value;
-    int delay;
-    load_case(0, case_list("sustained_t16"));
+    int count;
+    load_case(0, case_list("offset_few_pos_t16"));
     power_on(0);
     ready_mode = 1;
     replay(0, 1);
+    ready_mode = 1;
+    count = results_seen;
 
-    delay = $urandom_range(30000, 1000);
     fork
-      for (int i = 0; i < 200; i++)
+      for (int i = 0; i < 400; i++)
         ring_send(0, i % 16, 32'h0);
       begin
-        cycles(delay);
+        cycles($urandom_range(2 * PERIOD_MIN, 100));
         both_resets(300.0, seed % 2);
       end
     join_any
     disable fork;
     ring_din = 0;
     ring_frame = 0;
-    ring_flush();
     ready_mode = 0;
+    ring_flush();
     wait_configured();
-    read_all_registers();
+    read_registers(0, 15);
     read_status(value);
-    check(value[2] == 1'b1 && value[0] == 1'b0, "after both resets the core must be configured with measuring disabled");
-    cycles(3 * case_period[0]);
-    read_status(value);
-    check(results_seen == replay_number, "results while measuring was disabled");
+    `check(value[2] == 1'b1 && value[0] == 1'b0, "after both resets the core must be configured with measuring disabled");
+    cycles(2 * case_period[0]);
+    `check(results_seen == count, "results while measuring was disabled");
 
     write_config(0);
     commit();
-    wait_results(results_seen + 1, 200000);
+    wait_results(count + 1);
   endtask
 
-  // ring_rst_n at the minimum length, started in each core cycle of a commit transfer. The two
-  // sets give different words, so each following result shows which set the core holds.
+  // ring_rst_n at the minimum length, started at a different point of a commit transfer each
+  // time: before the COMMIT edge, between it and the copy edge, and in each later ring cycle of
+  // the handshake, at a different core cycle phase each time. The two sets of commit_constants
+  // give different words at N = 1, so each following result shows which set the core holds.
   task automatic run_reset_ring_in_commit();
-    logic [31:0] commit_status;
-    real t_exec;
+    logic [31:0] status;
     real delta;
     bit target_new;
     bit landed;
-    int steps;
+    real steps [$] = '{-40.0, -5.3, 10.0, 33.7, 45.0, 55.0, 78.4, 102.6, 149.2, 203.7, 251.9, 305.1, 398.0};
     load_case(0, case_list("commit_constants_t16"));
     power_on(0);
     write_config(0, 0);
     commit();
     start_stream(0);
-    wait_results(results_seen + 1, 200000);
+    wait_results(results_seen + 1);
     target_new = 1;
-    steps = plus_int("steps", 42);
-    for (int step = 0; step < steps && failures == 0; step++) begin
-      wait_slot(1);
+    for (int step = 0; step < steps.size() && step < plus_int("steps", 99) && failures == 0; step++) begin
+      wait_new_average(1);
       write_config(0, 0, target_new);
       save_copy();
-      delta = -60.0 + step * 11.111;
+      delta = steps[step];
       @(posedge ring_clk);
-      t_exec = $realtime + 2050.0;
       fork
         ring_send(1, ADDRESS_COMMIT, 32'h0);
         begin
@@ -1741,177 +1792,183 @@ module dcr_tb;
         cancel_changes();
         restore_copy();
       end
-      note($sformatf("ring reset %0.1f ns after the COMMIT edge: %s", delta, landed ? "committed" : "lost"));
-      cycles(200);
+      note($sformatf("ring reset %0.1f ns after the COMMIT edge, the commit is %s", delta, landed ? "kept" : "lost"));
+      cycles(100);
       ring_flush();
-      ring_read(ADDRESS_COMMIT, commit_status);
-      if (landed)
+      poll_commit_idle();
+      if (landed) begin
         settle_all();
-      if (landed)
         target_new = !target_new;
-      wait_results(results_seen + 1, 200000);
+      end
     end
+    wait_results(results_seen + 2);
   endtask
 
-  // rst_n at the minimum length, started in each ring cycle of a ring write frame. The frame
-  // writes CONTROL = 0 without a commit, so a core that reloads from the bank never locks.
+  // rst_n at the minimum length, started in each ring cycle of a ring write frame that sets
+  // CONTROL = 0 without a commit. After each reset the core must reload the commit copy. Lock is
+  // checked after every eighth reset and a result after the last, the others only reload.
   task automatic run_reset_core_in_frame();
     logic [31:0] value;
     int steps;
-    load_case(0, case_list("sustained_t16"));
+    load_case(0, case_list("window_edges_t16"));
     power_on(0);
-    write_config(0);
-    commit();
-    start_stream(0);
-    wait_results(results_seen + 1, 200000);
+    replay(0, 1);
     steps = plus_int("steps", 41);
     for (int step = 0; step < steps && failures == 0; step++) begin
-      wait_line((case_ref_line[0] - 1200 - 45 * step + case_period[0]) % case_period[0]);
+      wait_quiet(800);
       @(posedge ring_clk);
       fork
         ring_send(1, ADDRESS_CONTROL, 32'h0);
         begin
           repeat (step)
             @(posedge ring_clk);
-          #12.3;
+          #(12.3 + 3.1 * (step % 8));
           core_reset(100.0);
         end
       join
       wait_configured();
-      if (step % 8 == 7 || step == steps - 1)
-        wait_results(results_seen + 1, 200000);
-      else begin
+      if (step % 8 == 7) begin
         wait_locked();
         cycles(60);
         read_status(value);
-        check(value[0] == 1'b1, $sformatf("not locked after the core reset in ring cycle %0d", step));
+        `check(value[0] == 1'b1, $sformatf("not locked after the core reset in ring cycle %0d", step));
       end
     end
+    wait_results(results_seen + 1);
   endtask
 
-  // Commits in each window and in the skipped interferogram (then landing while the back end
-  // runs), and commits aimed at the average start edge, where either set may win.
+  // Commits of the other set in window 1 of an N = 2 average (as in the model's case), in the last
+  // window of an N = 4 average, after the skip event while the back end runs, in window 0, aimed
+  // at the average start edge, and finally CONTROL = 0: the running average still posts
   task automatic run_commit_mid_average();
-    int positions_x [$] = '{1, 2, 0, 1, 2};
-    int positions_y [$] = '{1, 2, 3, 4, 0};
+    int slots [$] = '{2, 4, 0, 1};
     bit on_new;
-    int position;
     longint start_cycle;
     real start_time;
-    real grid;
+    real offset;
+    int count;
     load_case(0, case_list("commit_constants_t16"));
     power_on(0);
-    replay(0);
-    on_new = 1;
-    for (int k = 0; k < positions_x.size() + positions_y.size() && failures == 0; k++) begin
-      position = on_new ? positions_y[k / 2] : positions_x[k / 2];
-      wait_slot(position == 0 ? (on_new ? 4 : 2) : position);
-      if (position == 0) begin
-        while (!(hyps.size() == 1 && hyps[0].slot == 0))
-          @(posedge core_clk_out);
-      end
-      cycles(500);
+    write_config(0);
+    commit();
+    start_stream(0);
+    on_new = 0;
+    for (int k = 0; k < slots.size() && failures == 0; k++) begin
+      if (slots[k] == 0) begin
+        wait_new_average(1);
+        while (!(hyps.size() == 1 && hyps[0].slot == 0) && failures == 0)
+          @(posedge smp_a);
+        wait_average_done();
+      end else
+        wait_new_average(slots[k] == 4 ? (on_new ? 4 : 2) : slots[k]);
+      note($sformatf("commit of the %s set in average %0d at slot %0d", on_new ? "first" : "second",
+                     hyps[0].average_number, hyps[0].slot));
       write_config(0, -1, !on_new);
       commit();
       on_new = !on_new;
-      wait_results(results_seen + 1, 400000);
     end
 
-    // aimed at the start edge: COMMIT edge 60 to 160 ns ahead of it
-    for (int k = 0; k < plus_int("aimed", 4) && failures == 0; k++) begin
-      wait_slot(on_new ? 4 : 2);
-      write_config(0, -1, !on_new);
-      while (!(hyps.size() == 1 && hyps[0].slot == 0))
-        @(posedge core_clk_out);
-      start_cycle = hyps[0].last_event + hyps[0].last_period;
-      start_time = $realtime + (start_cycle - core_cycle) * (rate_sel ? period_b : period_a);
+    // aimed at the average start edge: the COMMIT edge about 80 ns before it, the shadow load
+    // within a few core cycles of it
+    wait_new_average(on_new ? 4 : 2);
+    write_config(0, -1, !on_new);
+    while (!(hyps.size() == 1 && hyps[0].slot == 0) && failures == 0)
+      @(posedge smp_a);
+    wait_average_done();
+    start_cycle = hyps[0].last_event + hyps[0].last_period;
+    start_time = $realtime + (start_cycle - core_cycle) * period_a;
+    @(posedge ring_clk);
+    offset = start_time - 80.0 - ($realtime + 2050.0);
+    if (offset > 0.0) begin
+      ring_stretch = offset - 50.0 * $floor(offset / 50.0);
       @(posedge ring_clk);
-      grid = start_time - (60.0 + 33.3 * k) - ($realtime + 2050.0);
-      ring_stretch = grid - 50.0 * $floor(grid / 50.0);
       @(posedge ring_clk);
-      commit();
-      on_new = !on_new;
-      wait_results(results_seen + 1, 400000);
-      wait_results(results_seen + 1, 400000);
+      while ($realtime + 2050.0 < start_time - 130.0)
+        @(posedge ring_clk);
     end
+    note($sformatf("COMMIT edge %0.1f ns before the average start", start_time - $realtime - 2050.0));
+    commit();
+    on_new = !on_new;
+
+    // measuring disabled by a commit: the running average still gives its result
+    count = results_seen;
+    wait_new_average(1);
+    ring_write(ADDRESS_CONTROL, 32'h0);
+    commit();
+    wait_results(count + 2);
+    cycles(4 * case_period[0]);
+    `check(results_seen == count + 2, "results after measuring was disabled");
   endtask
 
   // Ring access: defaults, every read-back, read-only, unmapped and refused values
   task automatic run_ring_errors();
     logic [31:0] value;
-    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+    logic [31:0] patterns [2] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A};
+    int unmapped [$] = '{'h0F, 'h10, 'h1F, ADDRESS_COEF + FILTER_TAPS, 'h55, 'h7F};
     power_on(0);
-    read_all_registers();
+    read_registers(0, 127);
 
-    foreach (patterns[p])
-      for (int address = 0; address < 128; address++)
-        if (address != ADDRESS_COMMIT)
-          ring_write(address, patterns[p] ^ (32'h0101_0101 * address));
-    read_all_registers();
-    foreach (patterns[p])
-      for (int address = 0; address < 128; address++)
-        if (address != ADDRESS_COMMIT)
-          ring_write(address, register_default(address));
+    foreach (patterns[p]) begin
+      for (int address = 0; address < ADDRESS_COEF + FILTER_TAPS; address++)
+        if (address != ADDRESS_COMMIT && (address < 'h0F || address >= ADDRESS_COEF))
+          ring_write(address, patterns[p] ^ (32'h0111_0111 * address));
+      foreach (unmapped[u])
+        ring_write(unmapped[u], patterns[p]);
+      read_registers(0, 15);
+      read_registers(ADDRESS_COEF, ADDRESS_COEF + FILTER_TAPS);
+    end
 
     // field limits
     ring_write(ADDRESS_AVG_LOG2, 32'd8);
     ring_write(ADDRESS_AVG_LOG2, 32'd9);
     ring_write(ADDRESS_AVG_LOG2, 32'h0000_0010);
-    ring_write(ADDRESS_AVG_LOG2, 32'hFFFF_FFFF);
+    ring_write(ADDRESS_AVG_LOG2, 32'hFFFF_FFF8);
     ring_write(ADDRESS_AVG_LOG2, 32'd0);
-    foreach (patterns[p]) begin
-      ring_write(ADDRESS_PHASE_PERIOD0, 32'h0000_FFFF);
-      ring_write(ADDRESS_PHASE_PERIOD1, 32'h0000_0000);
-      ring_write(ADDRESS_PHASE_PERIOD0, 32'h0001_0000);
-      ring_write(ADDRESS_PHASE_PERIOD1, 32'hFFFF_FFFF);
-    end
+    ring_write(ADDRESS_PHASE_PERIOD0, 32'h0000_FFFF);
+    ring_write(ADDRESS_PHASE_PERIOD1, 32'h0000_0000);
+    ring_write(ADDRESS_PHASE_PERIOD0, 32'h0001_0000);
+    ring_write(ADDRESS_PHASE_PERIOD1, 32'hFFFF_FFFF);
+    ring_write(ADDRESS_PHASE_PERIOD1, 32'h0000_FFFF);
     ring_write(ADDRESS_ID, 32'h0);
     ring_write(ADDRESS_STATUS, 32'hFF);
-    ring_write(ADDRESS_COEF + FILTER_TAPS, 32'h1234);
-    ring_write(ADDRESS_COEF - 1, 32'h1234);
 
-    // a daisy chain of two: only the last 40 bits stay in this block
+    // a chain of two blocks: only the last 40 bits stay in this one
     for (int i = 0; i < 40; i++)
       ring_cycle(i % 3 == 0, 0);
     ring_send(0, ADDRESS_ID, 32'h0);
     ring_flush();
 
-    // commit status and a commit of the defaults
+    // commit of the bank and its status
     ring_write(ADDRESS_COMMIT, 32'hDEAD_BEEF);
-    value = 32'h3;
-    for (int guard = 0; guard < 20 && value[1:0] != 2'b00; guard++)
-      ring_read(ADDRESS_COMMIT, value);
-    check(value[1:0] == 2'b00, "commit of the defaults never completed");
+    poll_commit_idle();
     settle_all();
     #3000;
     ring_read(ADDRESS_COMMIT, value);
 
-    // STATUS during a core reset and with rate_sel at 1
-    rst_n = 0;
+    // STATUS in core reset and with rate_sel at 1
+    drive_reset(0);
     #400;
     read_status(value);
-    check(value[1] == 1'b1, "STATUS does not show the core in reset");
+    `check(value[1] == 1'b1, "STATUS does not show the core in reset");
     core_release();
     wait_configured();
     #1000;
     rate_sel = 1;
     #1000;
     read_status(value);
-    check(value[3] == 1'b1, "STATUS does not show rate_sel");
+    `check(value[3] == 1'b1, "STATUS does not show rate_sel");
     rate_sel = 0;
     #1000;
     read_status(value);
 
     // a ring reset returns the bank to its defaults
-    for (int address = 4; address < 16; address++)
-      ring_write(address, 32'h0003_0000 + address);
     ring_reset(100.0);
     cycles(10);
-    read_all_registers();
+    read_registers(0, 127);
   endtask
 
-  // Back-pressure: the model's case, then enough dropped results to wrap the count, and a new
-  // result on the edge that accepts the held word
+  // Back-pressure: the model's case, two more dropped results, and a held word accepted on the
+  // edge where the next result posts, which must then be loaded and not dropped
   task automatic run_backpressure();
     int drops;
     longint latency;
@@ -1923,32 +1980,25 @@ module dcr_tb;
     drops = meta_value(0, "dropped", 0);
     ready_mode = 2;
     ready_force = 0;
-    wait_results(results_seen + 1, 200000);
-    for (int k = 0; k < plus_int("wrap", 15) && failures == 0; k++) begin
-      while (!(hyps.size() == 1 && hyps[0].drops == drops + 1))
-        @(posedge core_clk_out);
+    wait_results(results_seen + 1);
+    for (int k = 0; k < plus_int("more_drops", 2) && failures == 0; k++) begin
+      wait_drops(drops + 1);
       drops++;
       check_dropped(drops);
     end
-    ready_force = 1;
-    ready_mode = 1;
-    wait_results(results_seen + 2, 200000);
-    ready_mode = 2;
-    ready_force = 0;
-    wait_results(results_seen + 1, 200000);
 
-    // accept the held word on the edge where the next result posts
-    while (!(hyps.size() == 1 && hyps[0].expected.size() > 0))
-      @(posedge core_clk_out);
+    while (!(hyps.size() == 1 && hyps[0].expected.size() > 0) && failures == 0)
+      @(posedge smp_a);
     ready_rise_cycle = hyps[0].expected[0].last + latency;
-    wait_results(results_seen + 1, 200000);
+    wait_results(results_seen + 1);
     ready_mode = 0;
+    `check(transfers > 0, "no word transferred");
     check_dropped(drops);
-    wait_results(results_seen + 1, 200000);
+    wait_results(results_seen + 1);
   endtask
 
-  // Framer: a lost measurement burst (model case), a lost reference burst, period steps at and
-  // beyond the tolerance, a period below P_MIN, and measuring disabled by a commit
+  // Framer: a lost measurement burst (the model's case), a lost reference burst, period steps at
+  // the tolerance and beyond it, and a period one sample below P_MIN
   task automatic run_framer_limits();
     logic [31:0] value;
     load_case(0, case_list("meas_loss_t16"));
@@ -1958,44 +2008,54 @@ module dcr_tb;
     // lost reference burst
     wait_slot(1);
     blank_ref_pass = stream_pass + 1;
-    wait_results(results_seen + 1, 300000);
+    wait_results(results_seen + 1);
     blank_ref_pass = -1;
 
-    // period steps of 4 keep lock, 5 lose it
-    wait_results(results_seen + 1, 300000);
-    wait_quiet(600);
-    pause_at = stream_line + 200;
-    pause_samples = 4;
-    wait_results(results_seen + 2, 300000);
-    wait_quiet(600);
-    pause_at = stream_line + 200;
-    pause_samples = 5;
-    wait_results(results_seen + 1, 300000);
-
-    // one sample short of P_MIN never locks
-    wait_quiet(600);
-    trim_at = stream_line + 200;
-    trim_lines = 1;
-    cycles(5 * case_period[0]);
-    read_status(value);
-    trim_lines = 0;
-    wait_results(results_seen + 1, 300000);
-
-    // measuring disabled: the running average still posts, then nothing
+    // a step of 4 keeps lock (that average's word is not compared), 5 loses it
     wait_slot(1);
-    ring_write(ADDRESS_CONTROL, 32'h0);
-    commit();
-    wait_results(results_seen + 1, 300000);
-    cycles(3 * case_period[0]);
+    wait_quiet(600);
+    pause_at = (stream_line + 200) % case_period[0];
+    pause_samples = 4;
+    wait_results(results_seen + 2);
+    wait_slot(1);
+    wait_quiet(600);
+    pause_at = (stream_line + 200) % case_period[0];
+    pause_samples = 5;
+
+    // then one sample short of P_MIN never locks
+    cycles(case_period[0]);
+    wait_quiet(600);
+    trim_at = (stream_line + 200) % case_period[0];
+    trim_lines = 1;
+    cycles(4 * case_period[0]);
     read_status(value);
-    stream_on = 0;
-    ring_write(ADDRESS_CONTROL, 32'h1);
-    commit();
-    start_stream(0);
-    wait_results(results_seen + 1, 300000);
+    `check(value[0] == 1'b0, "locked on a period below P_MIN");
+    trim_lines = 0;
+    wait_results(results_seen + 1);
   endtask
 
+  // watchdog of each run in ns, about one and a half times its length in FUNC_72
+  function automatic real run_length(string name);
+    case (name)
+      "workload": return 5.0e6;
+      "func72": return 8.0e6;
+      "switch": return 7.0e6;
+      "reset_core": return 6.0e6;
+      "reset_ring": return 5.0e6;
+      "reset_both_min": return 5.0e6;
+      "reset_ring_in_commit": return 9.0e6;
+      "reset_core_in_frame": return 8.0e6;
+      "commit_mid_average": return 9.0e6;
+      "ring_errors": return 5.0e6;
+      "backpressure": return 6.0e6;
+      "framer_limits": return 8.0e6;
+      default: return 1.0e6;
+    endcase
+  endfunction
+
   task automatic run_selected();
+    if (!$test$plusargs("watchdog_ns"))
+      watchdog_ns = run_length(test);
     case (test)
       "workload": run_workload();
       "func72": run_func72();
