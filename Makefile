@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 THREADS ?= 8
 BUILD := build
 
-.PHONY: all cases model-test bench function early checks ci signoff handoff clean
+.PHONY: all cases model-test bench function early check-floorplan-bad ci clean
 
 all: ci
 
@@ -30,6 +30,17 @@ include flow/flow.mk
 
 early: place
 	$(SIGNOFF) run signoff/dcr.toml --early $(PLACED_ODB) --out $(BUILD)/signoff/early -j $(THREADS)
+
+# OWN CHECKS ON A BAD INPUT
+# The floorplan check must fail when the flow settings allow signals on met5.
+check-floorplan-bad: $(PLACED_ODB)
+	mkdir -p $(BUILD)/ci
+	sed 's/^export MAX_ROUTING_LAYER.*/export MAX_ROUTING_LAYER = met5/' flow/config.mk > $(BUILD)/ci/config_met5.mk
+	if FLOORPLAN_DB=$(PLACED_ODB) FLOORPLAN_CONFIG=$(abspath $(BUILD))/ci/config_met5.mk \
+	    FLOORPLAN_SDC=$(abspath constraints)/dcr_func_90.sdc SLOW_LIB_FILES="$(FLOW_SLOW_LIBS)" \
+	    openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(BUILD)/ci/floorplan_met5.log 2>&1; then \
+	    echo "floorplan check passed a met5 routing setting"; exit 1; fi
+	grep "FAIL routing_layers" $(BUILD)/ci/floorplan_met5.log
 
 # CI
 

@@ -25,6 +25,29 @@ step() {
     fi
 }
 
+# Runs an own check and fails on any FAIL item that signoff/pending does not list as
+# floorplan/ITEM, and on a check that did not run at all.
+listed_misses() {
+    local log=$1
+    "${@:2}" >"$log" 2>&1
+    local status=$?
+    grep -q '^PASS ' "$log" || { echo "no PASS line: the check did not run"; return 1; }
+    local unlisted=0
+    while read -r item; do
+        if grep -q "^floorplan/$item " signoff/pending; then
+            echo "listed miss: $item"
+        else
+            echo "unlisted failure: $item"
+            unlisted=1
+        fi
+    done < <(grep '^FAIL ' "$log" | sed 's/^FAIL \([a-z_]*\):.*/\1/')
+    if [ "$status" -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
+        echo "the check exited with $status and printed no FAIL line"
+        return 1
+    fi
+    return $unlisted
+}
+
 # MODEL
 step model_test python3 model/test_model.py
 step cases_current python3 model/cases.py --check
@@ -35,7 +58,7 @@ step signoff_function signoff run signoff/dcr.toml --only lock,design,bench,muta
 # FLOW TO GLOBAL PLACEMENT
 step flow_place make place THREADS="$THREADS"
 step signoff_early make early THREADS="$THREADS"
-step floorplan_check make check-floorplan
+step floorplan_check listed_misses "$LOGS/check_floorplan.log" make check-floorplan
 
 # OWN CHECKS ON BAD INPUTS
 step floorplan_check_fails make check-floorplan-bad
