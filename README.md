@@ -12,18 +12,28 @@ SCAN_SHIFT.
 
 ## Status
 
-The design is **not signed off**. See "Targets" below and `signoff/pending` for every open item.
+The design is **not signed off**. This is the trial netlist: the whole RTL at full size, its bench,
+the three-mode constraints and the flow through global placement. Clock tree, routing, GDS and a
+whole sign-off run have not been done. `signoff/pending` lists every open item with its figure.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells at first synthesis | about 38,000 | pending | |
-| result latency | at most 10,000 cycles | pending | |
-| placed setup WNS, FUNC_90 ss | within 5% of 11.111 ns | pending | |
-| placed setup WNS, FUNC_72 ss | within 5% of 13.888 ns | pending | |
-| utilization | 45% | pending | |
-| outline | 1.5:1, wider than tall | pending | |
+| result latency | at most 10,000 core cycles | 9,540 | bench-1 |
+| switch-over | within 83.3 ns | 70.3 ns (bench, RTL) | bench-1 |
+| bench runs | twelve, under 40 s | 12 pass, 34 s | bench-1 |
+| mutants caught | 85% of 30, 70% of 20 in control | 76.7% of 30, control passes | mutants-1 |
+| cells | about 38,000 planned | 129,061 in the flow, 61,477 with a plain map | synth-1 |
+| placed setup WNS, FUNC_90 ss | within about 5% of 11.111 ns | +1.48 ns | place-1 |
+| placed setup WNS, FUNC_72 ss | within about 5% of 13.888 ns | +4.17 ns | place-1 |
+| utilization | 45% | 45.9% | place-1 |
+| outline | 1.5:1, wider than tall | 3,228.7 x 2,159.7 um (1.495) | place-1 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3.616 mm, open | place-1 |
+| core_clk insertion and skew | 4.0 ns, 0.6 ns | not yet measured | |
+| setup and hold after routing, IR drop, DRC, LVS | as the specification | not yet run | |
+
+Runs are recorded in `runs/runs.rst`. The placed figures use ideal clocks.
 
 ## Layout of the repository
 
@@ -42,9 +52,9 @@ The design is **not signed off**. See "Targets" below and `signoff/pending` for 
 
 ## Tools
 
-The project needs OpenROAD-flow-scripts (in `$FLOW_HOME`), OpenROAD, Yosys with read_slang,
-Verilator, KLayout, Python 3 with NumPy, the sky130A PDK with its SRAM macros in `$PDK_ROOT`, and the
-installed `signoff` command, which is the project's sign-off.
+The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the
+design off. The project also needs OpenROAD-flow-scripts (in `$FLOW_HOME`), OpenROAD, Yosys with read_slang,
+Verilator, KLayout, Python 3 with NumPy, the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 
 ## Use
 
