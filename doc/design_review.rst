@@ -63,7 +63,7 @@ Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-
      - serious
      - synchronised rate_sel in the core, a change restarts the framer, no result from an
        average that spans it
-     - model case rate_change, bench runs switch_after_result and switch_mid_window
+     - model case rate_change, bench run switch
    * - R7
      - 1,024 windows of 24-bit words wrap 32 bits, and one fixed 18-bit slice cannot serve N = 1
        and N = 256
@@ -113,7 +113,7 @@ Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-
        window (12,288 - 6,144 < 8,192)
      - serious
      - P_MIN = 2 x (8192 + 8 + 120) = 16,640
-     - model cases offset_half_pos and offset_half_neg at 24 taps, bench run framer_period_limits
+     - model cases offset_half_pos and offset_half_neg at 24 taps, bench run framer_limits
    * - S3
      - the result receiver had no clock that follows the mux, so in FUNC_72 it could not time
        res_* against either sample clock
@@ -133,10 +133,26 @@ Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-
        correlator and solver still ran on the last average
      - serious
      - result set captured at average done
-     - model cases commit_constants and commit_n256, bench run commit_in_backend
+     - model cases commit_constants and commit_n256, bench run commit_mid_average
    * - S6
      - at power-up the commit copy held random bits, and the core, asking for it out of reset,
        could start measuring with them
      - serious
      - commit copy and handshake cleared when both resets are seen low
      - bench run reset_both_min from a random state, own script four-state reset simulation
+   * - P1
+     - a ring reset asserted inside the setup window of the ring_clk edge that copies a pending
+       commit can hand the commit copy a mix of bank bits and defaults, because the bank clears
+       asynchronously while the copy samples it on that edge
+     - minor
+     - open: sample the ring reset once and clear the bank and the commit request on a ring_clk
+       edge, with the interface's reset timing restated (a first attempt moved the lost-or-kept
+       boundary by one ring cycle against the bench)
+     - not covered; a zero-delay bench cannot show it
+   * - P2
+     - with the column ending at x = 1,858 um, the read registers of the northeast macro sit
+       3,616 um (x plus y) from the clock pins, past the 3.1 mm that the insertion budget allows
+     - serious
+     - open: to be settled with the clock tree, by moving the column or the top row's read
+       registers, or by a trunk faster than 0.63 ns per mm
+     - CI floorplan check item clock_reach (listed as a miss), insertion script after the tree
