@@ -34,10 +34,15 @@ The floorplan check (scripts/check_floorplan.tcl) passed every item but one::
     PASS column_height: core 2138 um: south strip 119.2, band 0 channel 141.7, back-to-back 45.9, band 1 channel 142.4, north strip 22.6 um
     FAIL clock_reach: 8473 core_clk sinks (0 not found in the layout), farthest 3616 um (x plus y) from the clock pins at u_avg_b1_meas_q/u_sram/read_data[31]$_DFF_P_/CLK, limit 3100 um
 
-The read registers beside the port-0 pins of the northeast macro lie past the 3.1 mm reach that
-the clock budget allows. The plan's geometry puts the top row's pins about 1,700 um north of the
-clock pins, so a column that ends at x = 1,858 um cannot meet it. The miss is listed as
-floorplan/clock_reach, and the insertion itself is to be measured after the clock tree.
+In that placement the read registers beside the port-0 pins of the northeast macro lie past the
+3.1 mm reach that the clock budget allows. The plan's geometry puts the top row's pins about
+1,700 um north of the clock pins, so the macro's far pins are out of reach and only its registers
+can be pulled west. The placement that CI makes from the committed flow passes with 3 um to spare::
+
+    PASS clock_reach: 8473 core_clk sinks (0 not found in the layout), farthest 3097 um (x plus y) from the clock pins at u_extract_b1_meas/count[12]$_DFF_PN0_/CLK, limit 3100 um
+
+The margin is too small to trust, so the finding stays open in the review table (P2), and the
+insertion itself is to be measured after the clock tree.
 
 The same check fails on a met5 routing setting (``make check-floorplan-bad``)::
 

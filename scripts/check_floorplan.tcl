@@ -186,22 +186,47 @@ result column_height [expr {$south >= 40.0 && $band0 >= 60.0 && $band1 >= 60.0 &
     $core_height $south $band0 $back $band1 $north]
 
 # KEEP-OUTS
+# Rows must stop at each macro's halo. Standard cells are held to the halo too once they are
+# legalized, which global placement alone does not do.
 set halo [lindex [dict get $settings MACRO_PLACE_HALO] 0]
-set intruders 0
-foreach inst $cells {
-    set box [$inst getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc in_halo {x1 y1 x2 y2 macros halo} {
     foreach macro $macros {
-        set mbox [$macro getBBox]
-        if {$x > [microns [$mbox xMin]] - $halo && $x < [microns [$mbox xMax]] + $halo
-            && $y > [microns [$mbox yMin]] - $halo && $y < [microns [$mbox yMax]] + $halo} {
-            incr intruders
-            break
+        set box [$macro getBBox]
+        if {$x2 > [microns [$box xMin]] - $halo + 0.01 && $x1 < [microns [$box xMax]] + $halo - 0.01
+            && $y2 > [microns [$box yMin]] - $halo + 0.01 && $y1 < [microns [$box yMax]] + $halo - 0.01} {
+            return 1
         }
     }
+    return 0
 }
-result macro_halo [expr {$intruders == 0}] "$intruders standard cells within the $halo um halo of a macro"
+set row_faults 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[in_halo [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] $macros $halo]} {
+        incr row_faults
+    }
+}
+result macro_halo_rows [expr {$row_faults == 0}] "$row_faults rows reach into the $halo um halo of a macro"
+
+set intruders 0
+set legalized 1
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $cells {
+    set box [$inst getBBox]
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+        set legalized 0
+    }
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[in_halo $x $y $x $y $macros $halo]} {
+        incr intruders
+    }
+}
+if {$legalized} {
+    result macro_halo_cells [expr {$intruders == 0}] "$intruders standard cells within the $halo um halo of a macro"
+} else {
+    puts "NOTE macro_halo_cells: $intruders of [llength $cells] cells of the global placement lie within a halo, judged after legalisation"
+}
 
 set soft 0
 foreach blockage [$block getBlockages] {
@@ -209,7 +234,7 @@ foreach blockage [$block getBlockages] {
         incr soft
     }
 }
-result soft_blockages [expr {$soft > 0}] "$soft soft blockages over the channels, gaps and the clock keep-out"
+result blockages [expr {$soft > 0}] "$soft soft and [expr {[llength [$block getBlockages]] - $soft}] hard blockages over the channels, gaps and the clock keep-out"
 
 # PIN SIDES
 set sides {
@@ -270,11 +295,12 @@ result routing_layers [expr {$min_layer eq "met1" && $max_layer eq "met4" && ![l
 
 set strap_layers {}
 set supply_pins {}
+# Shapes no longer than 2 um are the landing pads of via stacks, not straps.
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-            if {![$wire isVia]} {
+            if {![$wire isVia] && max([$wire getDX], [$wire getDY]) > 2 * [$block getDbUnitsPerMicron]} {
                 dict incr strap_layers [[$wire getTechLayer] getName]
             }
         }
@@ -289,7 +315,7 @@ foreach net [$block getNets] {
 }
 set grid [lsort [dict keys $strap_layers]]
 result power_grid [expr {$grid eq {met1 met4 met5} && [dict keys $supply_pins] eq {met5}}] \
-    "supply wires on [join $grid {, }], supply pins on [join [dict keys $supply_pins] {, }] (followpins on met1, grid on met4 and met5)"
+    "supply straps on [join $grid {, }], supply pins on [join [dict keys $supply_pins] {, }] (followpins on met1, grid on met4 and met5)"
 
 # CLOCK REACH
 # Distance is x plus y from the nearer sample clock pin to each core_clk register and macro clock pin.
@@ -299,13 +325,18 @@ foreach inst $macros {
 }
 set farthest 0.0
 set farthest_name ""
+set lost 0
 foreach pin $sinks {
-    set inst [$block findInst [string map {/ \\/} [get_full_name [get_cells -of_objects $pin]]]]
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {$inst eq "NULL"} {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        incr lost
+        continue
     }
-    if {$inst eq "NULL"} continue
     set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+    }
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set distance 1e9
@@ -318,9 +349,9 @@ foreach pin $sinks {
         set farthest_name [get_full_name $pin]
     }
 }
-result clock_reach [expr {[llength $sinks] > 100 && $farthest <= 3100.0}] \
-    [format "%d core_clk sinks, farthest %.0f um (x plus y) from the clock pins at %s, limit 3100 um" \
-    [llength $sinks] $farthest $farthest_name]
+result clock_reach [expr {[llength $sinks] > 100 && !$lost && $farthest <= 3100.0}] \
+    [format "%d core_clk sinks (%d not found in the layout), farthest %.0f um (x plus y) from the clock pins at %s, limit 3100 um" \
+    [llength $sinks] $lost $farthest $farthest_name]
 
 # SCAN
 set plain {}

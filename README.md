@@ -29,7 +29,7 @@ whole sign-off run have not been done. `signoff/pending` lists every open item w
 | placed setup WNS, FUNC_72 ss | within about 5% of 13.888 ns | +4.17 ns | place-1 |
 | utilization | 45% | 45.9% | place-1 |
 | outline | 1.5:1, wider than tall | 3,228.7 x 2,159.7 um (1.495) | place-1 |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3.616 mm, open | place-1 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3.097 mm in the CI placement, 3.616 mm in a placement with other blockages | place-1 |
 | core_clk insertion and skew | 4.0 ns, 0.6 ns | not yet measured | |
 | setup and hold after routing, IR drop, DRC, LVS | as the specification | not yet run | |
 
