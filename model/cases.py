@@ -31,6 +31,9 @@ BASE = {
     "seed": 1,
     "full_scale": False,
     "dispersion": 2.0,
+    "band_delays": None,
+    "pulse": None,
+    "quarter": None,
     "center": None,
     "results": 2,
     "taps": (16, 24),
@@ -117,6 +120,35 @@ TABLE = [
      {"delay": 431.7, "seed": 21, "macro": True, "edge": "end"}),
     ("backpressure", "res_ready held low over three posts: the first is held, two are dropped.",
      {"delay": 1777.7, "seed": 22, "results": 6, "backpressure": True}),
+    ("lag_low", "Band 0 measurement burst 170 samples early, so band 0 peaks at lag -8; the "
+     "largest scale clamps the length and the dispersion term; a commit of new phase periods "
+     "lands while the back end of the first average runs.",
+     {"delay": 2950.3, "seed": 31, "band_delays": (-170.0, 2.0),
+      "amplitudes": ((700, 380), (650, 700)),
+      "config": {"window_offset": 2048, "thresh_meas": 500, "phase_period0": 0x00010000,
+                 "phase_period1": 0x00010000, "dist_scale": 0xFFFFFFFF, "disp_coef": 0x00010000},
+      "commit": {"phase_period0": 0x00018000, "phase_period1": 0x00014000,
+                 "refract_init": 0x00100000, "commit_average": 0}}),
+    ("lag_high", "Band 1 measurement burst 150 samples late, so band 1 peaks at lag +7; band 0 "
+     "phase period of one decimated sample; negative length, so the index is skipped.",
+     {"delay": -2950.3, "seed": 32, "band_delays": (0.0, 150.0),
+      "amplitudes": ((700, 700), (650, 380)),
+      "config": {"thresh_meas": 500, "phase_period0": 0x00010000, "phase_period1": 0x00010000,
+                 "disp_coef": 0x00012345}}),
+    ("quarter_rate", "Flat pulse at a quarter of the sample rate on the band 1 NCO of 2^30, "
+     "whose in-phase samples x * 32767 sit just below a rounding step of the mixer.",
+     {"delay": 1500.4, "seed": 34, "noise": 0.0, "amplitudes": ((700, 630), (0, 0)),
+      "quarter": {"lead": 1500, "length": 3000, "low": 513, "high": 528, "quadrature": 441,
+                  "edge": 32, "lag": 32},
+      "config": {"nco_freq1": 0x40000000, "window_offset": 2000, "thresh_ref": 600,
+                 "thresh_meas": 540}}),
+    ("pulse_full", "Flat pulses at full scale of opposite sign on a slowly turning NCO and a "
+     "flat filter, so the operands and the correlation sums come near their bounds.",
+     {"delay": 2600.4, "seed": 33,
+      "pulse": {"length": 8000, "levels": (2047, -2048), "edge": 16},
+      "filter": (16, None, 32767),
+      "config": {"nco_freq0": 0x00080000, "nco_freq1": 0x00060000, "window_offset": 96,
+                 "thresh_ref": 1500, "thresh_meas": 1500, "disp_coef": 0x00800000}}),
 ]
 
 
@@ -135,10 +167,12 @@ def merge(base, changes):
 def bands(case):
     config = case["config"]
     (ref0, meas0), (ref1, meas1) = case["amplitudes"]
+    delay0, delay1 = case["band_delays"] or (0.0, case["dispersion"])
     return [
-        synth.Band(config["nco_freq0"], config["phase_period0"], 0.0012, ref0, meas0, 0.3),
+        synth.Band(config["nco_freq0"], config["phase_period0"], 0.0012, ref0, meas0, 0.3,
+                   delay0),
         synth.Band(config["nco_freq1"], config["phase_period1"], -0.0009, ref1, meas1, 1.1,
-                   case["dispersion"]),
+                   delay1),
     ]
 
 
@@ -147,13 +181,31 @@ def stimulus(case):
     center = case["center"]
     if center is None:
         center = round(period / 2 - case["delay"] / 2)
-    return synth.interferogram(period, center, case["delay"], bands(case), case["width"],
-                               case["noise"], case["seed"], case["full_scale"])
+    if case["pulse"]:
+        shape = case["pulse"]
+        return synth.pulse(period, center, case["delay"], shape["length"], shape["levels"],
+                           shape["edge"], case["noise"], case["seed"])
+    reference, measurement = synth.interferogram(period, center, case["delay"], bands(case),
+                                                 case["width"], case["noise"], case["seed"],
+                                                 case["full_scale"])
+    if case["quarter"]:
+        shape = case["quarter"]
+        lag = round(case["delay"] + shape["lag"])
+        for samples, shift in ((reference, 0), (measurement, lag)):
+            start = center + shape["lead"] + shift
+            pulse = synth.quarter_pulse(period, start, shape["length"], shape["low"],
+                                        shape["high"], shape["quadrature"], shape["edge"],
+                                        shape["align"] + shift)
+            samples[:] = [x + y for x, y in zip(samples, pulse)]
+    return reference, measurement
 
 
 def coefficients(shape, filter_taps):
     taps, cutoff, peak = shape
-    values = synth.lowpass(taps, cutoff, peak)
+    if cutoff is None:
+        values = [peak] * taps
+    else:
+        values = synth.lowpass(taps, cutoff, peak)
     return values + [0] * (filter_taps - taps)
 
 
@@ -415,6 +467,8 @@ def cases():
         case["description"] = description
         if case["edge"] is not None:
             case = place_edge(case)
+        if case["quarter"]:
+            case = place_quarter(case)
         for filter_taps in case["taps"]:
             yield f"{name}_t{filter_taps}", case, filter_taps
 
@@ -429,6 +483,19 @@ def place_edge(case):
     offsets = {"middle": model.WINDOW // 2 - lead, "start": 32, "end": model.WINDOW - 48}
     case = merge(case, {"config": {"window_offset": offsets[case["edge"]]}})
     return case
+
+
+def place_quarter(case):
+    """Align the quarter-rate pulse with the band 1 NCO, whose phase is 0 at the window origin.
+    The pulse stays below both thresholds, so the origin follows from the bursts alone. The
+    pre-roll of a 24-tap build moves the origin by 8 samples, so one alignment serves both."""
+    plain = merge(case, {"quarter": None})
+    reference, measurement = stimulus(plain)
+    stream = model.Stream(reference, measurement)
+    config = configuration(plain, 16)
+    framer = model.Framer(stream, [(-1, config)], [], 16).run(case["period"] * 6)
+    origin = framer.averages[0]["windows"][0]["origin"]
+    return merge(case, {"quarter": {"align": origin % 4}})
 
 
 def generate(directory):

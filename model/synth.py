@@ -62,6 +62,41 @@ def interferogram(period, center, delay, bands, width, noise=0.0, seed=1, full_s
     return quantise(reference), quantise(measurement)
 
 
+def pulse(period, center, delay, length, levels, edge, noise=0.0, seed=1):
+    """One period of flat pulses at constant levels, with raised-cosine edges of edge samples."""
+
+    def envelope(t):
+        t = (t + period / 2) % period - period / 2
+        rise = abs(t) - (length / 2 - edge)
+        if rise <= 0:
+            return 1.0
+        if rise >= edge:
+            return 0.0
+        return 0.5 + 0.5 * math.cos(math.pi * rise / edge)
+
+    reference = [levels[0] * envelope(n - center) for n in range(period)]
+    measurement = [levels[1] * envelope(n - center - delay) for n in range(period)]
+    generator = random.Random(seed)
+    reference = [x + generator.gauss(0.0, noise) for x in reference]
+    measurement = [x + generator.gauss(0.0, noise) for x in measurement]
+    return quantise(reference), quantise(measurement)
+
+
+def quarter_pulse(period, start, length, low, high, quadrature, edge, align):
+    """Integer samples of a carrier at a quarter of the sample rate under a flat envelope. The
+    in-phase level steps from low to high over the pulse, and sample n takes pattern position
+    (n - align) mod 4 of (I, -Q, -I, Q)."""
+    samples = [0] * period
+    for t in range(length):
+        rise = min(t, length - 1 - t)
+        scale = 1.0 if rise >= edge else 0.5 - 0.5 * math.cos(math.pi * rise / edge)
+        level = low + (high - low + 1) * t // length
+        n = (start + t) % period
+        value = (level, -quadrature, -level, quadrature)[(start + t - align) % 4]
+        samples[n] = math.floor(scale * value + 0.5)
+    return samples
+
+
 def quantise(samples):
     return [max(-FULL_SCALE - 1, min(FULL_SCALE, math.floor(x + 0.5))) for x in samples]
 

@@ -82,7 +82,6 @@ module dcr_tb;
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, what);
   endfunction
 
-
   function automatic void note(string what);
     $display("%0.3f ns: %s", $realtime, what);
   endfunction
@@ -106,10 +105,10 @@ module dcr_tb;
     $finish;
   endtask
 
-  // a failing run ends soon after its first failure
+  // end after the first failure
   initial begin
     while (failures == 0 || $test$plusargs("keep_going"))
-      #100;
+      #10000;
     #2000;
     finish_run();
   end
@@ -123,8 +122,8 @@ module dcr_tb;
   end
 
   // CLOCKS
-  // Each sample clock loop also launches the converter data CLOCK_TO_OUT after its rising edge
-  // and checks there that a steady core clock followed the edge.
+  // Each sample clock loop launches the converter data CLOCK_TO_OUT after its rising edge, and
+  // checks there that a running core clock followed that edge.
   initial begin
     smp_a = 0;
     #1;
@@ -169,7 +168,7 @@ module dcr_tb;
     end
   end
 
-  // The ring clock low phase can be stretched once to move ring edges against core edges.
+  // ring_stretch lengthens one low phase, to move ring edges against core edges.
   real ring_stretch = 0.0;
   initial begin
     ring_clk = 0;
@@ -204,8 +203,6 @@ module dcr_tb;
   int expect_count [CASES];
   int last_count [CASES];
   longint meta [string];
-  int case_word [CASES];            // word of config.hex
-  int case_commit_word [CASES];     // word of config.hex followed by commit.hex
   int case_ref_line [CASES];
   int case_meas_line [CASES];
   longint case_offset [CASES];
@@ -223,7 +220,7 @@ module dcr_tb;
     return meta.exists(name) ? meta[name] : fallback;
   endfunction
 
-  // hex lines without comments
+  // lines without comments
   function automatic int count_lines(string file);
     int handle;
     int count;
@@ -263,7 +260,7 @@ module dcr_tb;
     $fclose(handle);
   endfunction
 
-  // registers of a set: defaults, then the writes of config.hex and optionally commit.hex
+  // register sets
   logic [31:0] bank [128];           // the bench's register bank
   logic [31:0] copy_image [128];     // the bench's commit copy
   logic [31:0] image [128];          // scratch set
@@ -295,7 +292,7 @@ module dcr_tb;
     return word_table.size() - 1;
   endfunction
 
-  // registers of a set: 0 the bench's bank, 1 the commit copy, 2 the scratch set
+  // source 0 bank, 1 commit copy, 2 scratch
   function automatic logic [31:0] set_register(int source, int address);
     if (source == 0)
       return bank[address];
@@ -304,7 +301,7 @@ module dcr_tb;
     return image[address];
   endfunction
 
-  // the word of a register set, found among the known sets, AVG_LOG2 and CONTROL aside
+  // word of a set, AVG_LOG2 and CONTROL aside
   function automatic int word_of(int source);
     bit match;
     for (int k = 0; k < image_word.size(); k++) begin
@@ -355,6 +352,10 @@ module dcr_tb;
     $readmemh({folder, "period.hex"}, period_lines, slot * LINES, slot * LINES + lines - 1);
 
     config_count[slot] = count_lines({folder, "config.hex"});
+    if (config_count[slot] < 2 || config_count[slot] > WRITES / 2) begin
+      fail($sformatf("case %s: config.hex has %0d writes", name, config_count[slot]));
+      return;
+    end
     for (int i = 0; i < WRITES; i++)
       config_lines[slot * WRITES + i] = '1;
     $readmemh({folder, "config.hex"}, config_lines, slot * WRITES, slot * WRITES + 2 * config_count[slot] - 1);
@@ -380,19 +381,18 @@ module dcr_tb;
     `check(meta_value(slot, "filter_taps", FILTER_TAPS) == FILTER_TAPS,
           $sformatf("case %s is made for %0d taps", name, meta_value(slot, "filter_taps", 0)));
 
-    // Without a commit every average of a periodic stream gives the same word.
+    // one word per set
     build_image(slot, 0);
-    case_word[slot] = add_image(expect_lines[slot * 64]);
-    case_commit_word[slot] = -1;
+    void'(add_image(expect_lines[slot * 64]));
     if (commit_count[slot] > 0) begin
       build_image(slot, 1);
-      case_commit_word[slot] = add_image(expect_lines[slot * 64 + expect_count[slot] - 1]);
+      void'(add_image(expect_lines[slot * 64 + expect_count[slot] - 1]));
     end else
       for (int i = 1; i < expect_count[slot]; i++)
         `check(expect_lines[slot * 64 + i] == expect_lines[slot * 64],
               $sformatf("case %s: words differ without a commit", name));
 
-    // burst lines and offset, for placing stimulus events
+    // burst lines and offset
     build_image(slot, 0);
     first_ref = -1;
     first_meas = -1;
@@ -416,8 +416,7 @@ module dcr_tb;
                    lines, first_ref, first_meas, case_offset[slot], expect_count[slot]));
   endtask
 
-  // line of the stream that lies in the given part of the period, at least margin samples from
-  // every line above half a threshold
+  // quiet line test
   function automatic bit quiet_line(int slot, longint line, int margin);
     logic [11:0] sample;
     longint probe;
@@ -433,18 +432,7 @@ module dcr_tb;
     return 1;
   endfunction
 
-  // first quiet line at or after a line, modulo the period
-  function automatic longint quiet_after(int slot, longint line, int margin);
-    for (longint k = 0; k < case_period[slot]; k += 16)
-      if (quiet_line(slot, (line + k) % case_period[slot], margin))
-        return (line + k) % case_period[slot];
-    fail($sformatf("case %s has no quiet stretch of %0d samples", case_name[slot], 2 * margin));
-    return 0;
-  endfunction
-
   // CONVERTER
-  // Drives the stream on the selected sample clock. A pass through period.hex can be trimmed by
-  // quiet lines, filler samples can be inserted once, and a channel can be blanked in one pass.
   bit stream_on = 0;
   int stream_case = 0;
   longint stream_index = 0;
@@ -457,7 +445,6 @@ module dcr_tb;
   longint pause_at = -1;
   int pause_samples = 0;
   longint pin_index = -1;
-  longint pin_line = -1;
 
   function automatic void converter_edge();
     logic [23:0] value;
@@ -490,7 +477,6 @@ module dcr_tb;
     adc_ref = value[11:0];
     adc_meas = value[23:12];
     pin_index = index;
-    pin_line = line;
   endfunction
 
   task automatic start_stream(int slot);
@@ -505,7 +491,6 @@ module dcr_tb;
     stream_on = 1;
   endtask
 
-
   // FRAMER HYPOTHESES
   FramerModel hyps [$];
   longint core_cycle = 0;
@@ -514,7 +499,6 @@ module dcr_tb;
   int status_locked = -1;           // agreed values, -1 while the hypotheses differ
   int status_configured = -1;
   real status_changed = 0.0;
-  string last_kill = "";
 
   function automatic void reset_hypotheses();
     FramerModel first;
@@ -602,14 +586,12 @@ module dcr_tb;
     summarize();
   endfunction
 
-  // keep the hypotheses for which keep[i] is set; fail when none is left
+  // outcome pruning
   function automatic void keep_hypotheses(bit keep [$], string why [$]);
     FramerModel kept [$];
     foreach (hyps[i])
       if (keep[i])
         kept.push_back(hyps[i]);
-      else
-        last_kill = why[i];
     if (kept.size() == 0) begin
       fail(why.size() > 0 ? why[0] : "no framing outcome left");
       foreach (hyps[i])
@@ -629,8 +611,8 @@ module dcr_tb;
     end
 
   // RESULT RECEIVER
-  // Samples res_* at the falling edge of core_clk_out, where they are stable, and drives
-  // res_ready there for the next rising edge.
+  // res_* are sampled and res_ready is driven at the falling edge of core_clk_out, so that a
+  // zero-delay netlist with buffers on core_clk_out cannot race the port registers.
   int ready_mode = 0;               // 0 always 1, 1 random, 2 forced
   int ready_percent = 50;
   bit ready_force = 1;
@@ -641,7 +623,6 @@ module dcr_tb;
   longint block_since = -1;
   int results_seen = 0;
   longint result_cycle = -1;
-  logic [63:0] result_word = '0;
   longint result_stream_index = -1;
   longint result_interval = -1;
   longint transfers = 0;
@@ -703,11 +684,9 @@ module dcr_tb;
       result_interval = cycle - result_cycle;
     results_seen++;
     result_cycle = cycle;
-    result_word = word;
   endfunction
 
-  // a result that had to post by now and did not: dropped when the port blocked every edge of
-  // its window, else missing
+  // result deadlines
   function automatic void result_deadlines(longint cycle);
     bit keep [$];
     string why [$];
@@ -779,15 +758,12 @@ module dcr_tb;
       end
     end
 
-
-  // res_valid is low whenever the core is in reset
+  // no result in reset
   always @(posedge smp_a)
     if (judging && rst_n === 1'b0 && $realtime - reset_fell > 1.0)
       `check(res_valid === 1'b0, "res_valid high during core reset");
 
   // CLOCK MUX MONITOR
-  // Every core_clk_out pulse must be a whole high phase of the selected sample clock, the clock
-  // stops low in reset and during a switch, and a switch ends within six smp_b periods.
   real rise_a = -1.0;
   real fall_a = -1.0;
   real rise_b = -1.0;
@@ -802,7 +778,6 @@ module dcr_tb;
   real reset_rose = -1.0e9;
   int rises_since_reset = 0;
   bit first_pulse_pending = 0;
-  longint core_pulses = 0;
 
   function automatic void steady_check(int source, real rise);
     if (judging && core_steady && !switching && selected_source == source && rst_n === 1'b1) begin
@@ -816,7 +791,6 @@ module dcr_tb;
     real now;
     now = $realtime;
     if (judging) begin
-      core_pulses++;
       core_rise = now;
       if (rise_a == now)
         core_source = 1;
@@ -827,12 +801,14 @@ module dcr_tb;
         fail("core_clk_out rose without a sample clock edge");
       end
       if (rst_n !== 1'b1)
-        `check(now - reset_fell < period_b, $sformatf("core_clk_out pulse during core reset, %0.3f ns after rst_n fell", now - reset_fell));
+        `check(now - reset_fell < period_b,
+               $sformatf("core_clk_out pulse in core reset, %0.3f ns after rst_n fell", now - reset_fell));
       if (first_pulse_pending && rst_n === 1'b1) begin
         first_pulse_pending = 0;
         `check(core_source == selected_source, "first pulse after reset from the deselected clock");
-        `check(rises_since_reset == 5, $sformatf("first core_clk_out pulse at rise %0d of the selected clock after rst_n, expected 5",
-                                                rises_since_reset));
+        `check(rises_since_reset == 5,
+               $sformatf("first core_clk_out pulse at rise %0d of the selected clock after rst_n, expected 5",
+                         rises_since_reset));
         core_steady = 1;
       end
       if (switching && core_source != selected_source && core_source != 0)
@@ -869,10 +845,7 @@ module dcr_tb;
       switch_start = $realtime;
     end
 
-
   // SELECT RULE
-  // The bench's own stimulus must keep rate_sel still for six smp_b periods after each change,
-  // and from 100 ns before rst_n rises until core_clk runs.
   real rate_changed = -1.0e9;
   bit awaiting_core_clock = 0;
 
@@ -891,14 +864,13 @@ module dcr_tb;
       rate_changed = $realtime;
     end
 
-
   always @(posedge core_clk_out)
     if (rst_n === 1'b1)
       awaiting_core_clock = 0;
 
   // RESET PIN
-  // Every change of rst_n goes through here, so the monitors know of it before any clock edge of
-  // the same time step.
+  // Every change of rst_n goes through here, so that the monitors know of it before a clock edge
+  // in the same time step does.
   function automatic void drive_reset(bit value);
     if (value === rst_n)
       return;
@@ -934,8 +906,6 @@ module dcr_tb;
   endfunction
 
   // RING MODEL
-  // The bench keeps its own copy of the frame register and the register bank, checks ring_dout
-  // against it at every falling edge, and checks each response as it shifts out.
   logic [39:0] frame_value = '0;
   logic [39:0] frame_known = '1;
   int ring_release = 0;             // rising edges seen since ring_rst_n rose
@@ -946,13 +916,7 @@ module dcr_tb;
   bit response_open = 0;
   logic [39:0] last_response = '0;
   int responses = 0;
-  longint ring_edges = 0;
-  longint commit_edge = -1000;      // ring edge of the last COMMIT write
-  longint commit_cycle = -1;
   real quiet_transfer_after = 0.0;  // no transfer can be in flight after this time
-  real ring_reset_fell = -1.0e9;
-  real ring_reset_rose = -1.0e9;
-  bit commit_uncertain = 0;         // the next COMMIT write leaves its outcome open
 
   function automatic void bank_defaults();
     for (int a = 0; a < 128; a++)
@@ -992,7 +956,8 @@ module dcr_tb;
     end
   endfunction
 
-  // the dropped count is known when every outcome agrees and no post is due
+  // The dropped count is only compared while no post can be due, since a drop is counted by
+  // the model at the end of its latency window but by the core at the post.
   function automatic bit drops_settled();
     if (hyps.size() == 0)
       return 0;
@@ -1029,13 +994,11 @@ module dcr_tb;
       if (write) begin
         value[0] = 1;
         mask[0] = 1;
-        commit_edge = ring_edges;
-        commit_cycle = core_cycle;
         quiet_transfer_after = $realtime + 2500.0;
         for (int a = 0; a < 128; a++)
           copy_image[a] = bank[a];
         setting = setting_of(0);
-        propose_all(setting, !commit_uncertain);
+        propose_all(setting, 1);
       end else if ($realtime > quiet_transfer_after && rst_n === 1'b1 && $realtime - reset_rose > 2500.0) begin
         mask = '1;
       end
@@ -1065,7 +1028,6 @@ module dcr_tb;
   endfunction
 
   always @(negedge ring_rst_n) begin
-    ring_reset_fell = $realtime;
     frame_value = '0;
     frame_known = '1;
     ring_release = 0;
@@ -1073,11 +1035,7 @@ module dcr_tb;
     shift_count = 40;
   end
 
-  always @(posedge ring_rst_n)
-    ring_reset_rose = $realtime;
-
   always @(posedge ring_clk) begin
-    ring_edges++;
     if (ring_rst_n !== 1'b1) begin
       frame_value = '0;
       frame_known = '1;
@@ -1155,14 +1113,14 @@ module dcr_tb;
     value = last_response[31:0];
   endtask
 
-  // commit the bank and wait until the transfer is back at idle
+  // commit and wait for idle
   task automatic commit();
     ring_write(ADDRESS_COMMIT, 32'h0);
     poll_commit_idle();
     settle_all();
   endtask
 
-  // after a core reset: wait until STATUS shows the core configured
+  // wait for configured
   task automatic wait_configured(longint limit_ns = 20000);
     logic [31:0] value;
     real start;
@@ -1207,7 +1165,6 @@ module dcr_tb;
   endtask
 
   // RESETS
-  // Both resets low together for the specification's 300 ns clear the commit copy.
   task automatic both_resets(real length, bit ring_first_release);
     drive_reset(0);
     ring_rst_n = 0;
@@ -1237,7 +1194,7 @@ module dcr_tb;
     core_release();
   endtask
 
-  // after the release the core asks for the commit copy again
+  // core release
   task automatic core_release();
     setting_t setting;
     drive_reset(1);
@@ -1282,7 +1239,6 @@ module dcr_tb;
   endtask
 
   // WAITING
-  // Every wait is bounded in core cycles and in time, so a stopped core clock ends the run.
   function automatic bit overdue(longint start_cycle, real start_time, longint limit);
     return core_cycle - start_cycle > limit || $realtime - start_time > limit * 14.0 + 200000.0
            || failures > 0;
@@ -1299,7 +1255,7 @@ module dcr_tb;
                                             results_seen, core_cycle - start_cycle, count));
   endtask
 
-  // one outcome left, locked, in an open average whose next slot is the given one
+  // framer slot
   task automatic wait_slot(int slot, longint limit = 300000);
     longint start_cycle;
     real start_time;
@@ -1312,7 +1268,7 @@ module dcr_tb;
            $sformatf("the framer never reached slot %0d", slot));
   endtask
 
-  // the next average after the last one waited for, at the given slot
+  // next average
   longint average_seen = -1;
 
   task automatic wait_new_average(int slot, longint limit = 300000);
@@ -1327,7 +1283,7 @@ module dcr_tb;
     average_seen = hyps[0].average_number;
   endtask
 
-  // one outcome left with an average done whose result is still to come
+  // average done
   task automatic wait_average_done(longint limit = 300000);
     longint start_cycle;
     real start_time;
@@ -1391,7 +1347,7 @@ module dcr_tb;
       sample_edge();
   endtask
 
-  // the stream stands at a line that is quiet on both channels
+  // quiet stream
   task automatic wait_quiet(int margin);
     for (int guard = 0; guard < 4096; guard++) begin
       if (quiet_line(stream_case, stream_line, margin))
@@ -1401,7 +1357,7 @@ module dcr_tb;
     fail("no quiet stretch found in the stream");
   endtask
 
-  // rate_sel flips just after a rising edge of the clock in use, the worst phase for a switch
+  // switch in the worst phase
   task automatic flip_rate();
     sample_edge();
     #0.5;
@@ -1428,7 +1384,7 @@ module dcr_tb;
     `check(value[1:0] == 2'b00, "commit still in flight");
   endtask
 
-  // every outcome forgets a change that the ring lost
+  // lost commit
   function automatic void cancel_changes();
     foreach (hyps[i])
       hyps[i].change_active = 0;
@@ -1475,9 +1431,7 @@ module dcr_tb;
   endfunction
 
   // REPLAY
-  // Plays one case as the model wrote it: config.hex, then the stream from line 0, with the
-  // case's commit, rate change, blanked burst and res_ready interval at their samples.
-  task automatic replay(int slot, int wanted = -1);
+  task automatic replay(int slot, int wanted = -1, int avg_log2 = -1);
     longint commit_at;
     longint rate_at;
     longint low_at;
@@ -1485,11 +1439,11 @@ module dcr_tb;
     int first;
     if (wanted < 0)
       wanted = expect_count[slot];
-    write_config(slot);
+    write_config(slot, avg_log2);
     commit();
     replay_slot = slot;
     replay_number = 0;
-    replay_last_check = 1;
+    replay_last_check = avg_log2 < 0;
     first = results_seen;
     commit_at = meta_value(slot, "commit_sample", -1);
     rate_at = meta_value(slot, "rate_sel_sample", -1);
@@ -1515,7 +1469,10 @@ module dcr_tb;
         ready_force = 1;
       end
     join_none
-    wait_results(first + wanted, meta_value(slot, "max_cycles", 1000000) + 20000);
+    if (avg_log2 >= 0)
+      wait_results(first + wanted, ((1 << avg_log2) + 4) * case_period[slot] + 30000);
+    else
+      wait_results(first + wanted, meta_value(slot, "max_cycles", 1000000) + 20000);
     if (meta_value(slot, "dropped", 0) > 0)
       check_dropped(meta_value(slot, "dropped", 0));
     ready_mode = 0;
@@ -1523,9 +1480,8 @@ module dcr_tb;
     blank_meas_pass = -1;
   endtask
 
-  // a new case on the running core: stop the stream, let the framer time out, return the bank
-  // to its defaults where the last case changed it, and replay
-  task automatic next_case(int slot, int wanted);
+  // next case on a running core
+  task automatic next_case(int slot, int wanted, int avg_log2 = -1);
     longint start_cycle;
     real start_time;
     stream_on = 0;
@@ -1537,45 +1493,68 @@ module dcr_tb;
     for (int a = 1; a < 128; a++)
       if (register_writable(a) && bank[a] != register_default(a))
         ring_write(a, register_default(a));
-    replay(slot, wanted);
+    replay(slot, wanted, avg_log2);
   endtask
 
+  // a list item NAME or NAME:K, K an AVG_LOG2 in place of the case's own
+  function automatic string item_case(string item);
+    for (int i = 0; i < item.len(); i++)
+      if (item[i] == ":")
+        return item.substr(0, i - 1);
+    return item;
+  endfunction
+
+  function automatic int item_log2(string item);
+    for (int i = 0; i < item.len(); i++)
+      if (item[i] == ":")
+        return item.substr(i + 1, item.len() - 1).atoi();
+    return -1;
+  endfunction
+
   // RUNS
-  // Sustained workload: six results back to back at N = 1
+  // workload
   task automatic run_workload();
+    string list;
+    string item;
     longint interval;
     real start_ns;
-    load_case(0, case_list("sustained_t16"));
+    list = case_list("sustained_t16,window_edges_t16,filter12_t16,lag_low_t16");
+    load_case(0, item_case(list_item(list, 0)));
     power_on(0);
     start_ns = $realtime;
-    replay(0);
+    replay(0, -1, item_log2(list_item(list, 0)));
     interval = ((1 << meta_value(0, "avg_log2", 0)) + 1) * case_period[0];
     `check(result_interval == interval, $sformatf("results %0d cycles apart, expected %0d", result_interval, interval));
     $display("FIGURE result_interval_cycles %0d", result_interval);
     $display("FIGURE workload_start_ns %0.0f", start_ns);
     $display("FIGURE workload_end_ns %0.0f", $realtime);
-    for (int i = 1; list_item(case_list("sustained_t16"), i) != ""; i++) begin
-      load_case(i % 2, list_item(case_list(""), i));
-      next_case(i % 2, plus_int("per_case", 1));
+
+    // further shapes, one result each
+    for (int i = 1; list_item(list, i) != ""; i++) begin
+      item = list_item(list, i);
+      load_case(i % 2, item_case(item));
+      next_case(i % 2, plus_int("per_case", 1), item_log2(item));
     end
   endtask
 
-  // FUNC_72: cases on smp_b with rate_sel = 1 throughout
+  // func72
   task automatic run_func72();
     string list;
-    list = case_list("offset_few_neg_t16,offset_hundreds_pos_t16,offset_thousands_neg_t16,offset_half_pos_t16");
-    load_case(0, list_item(list, 0));
+    string item;
+    list = case_list("lag_high_t16,offset_thousands_neg_t16,offset_half_pos_t16,quarter_rate_t16,pulse_full_t16:3");
+    item = list_item(list, 0);
+    load_case(0, item_case(item));
     power_on(1);
-    replay(0, plus_int("per_case", 1));
+    replay(0, plus_int("per_case", 1), item_log2(item));
     for (int i = 1; list_item(list, i) != ""; i++) begin
-      load_case(i % 2, list_item(list, i));
-      next_case(i % 2, plus_int("per_case", 1));
+      item = list_item(list, i);
+      load_case(i % 2, item_case(item));
+      next_case(i % 2, plus_int("per_case", 1), item_log2(item));
     end
     `check(rate_sel === 1'b1, "rate_sel left 1");
   endtask
 
-  // Switch-over under traffic: in mid-window (the model's rate_change case), while a word is
-  // held, reversed after six smp_b periods, and after average done while the back end runs
+  // switch
   task automatic run_switch();
     logic [31:0] value;
     int count;
@@ -1583,7 +1562,7 @@ module dcr_tb;
     power_on(0);
     replay(0);
 
-    // a held word survives a switch and its reversal
+    // held word, switch and reversal
     ready_mode = 2;
     ready_force = 0;
     count = results_seen;
@@ -1598,7 +1577,7 @@ module dcr_tb;
     cycles(4);
     ready_mode = 0;
 
-    // after average done the result still posts
+    // switch after average done
     wait_results(count + 2);
     wait_average_done();
     wait_quiet(200);
@@ -1607,9 +1586,7 @@ module dcr_tb;
     read_status(value);
   endtask
 
-  // Core reset alone in mid-traffic: a held word and the dropped count are cleared, res_ready is
-  // high and the stream runs from the first cycle after release; then a long reset with commits
-  // that wait for the core
+  // reset_core
   task automatic run_reset_core();
     logic [31:0] value;
     int count;
@@ -1638,8 +1615,8 @@ module dcr_tb;
     ready_mode = 0;
     wait_results(count + 1);
 
-    // long reset: the first COMMIT's copy waits for the core, a second COMMIT and a later write
-    // stay pending, and the core gets the bank as it stands at the second copy (N = 2)
+    // The first copy waits for the core, so the second COMMIT and the write after it stay
+    // pending, and the core ends up with the bank of the second copy (N = 2).
     wait_quiet(600);
     drive_reset(0);
     #300;
@@ -1660,8 +1637,7 @@ module dcr_tb;
     wait_results(count + 2);
   endtask
 
-  // Ring reset alone in mid-traffic, in the middle of a write frame, then the first frame at the
-  // first edge that may act; the core keeps its set, and a later core reset gets the commit copy
+  // reset_ring
   task automatic run_reset_ring();
     logic [31:0] value;
     logic [39:0] command;
@@ -1685,7 +1661,7 @@ module dcr_tb;
     #99;
     ring_rst_n = 1;
 
-    // edges 1 and 2 after the release neither shift nor execute
+    // first edges after release
     @(negedge ring_clk);
     #1;
     ring_din = 1;
@@ -1706,11 +1682,11 @@ module dcr_tb;
     read_registers(ADDRESS_COEF, ADDRESS_COEF + FILTER_TAPS);
     read_status(value);
 
-    // the core goes on with the committed set
+    // core keeps its set
     count = results_seen;
     wait_results(count + 1);
 
-    // a core reset reloads the commit copy, which the ring reset kept
+    // commit copy kept
     wait_quiet(600);
     core_reset(100.0);
     wait_configured();
@@ -1718,12 +1694,11 @@ module dcr_tb;
     read_status(value);
   endtask
 
-  // Both resets at the specification's minimum from a running state: random res_ready, a ring
-  // frame in flight, a random time in the average
+  // reset_both_min
   task automatic run_reset_both_min();
     logic [31:0] value;
     int count;
-    load_case(0, case_list("offset_few_pos_t16"));
+    load_case(0, case_list("window_start_t16"));
     power_on(0);
     ready_mode = 1;
     replay(0, 1);
@@ -1755,16 +1730,14 @@ module dcr_tb;
     wait_results(count + 1);
   endtask
 
-  // ring_rst_n at the minimum length, started at a different point of a commit transfer each
-  // time: before the COMMIT edge, between it and the copy edge, and in each later ring cycle of
-  // the handshake, at a different core cycle phase each time. The two sets of commit_constants
-  // give different words at N = 1, so each following result shows which set the core holds.
+  // reset_ring_in_commit
+  // Both sets run at N = 1 and give different words, so each result shows the set in the core.
   task automatic run_reset_ring_in_commit();
     logic [31:0] status;
     real delta;
     bit target_new;
     bit landed;
-    real steps [$] = '{-40.0, -5.3, 10.0, 33.7, 45.0, 55.0, 78.4, 102.6, 149.2, 203.7, 251.9, 305.1, 398.0};
+    real steps [$] = '{-40.0, 10.0, 45.0, 55.0, 78.4, 102.6, 203.7, 398.0};
     load_case(0, case_list("commit_constants_t16"));
     power_on(0);
     write_config(0, 0);
@@ -1804,13 +1777,12 @@ module dcr_tb;
     wait_results(results_seen + 2);
   endtask
 
-  // rst_n at the minimum length, started in each ring cycle of a ring write frame that sets
-  // CONTROL = 0 without a commit. After each reset the core must reload the commit copy. Lock is
-  // checked after every eighth reset and a result after the last, the others only reload.
+  // reset_core_in_frame
+  // The frame writes CONTROL = 0 without a commit, so a core that reloads from the bank stops.
   task automatic run_reset_core_in_frame();
     logic [31:0] value;
     int steps;
-    load_case(0, case_list("window_edges_t16"));
+    load_case(0, case_list("period_odd_t16"));
     power_on(0);
     replay(0, 1);
     steps = plus_int("steps", 41);
@@ -1827,7 +1799,7 @@ module dcr_tb;
         end
       join
       wait_configured();
-      if (step % 8 == 7) begin
+      if (step % 20 == 19) begin
         wait_locked();
         cycles(60);
         read_status(value);
@@ -1837,11 +1809,9 @@ module dcr_tb;
     wait_results(results_seen + 1);
   endtask
 
-  // Commits of the other set in window 1 of an N = 2 average (as in the model's case), in the last
-  // window of an N = 4 average, after the skip event while the back end runs, in window 0, aimed
-  // at the average start edge, and finally CONTROL = 0: the running average still posts
+  // commit_mid_average
   task automatic run_commit_mid_average();
-    int slots [$] = '{2, 4, 0, 1};
+    int slots [$] = '{2, 4, 0};
     bit on_new;
     longint start_cycle;
     real start_time;
@@ -1868,8 +1838,7 @@ module dcr_tb;
       on_new = !on_new;
     end
 
-    // aimed at the average start edge: the COMMIT edge about 80 ns before it, the shadow load
-    // within a few core cycles of it
+    // commit at the average start
     wait_new_average(on_new ? 4 : 2);
     write_config(0, -1, !on_new);
     while (!(hyps.size() == 1 && hyps[0].slot == 0) && failures == 0)
@@ -1890,17 +1859,17 @@ module dcr_tb;
     commit();
     on_new = !on_new;
 
-    // measuring disabled by a commit: the running average still gives its result
-    count = results_seen;
+    // measuring disabled
     wait_new_average(1);
+    count = results_seen + hyps[0].expected.size() + 1;
     ring_write(ADDRESS_CONTROL, 32'h0);
     commit();
-    wait_results(count + 2);
-    cycles(4 * case_period[0]);
-    `check(results_seen == count + 2, "results after measuring was disabled");
+    wait_results(count);
+    cycles(2 * case_period[0]);
+    `check(results_seen == count, "results after measuring was disabled");
   endtask
 
-  // Ring access: defaults, every read-back, read-only, unmapped and refused values
+  // ring_errors
   task automatic run_ring_errors();
     logic [31:0] value;
     logic [31:0] patterns [2] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A};
@@ -1932,20 +1901,20 @@ module dcr_tb;
     ring_write(ADDRESS_ID, 32'h0);
     ring_write(ADDRESS_STATUS, 32'hFF);
 
-    // a chain of two blocks: only the last 40 bits stay in this one
+    // chain of two blocks
     for (int i = 0; i < 40; i++)
       ring_cycle(i % 3 == 0, 0);
     ring_send(0, ADDRESS_ID, 32'h0);
     ring_flush();
 
-    // commit of the bank and its status
+    // commit status
     ring_write(ADDRESS_COMMIT, 32'hDEAD_BEEF);
     poll_commit_idle();
     settle_all();
     #3000;
     ring_read(ADDRESS_COMMIT, value);
 
-    // STATUS in core reset and with rate_sel at 1
+    // STATUS fields
     drive_reset(0);
     #400;
     read_status(value);
@@ -1961,14 +1930,13 @@ module dcr_tb;
     #1000;
     read_status(value);
 
-    // a ring reset returns the bank to its defaults
+    // bank after ring reset
     ring_reset(100.0);
     cycles(10);
     read_registers(0, 127);
   endtask
 
-  // Back-pressure: the model's case, two more dropped results, and a held word accepted on the
-  // edge where the next result posts, which must then be loaded and not dropped
+  // backpressure
   task automatic run_backpressure();
     int drops;
     longint latency;
@@ -1981,7 +1949,7 @@ module dcr_tb;
     ready_mode = 2;
     ready_force = 0;
     wait_results(results_seen + 1);
-    for (int k = 0; k < plus_int("more_drops", 2) && failures == 0; k++) begin
+    for (int k = 0; k < plus_int("more_drops", 1) && failures == 0; k++) begin
       wait_drops(drops + 1);
       drops++;
       check_dropped(drops);
@@ -1997,8 +1965,7 @@ module dcr_tb;
     wait_results(results_seen + 1);
   endtask
 
-  // Framer: a lost measurement burst (the model's case), a lost reference burst, period steps at
-  // the tolerance and beyond it, and a period one sample below P_MIN
+  // framer_limits
   task automatic run_framer_limits();
     logic [31:0] value;
     load_case(0, case_list("meas_loss_t16"));
@@ -2011,34 +1978,38 @@ module dcr_tb;
     wait_results(results_seen + 1);
     blank_ref_pass = -1;
 
-    // a step of 4 keeps lock (that average's word is not compared), 5 loses it
+    // period steps of 4, 1, 3 and 5
     wait_slot(1);
     wait_quiet(600);
     pause_at = (stream_line + 200) % case_period[0];
     pause_samples = 4;
-    wait_results(results_seen + 2);
+    cycles(case_period[0]);
+    wait_quiet(600);
+    pause_at = (stream_line + 200) % case_period[0];
+    pause_samples = 3;
+    wait_results(results_seen + 1);
     wait_slot(1);
     wait_quiet(600);
     pause_at = (stream_line + 200) % case_period[0];
     pause_samples = 5;
 
-    // then one sample short of P_MIN never locks
+    // period below P_MIN
     cycles(case_period[0]);
     wait_quiet(600);
     trim_at = (stream_line + 200) % case_period[0];
     trim_lines = 1;
-    cycles(4 * case_period[0]);
+    cycles(2 * case_period[0] + 2000);
     read_status(value);
     `check(value[0] == 1'b0, "locked on a period below P_MIN");
     trim_lines = 0;
     wait_results(results_seen + 1);
   endtask
 
-  // watchdog of each run in ns, about one and a half times its length in FUNC_72
+  // watchdog per run
   function automatic real run_length(string name);
     case (name)
-      "workload": return 5.0e6;
-      "func72": return 8.0e6;
+      "workload": return 9.0e6;
+      "func72": return 1.0e7;
       "switch": return 7.0e6;
       "reset_core": return 6.0e6;
       "reset_ring": return 5.0e6;

@@ -69,7 +69,7 @@ package dcr_tb_model;
     endcase
   endfunction
 
-  // A write to a mapped register that the ring must refuse
+  // refused writes
   function automatic bit write_refused(int address, logic [31:0] data);
     if (!register_mapped(address))
       return 1;
@@ -83,9 +83,8 @@ package dcr_tb_model;
   endfunction
 
   // SETTINGS AND EXPECTED RESULTS
-  // The fields of a committed set that decide framing, and the result word it gives. The word
-  // does not depend on AVG_LOG2, because N equal windows summed and sliced at [23+k:6+k] give the
-  // operands of one window.
+  // The word of a set does not depend on AVG_LOG2, because N equal windows summed and sliced at
+  // [23+k:6+k] give the operands of one window.
   typedef struct {
     bit enable;
     int thresh_ref;
@@ -118,10 +117,9 @@ package dcr_tb_model;
   endfunction
 
   // FRAMER MODEL
-  // One hypothesis of the core's framing state, stepped once per captured sample. Where the
-  // specification leaves the outcome free (a commit landing near an average start, a loss of lock
-  // during the drain), the bench keeps one copy per outcome and drops those that the results
-  // contradict.
+  // One outcome of the core's framing, stepped once per captured sample. Where the outcome is
+  // free (a commit landing near an average start, a loss of lock during the drain), the bench
+  // keeps one copy per outcome and drops those that the results contradict.
   class FramerModel;
     string note;
     bit configured;
@@ -215,7 +213,7 @@ package dcr_tb_model;
       return other;
     endfunction
 
-    // restart from sample n, both detectors armed from n + 1
+    // restart
     function void restart(longint n);
       if (locked)
         locked_changed = n;
@@ -232,7 +230,7 @@ package dcr_tb_model;
       window_average = -1;
     endfunction
 
-    // core reset: results in flight are lost with the back end
+    // core reset
     function void core_reset(longint n);
       restart(n);
       if (configured)
@@ -263,8 +261,7 @@ package dcr_tb_model;
         work = shadow;
     endfunction
 
-    // The ring has settled: a certain change has landed by now. An uncertain one forks, and the
-    // copy returned carries the landed outcome.
+    // transfer settled
     function FramerModel settle(longint n);
       FramerModel other;
       if (!change_active)
@@ -281,8 +278,7 @@ package dcr_tb_model;
       return other;
     endfunction
 
-    // loss of lock at sample n, with the average in progress abandoned unless its last write is
-    // already done; returns a copy for the outcome that the drain leaves open
+    // loss of lock
     function FramerModel lose(longint n);
       FramerModel other;
       other = null;
@@ -308,7 +304,7 @@ package dcr_tb_model;
           expected.delete(i);
     endfunction
 
-    // window scheduling at a reference event of a locked run
+    // window scheduling
     function FramerModel schedule(longint n, longint period, longint offset);
       longint start_ref;
       longint start_meas;
@@ -353,7 +349,7 @@ package dcr_tb_model;
       return null;
     endfunction
 
-    // a window predicted from a period that the next period does not repeat is misplaced
+    // misplaced window
     function void misplaced();
       if (window_average < 0)
         return;
@@ -411,14 +407,14 @@ package dcr_tb_model;
       return other;
     endfunction
 
-    // one captured sample; forks go to the caller's list
+    // one captured sample
     function void step(longint n, int sample_ref, int sample_meas, ref FramerModel forks[$]);
       bit fire_ref;
       bit fire_meas;
       bit differs;
       FramerModel other;
 
-      // a change in flight forks where its landing time could matter
+      // change in flight
       if (change_active) begin
         differs = !configured || change_value.enable != work.enable
                   || change_value.thresh_ref != work.thresh_ref
@@ -466,7 +462,7 @@ package dcr_tb_model;
       end
     endfunction
 
-    // same future for the same samples
+    // equal outcomes
     function bit same(FramerModel other);
       if (configured != other.configured || shadow != other.shadow || work != other.work)
         return 0;
