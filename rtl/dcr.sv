@@ -102,6 +102,8 @@ module dcr #(
   logic [3:0]                work_avg_log2;
   logic [11:0]               work_thresh_ref;
   logic [11:0]               work_thresh_meas;
+  logic [11:0]               shadow_thresh_ref;
+  logic [11:0]               shadow_thresh_meas;
   logic [31:0]               work_phase_period0;
   logic [31:0]               work_phase_period1;
   logic [31:0]               work_dist_scale;
@@ -172,6 +174,8 @@ module dcr #(
     .work_avg_log2        (work_avg_log2),
     .work_thresh_ref      (work_thresh_ref),
     .work_thresh_meas     (work_thresh_meas),
+    .shadow_thresh_ref    (shadow_thresh_ref),
+    .shadow_thresh_meas   (shadow_thresh_meas),
     .work_phase_period0   (work_phase_period0),
     .work_phase_period1   (work_phase_period1),
     .work_dist_scale      (work_dist_scale),
@@ -221,6 +225,8 @@ module dcr #(
     .work_avg_log2      (work_avg_log2),
     .work_thresh_ref    (work_thresh_ref),
     .work_thresh_meas   (work_thresh_meas),
+    .shadow_thresh_ref  (shadow_thresh_ref),
+    .shadow_thresh_meas (shadow_thresh_meas),
     .rate_sel_core      (rate_sel_core),
     .write_done_ref     (write_done_ref),
     .write_done_meas    (write_done_meas),

@@ -1,18 +1,23 @@
-// Signed product of an 18-bit and a wider operand, left in carry-save form.
+// Signed product of two operands of up to 18 bits and any width, left in carry-save form.
 module dcr_carry_save_multiplier #(
+  parameter  int X_WIDTH = 18,                      // even, at most 18
   parameter  int Y_WIDTH = 19,
-  localparam int WIDTH   = Y_WIDTH + 19
+  parameter  int WIDTH   = X_WIDTH + Y_WIDTH + 1,   // low bits kept of sum and carry
+  parameter  bit NEGATE  = 1'b0
 ) (
-  input  logic [17:0]        x,
+  input  logic [X_WIDTH-1:0] x,
   input  logic [Y_WIDTH-1:0] y,
   output logic [WIDTH-1:0]   sum,
   output logic [WIDTH-1:0]   carry
 );
 
-  // x is radix-4 Booth coded into nine rows of d * y. Each row has its sign bit inverted, so all
-  // rows are non-negative and x * y = sum + carry - 2^(Y_WIDTH+1) (4^9 - 1) / 3. The caller adds
-  // the constant. The +1 of a negative row sits in the free bits below the next row.
+  // x is radix-4 Booth coded into D = X_WIDTH / 2 rows of d * y. Each row has its sign bit
+  // inverted, so all rows are non-negative and x * y = sum + carry - 2^(Y_WIDTH+1) (4^D - 1) / 3,
+  // modulo 2^WIDTH. The caller adds the constant. The +1 of a negative row sits in the free bits
+  // below the next row. NEGATE flips the sign of every digit, which gives -x * y with the same
+  // constant. Rows past D stay zero, so the tree folds down for a short x.
 
+  localparam int DIGITS    = X_WIDTH / 2;
   localparam int ROW_WIDTH = Y_WIDTH + 2;
 
   logic [ROW_WIDTH-1:0] extended;
@@ -37,12 +42,15 @@ module dcr_carry_save_multiplier #(
   assign extended = {{2{y[Y_WIDTH-1]}}, y};
 
   always_comb begin
-    for (int i = 0; i < 9; i++) begin
+    one      = '0;
+    two      = '0;
+    negative = '0;
+    for (int i = 0; i < DIGITS; i++) begin
       logic previous;
       previous    = (i == 0) ? 1'b0 : x[2 * i - 1];
       one[i]      = x[2 * i] ^ previous;
       two[i]      = (x[2 * i + 1] & ~x[2 * i] & ~previous) | (~x[2 * i + 1] & x[2 * i] & previous);
-      negative[i] = x[2 * i + 1];
+      negative[i] = x[2 * i + 1] ^ NEGATE;
     end
   end
 
@@ -51,15 +59,14 @@ module dcr_carry_save_multiplier #(
     for (int i = 0; i < 10; i++) begin
       row[i] = '0;
     end
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < DIGITS; i++) begin
       for (int j = 0; j < ROW_WIDTH; j++) begin
-        row[i][2 * i + j] = ((one[i] & extended[j]) | (two[i] & (j > 0) & extended[(j > 0) ? j - 1 : 0])) ^ negative[i] ^ (j == ROW_WIDTH - 1);
+        if (2 * i + j < WIDTH) begin
+          row[i][2 * i + j] = ((one[i] & extended[j]) | (two[i] & (j > 0) & extended[(j > 0) ? j - 1 : 0])) ^ negative[i] ^ (j == ROW_WIDTH - 1);
+        end
       end
-      if (i < 8) begin
-        row[i + 1][2 * i] = negative[i];
-      end
+      row[i + 1][2 * i] = negative[i];
     end
-    row[9][16] = negative[8];
   end
 
   // REDUCTION TREE

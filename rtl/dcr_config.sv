@@ -31,6 +31,8 @@ module dcr_config #(
   output logic [3:0]                work_avg_log2,
   output logic [11:0]               work_thresh_ref,
   output logic [11:0]               work_thresh_meas,
+  output logic [11:0]               shadow_thresh_ref,
+  output logic [11:0]               shadow_thresh_meas,
   output logic [31:0]               work_phase_period0,
   output logic [31:0]               work_phase_period1,
   output logic [31:0]               work_dist_scale,
@@ -40,6 +42,7 @@ module dcr_config #(
 );
 
   localparam int SET_WIDTH = 1 + 32 + 32 + 13 + 4 + 12 + 12 + 5 * 32 + FILTER_TAPS * 16;
+  localparam int THRESH_LOW = 1 + 32 + 32 + 13 + 4;
 
   localparam logic [SET_WIDTH-1:0] DEFAULT_SET = {
     {FILTER_TAPS{16'd0}},
@@ -109,6 +112,11 @@ module dcr_config #(
       ack        <= 1'b0;
     end
   end
+
+  // The framer compares each sample with the shadow thresholds too, since a load makes them the
+  // working ones at the next edge.
+  assign shadow_thresh_ref  = shadow[THRESH_LOW +: 12];
+  assign shadow_thresh_meas = shadow[THRESH_LOW + 12 +: 12];
 
   // WORKING SET
   always_ff @(posedge clk or negedge rst_n) begin

@@ -47,23 +47,40 @@ module dcr_decimator #(
   // MAC k sums block m and its total joins output m + k, so the later MACs hand their totals
   // down a chain of hold registers, one block per step. MAC 0 starts each block at 8192, which
   // is the rounding constant of the output, so the output needs no adder of its own.
+  // The multiplier leaves the product in carry-save form with an offset of (4^9 - 1) / 3 * 2^17,
+  // which the product adder takes back.
+  localparam logic [33:0] OFFSET     = 34'(64'd87381 << 17);
+  localparam logic [33:0] CORRECTION = 34'd0 - OFFSET;
+
   genvar k;
   generate
     for (k = 0; k < MACS; k++) begin : mac
       localparam logic signed [39:0] START = (k == 0) ? 40'sd8192 : 40'sd0;
 
-      logic signed [26:0] low;
-      logic signed [25:0] high;
+      logic [33:0]        partial_sum;
+      logic [33:0]        partial_carry;
+      logic [33:0]        product_sum;
+      logic [33:0]        product_carry;
       logic signed [33:0] product;
       logic signed [39:0] accumulator;
       logic signed [39:0] older;
       logic signed [39:0] total;
 
+      dcr_carry_save_multiplier #(
+        .Y_WIDTH (16),
+        .WIDTH   (34)
+      ) u_multiplier (
+        .x     (sample),
+        .y     (coefficients[16*k +: 16]),
+        .sum   (partial_sum),
+        .carry (partial_carry)
+      );
+
       always_ff @(posedge clk) begin
-        low         <= sample * $signed({1'b0, coefficients[16*k +: 8]});
-        high        <= sample * $signed(coefficients[16*k+8 +: 8]);
-        product     <= (34'(high) <<< 8) + 34'(low);
-        accumulator <= (first_pipe[1] ? START : accumulator) + 40'(product);
+        product_sum   <= partial_sum;
+        product_carry <= partial_carry;
+        product       <= product_sum + product_carry + CORRECTION;
+        accumulator   <= (first_pipe[1] ? START : accumulator) + 40'(product);
       end
 
       if (k + 1 < MACS) begin : link

@@ -26,6 +26,11 @@ module dcr_extractor #(
   localparam logic [13:0] FIRST_COUNT = 14'(16 - PREROLL);
   localparam logic [13:0] LAST_COUNT  = 14'(16 * 512 + 15);
 
+  // The multiplier output carries an offset of (4^6 - 1) / 3 * 2^17, which the rounding constant
+  // takes back.
+  localparam logic [27:0] OFFSET   = 28'(1365 << 17);
+  localparam logic [27:0] ROUNDING = 28'd512 - OFFSET;
+
   logic                     gated_clk;
   logic                     accepting;
 
@@ -33,12 +38,16 @@ module dcr_extractor #(
   logic                     live;
   logic                     starting;
 
-  logic signed [20:0]       cosine_low;
-  logic signed [19:0]       cosine_high;
-  logic signed [20:0]       sine_low;
-  logic signed [19:0]       sine_high;
-  logic signed [27:0]       in_phase_sum;
-  logic signed [27:0]       quadrature_sum;
+  logic [27:0]              cosine_sum;
+  logic [27:0]              cosine_carry;
+  logic [27:0]              sine_sum;
+  logic [27:0]              sine_carry;
+  logic [27:0]              cosine_product_sum;
+  logic [27:0]              cosine_product_carry;
+  logic [27:0]              sine_product_sum;
+  logic [27:0]              sine_product_carry;
+  logic [27:0]              in_phase_sum;
+  logic [27:0]              quadrature_sum;
   logic signed [17:0]       rail_i;
   logic signed [17:0]       rail_q;
 
@@ -91,16 +100,41 @@ module dcr_extractor #(
   end
 
   // MIXER PRODUCTS
+  // Both products stay in carry-save form. The sine product is negated in its digits, so both
+  // rails round the same way.
+  dcr_carry_save_multiplier #(
+    .X_WIDTH (12),
+    .Y_WIDTH (16),
+    .WIDTH   (28)
+  ) u_cosine_product (
+    .x     (sample),
+    .y     (cosine),
+    .sum   (cosine_sum),
+    .carry (cosine_carry)
+  );
+
+  dcr_carry_save_multiplier #(
+    .X_WIDTH (12),
+    .Y_WIDTH (16),
+    .WIDTH   (28),
+    .NEGATE  (1'b1)
+  ) u_sine_product (
+    .x     (sample),
+    .y     (sine),
+    .sum   (sine_sum),
+    .carry (sine_carry)
+  );
+
   always_ff @(posedge gated_clk) begin
-    cosine_low  <= sample * $signed({1'b0, cosine[7:0]});
-    cosine_high <= sample * $signed(cosine[15:8]);
-    sine_low    <= sample * $signed({1'b0, sine[7:0]});
-    sine_high   <= sample * $signed(sine[15:8]);
+    cosine_product_sum   <= cosine_sum;
+    cosine_product_carry <= cosine_carry;
+    sine_product_sum     <= sine_sum;
+    sine_product_carry   <= sine_carry;
   end
 
   // MIXER ROUNDING
-  assign in_phase_sum   = (28'(cosine_high) <<< 8) + 28'(cosine_low) + 28'sd512;
-  assign quadrature_sum = 28'sd512 - (28'(sine_high) <<< 8) - 28'(sine_low);
+  assign in_phase_sum   = cosine_product_sum + cosine_product_carry + ROUNDING;
+  assign quadrature_sum = sine_product_sum + sine_product_carry + ROUNDING;
 
   always_ff @(posedge gated_clk) begin
     rail_i <= in_phase_sum[27:10];

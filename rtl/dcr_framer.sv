@@ -12,6 +12,8 @@ module dcr_framer #(
   input  logic [3:0]  work_avg_log2,
   input  logic [11:0] work_thresh_ref,
   input  logic [11:0] work_thresh_meas,
+  input  logic [11:0] shadow_thresh_ref,
+  input  logic [11:0] shadow_thresh_meas,
   input  logic        rate_sel_core,
   input  logic        write_done_ref,
   input  logic        write_done_meas,
@@ -50,6 +52,11 @@ module dcr_framer #(
   // DECISION STATE
   logic [11:0] magnitude_ref;
   logic [11:0] magnitude_meas;
+  logic        loaded;                 // working set loaded at the last edge
+  logic        above_loaded_ref;       // magnitude against the shadow threshold
+  logic        above_held_ref;         // magnitude against the working threshold
+  logic        above_loaded_meas;
+  logic        above_held_meas;
   logic        rate_seen;
   logic [21:0] sample_time;            // sample index of this cycle's decision
   logic [12:0] holdoff_ref;
@@ -162,27 +169,37 @@ module dcr_framer #(
   logic [11:0] delay_meas [STREAM_DELAY];
 
   // MAGNITUDES
-  // The threshold compare runs in the decision cycle, so a working set loaded by a decision
-  // already applies to the next sample.
+  // A working set loaded by a decision already applies to the next sample. Each magnitude is
+  // therefore compared a cycle early with both thresholds that the next cycle can hold, and the
+  // decision only selects one flag, which keeps the compare out of the load path.
+  assign magnitude_ref  = sample_ref[11] ? 12'(-sample_ref) : sample_ref;
+  assign magnitude_meas = sample_meas[11] ? 12'(-sample_meas) : sample_meas;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude_ref  <= '0;
-      magnitude_meas <= '0;
-      rate_seen      <= 1'b0;
-      sample_time    <= '0;
+      loaded            <= 1'b0;
+      above_loaded_ref  <= 1'b0;
+      above_held_ref    <= 1'b0;
+      above_loaded_meas <= 1'b0;
+      above_held_meas   <= 1'b0;
+      rate_seen         <= 1'b0;
+      sample_time       <= '0;
     end else begin
-      magnitude_ref  <= sample_ref[11] ? 12'(-sample_ref) : sample_ref;
-      magnitude_meas <= sample_meas[11] ? 12'(-sample_meas) : sample_meas;
-      rate_seen      <= rate_sel_core;
-      sample_time    <= sample_time + 22'd1;
+      loaded            <= load_working;
+      above_loaded_ref  <= magnitude_ref >= shadow_thresh_ref;
+      above_held_ref    <= magnitude_ref >= work_thresh_ref;
+      above_loaded_meas <= magnitude_meas >= shadow_thresh_meas;
+      above_held_meas   <= magnitude_meas >= work_thresh_meas;
+      rate_seen         <= rate_sel_core;
+      sample_time       <= sample_time + 22'd1;
     end
   end
 
   // DETECTION
   assign measuring    = configured & work_enable;
   assign idle         = ~measuring | (rate_sel_core != rate_seen);
-  assign above_ref    = magnitude_ref >= work_thresh_ref;
-  assign above_meas   = magnitude_meas >= work_thresh_meas;
+  assign above_ref    = loaded ? above_loaded_ref : above_held_ref;
+  assign above_meas   = loaded ? above_loaded_meas : above_held_meas;
   assign trigger_ref  = ~idle & armed_ref & above_ref;
   assign trigger_meas = ~idle & armed_meas & above_meas;
 
