@@ -4,9 +4,8 @@ create_generated_clock -name core_clk_out -source [get_pins u_clock_mux/u_test_m
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {smp_a smp_b ring_clk scan_clk}]
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X \
-    [get_ports {rst_n rate_sel adc_ref[*] adc_meas[*] res_ready ring_rst_n ring_din ring_frame test_mode scan_en scan_in[*]}]
-set_load 0.050 [get_ports {res_valid res_data[*] core_clk_out ring_dout scan_out[*]}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {rate_sel rst_n ring_rst_n}]
+set_load 0.050 [get_ports core_clk_out]
 
 # The SRAM pins are characterised up to 0.04 ns only, and no cell of the kit meets that, so the
 # limit is dropped from the flow's copy of their view and held here for the whole design.

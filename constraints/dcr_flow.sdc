@@ -4,12 +4,8 @@ source [file join [file dirname $::env(FLOW_SDC)] dcr_func_90.sdc]
 
 # SCAN
 # The flow times one mode, so scan_en is left free there and the shift paths are timed with core_clk,
-# which gets them hold repair. The scan ports are held to 40% of the core period for the same reason.
+# which gets them hold repair. The functional constraints hold the scan ports to 40% of the period.
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock core_clk -max 4.444 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -max 4.444 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # scan_en is static within each mode. It is bounded to one core period so that it settles across the
 # block a cycle before the shift starts, and it carries no hold requirement.

@@ -17,9 +17,9 @@ set_clock_uncertainty -setup 0.417 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # MODE
-# Functional mode holds the test mux on the sample clocks and the scan muxes on data.
+# Functional operation holds both test straps low, so the test multiplexers pass the sample clocks
+# and every flop takes its functional input.
 set_case_analysis 0 [get_ports test_mode]
-# Shift is off in functional mode, so the scan enable of every flop and gate is low.
 set_case_analysis 0 [get_ports scan_en]
 
 # PORTS

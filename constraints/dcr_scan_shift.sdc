@@ -15,7 +15,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 # MODE
 # test_mode selects scan_clk at both test multiplexers, so the sample clocks stop there while their
-# gates stay timed.
+# gates stay timed, and scan_en holds every scan flop on its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -23,12 +23,17 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] dcr_common.sdc]
 
 # SCAN
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {scan_in[*]}]
+set_load 0.050 [get_ports {scan_out[*]}]
 set_input_delay -clock scan_clk -max 16.0 [get_ports {scan_in[*]}]
 set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock scan_clk -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {adc_ref[*] adc_meas[*] res_ready ring_din ring_frame}]
+set_load 0.050 [get_ports {res_valid res_data[*] ring_dout}]
+
 # While the chains shift, the converter, result and ring inputs still reach running registers, but
 # what those registers would capture is never used, and the converter keeps its own sample clock.
 # These ports are bounded like asynchronous ones, without a hold requirement.

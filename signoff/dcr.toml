@@ -2,9 +2,14 @@ include = "signoff/dcr.limits.toml"
 design = "design.json"
 patience = 4
 
+# A stage other than the final one serves the logic checks while the layout is not routed yet
+# (-D stage=3_3_place_gp).
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/sky130hd/dcr/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/dcr/base/6_final.odb"
+odb = "build/flow/results/sky130hd/dcr/base/$stage.odb"
 gds = "build/flow/results/sky130hd/dcr/base/6_final.gds"
 
 # MODES
@@ -26,6 +31,20 @@ sdc = ["constraints/dcr_scan_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
+# The SRAM view limits the slew at its address and mask pins to 0.04 ns, which no cell of the kit
+# can drive. The SDC's 1.0 ns limit holds these pins instead.
+[[timing.macro_pin]]
+name = ["u_avg_*/u_sram/u_macro/addr0*", "u_avg_*/u_sram/u_macro/wmask0*", "u_avg_*/u_sram/u_macro/addr1*"]
+reason = "the SRAM view's 0.04 ns slew limit is met by no kit cell; the SDC holds them to 1.0 ns"
+
+# SCAN
+# Chains are stitched after placement. In functional operation both test straps are low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, so the synthesized netlist has the scan ports unconnected and scan_out tied low"
+
 # PORTS BEYOND THE SPECIFICATION'S TABLE
 # The asynchronous inputs have no delay budget, only a driver, and the forwarded clock the
 # receiver's load.
@@ -36,6 +55,16 @@ driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = "core_clk_out"
+load_ff = 50
+
+# In functional operation scan_en holds every flop on its functional input, and the scan ports keep
+# 10% of the core period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["FUNC_90", "FUNC_72"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 50
 
 # The converter, result and ring ports are idle in shift, so they carry only their electrical budget.
@@ -49,3 +78,58 @@ driver = "sky130_fd_sc_hd__buf_4"
 name = ["res_valid", "res_data*", "core_clk_out", "ring_dout"]
 modes = ["SCAN_SHIFT"]
 load_ff = 50
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack", "u_config.configured", "u_config.need", "u_framer.locked", "u_result.dropped_gray", "u_ring.offer", "u_sync_rate_sel.q"]
+reason = "handshake toggles, status bits and the Gray count of dropped results, each into a two-flop dcr_sync of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel"]
+to = ["u_sync_rate_sel.stage1"]
+reason = "the head select is an outside pin, brought into core_clk by a dcr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.commit_avg_log2", "u_ring.commit_coef", "u_ring.commit_disp_coef", "u_ring.commit_dist_scale", "u_ring.commit_enable", "u_ring.commit_nco_freq0", "u_ring.commit_nco_freq1", "u_ring.commit_phase_period0", "u_ring.commit_phase_period1", "u_ring.commit_refract_init", "u_ring.commit_thresh_meas", "u_ring.commit_thresh_ref", "u_ring.commit_window_offset"]
+to = ["u_config.shadow"]
+reason = "the commit copy holds still while its request toggle is outstanding, and the shadow set loads only on the synchronised request"
+
+[[crossing]]
+scheme = "other"
+from = ["rate_sel", "u_clock_mux.stage1_a", "u_clock_mux.stage2_a", "u_clock_mux.stage1_b", "u_clock_mux.stage2_b"]
+to = ["u_clock_mux.stage1_a", "u_clock_mux.stage1_b"]
+reason = "glitch-free clock switch: each side's first stage takes the select qualified by both stages of the other side, so a reversal in mid-switch never opens both gates (bench run switch, unit test of 1,000 reversals)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_mux.u_reset_a.rst_sync_n", "u_clock_mux.u_reset_a.stage1", "u_clock_mux.u_reset_b.rst_sync_n", "u_clock_mux.u_reset_b.stage1", "u_reset_core.rst_sync_n", "u_reset_core.stage1"]
+reason = "asynchronous assertion, release synchronised in smp_a, smp_b and core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ring.rst_sync_n", "u_reset_ring.stage1"]
+reason = "asynchronous assertion, release synchronised in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n", "rst_n"]
+to = ["u_ring.u_sync_resets.stage1"]
+reason = "both resets are seen in ring_clk, where the commit copy and its handshake clear only when both are low"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.rst_sync_n"]
+reason = "the core's synchronised reset clears the core side of the configuration handshake"
+
+# While the chains shift, these inputs still reach running registers, whose captures are never used.
+[[crossing]]
+scheme = "other"
+modes = ["SCAN_SHIFT"]
+from = ["adc_ref", "adc_meas", "res_ready", "ring_din", "ring_frame"]
+reason = "idle functional inputs in shift; the registers they reach are shifted over before capture"
