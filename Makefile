@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 THREADS ?= 8
 BUILD := build
 
-.PHONY: all cases model-test bench function early check-floorplan-bad ci clean
+.PHONY: all cases model-test bench function early check-floorplan-bad signoff ci clean
 
 all: ci
 
@@ -27,6 +27,8 @@ function:
 # FLOW
 
 include flow/flow.mk
+include scripts/own.mk
+include scripts/scan.mk
 
 early: place
 	$(SIGNOFF) run signoff/dcr.toml --early $(PLACED_ODB) --out $(BUILD)/signoff/early -j $(THREADS)
@@ -41,6 +43,21 @@ check-floorplan-bad: $(PLACED_ODB)
 	    openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(BUILD)/ci/floorplan_met5.log 2>&1; then \
 	    echo "floorplan check passed a met5 routing setting"; exit 1; fi
 	grep "FAIL routing_layers" $(BUILD)/ci/floorplan_met5.log
+
+# SIGN-OFF
+# The whole flow to GDS and the hand-off views, then the sign-off command and every own check. Each
+# runs even when an earlier one fails, and the target fails if any of them does.
+SIGNOFF_OWN := clock-report utilization scan-shift check-scan check-floorplan-routed
+
+signoff: $(FINAL_GDS) handoff
+	status=0; \
+	$(SIGNOFF) run signoff/dcr.toml --out $(BUILD)/signoff/full -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory switch-over NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$check DB=$(FINAL_ODB) SCAN_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
+	done; \
+	exit $$status
 
 # CI
 

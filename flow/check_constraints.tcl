@@ -1,8 +1,4 @@
-# CONSTRAINT CHECK
-# openroad -exit check_constraints.tcl, with CHECK_DB, CHECK_SDC and CHECK_SCOPE (mode or flow) set.
-# Every name in the SDC must match, and nothing may be left unconstrained. Exempt are a clock's own
-# source port, a port bounded by set_max_delay, an input that the mode's constants keep from every
-# register and output, a clock pin tied to a constant, and the scan pins of a chain not yet stitched.
+# INPUTS
 foreach name {CHECK_DB CHECK_SDC CHECK_SCOPE SLOW_LIB_FILES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL: $name is not set"
@@ -29,6 +25,10 @@ foreach line $unmatched {
 }
 
 # UNCONSTRAINED
+# Nothing may be left unconstrained. Exempt are a clock's own source port, a port bounded by
+# set_max_delay, an input that the mode's constants keep from every register and output, a clock pin
+# tied to a constant, and the scan pins of a chain not yet stitched. The flow's own SDC (CHECK_SCOPE
+# flow) leaves the test ports free, so only its endpoints, clocks and loops are held.
 set sources {}
 foreach clock [all_clocks] {
     foreach pin [get_property $clock sources] {

@@ -5,7 +5,9 @@ export DESIGN_NAME = dcr
 export PLATFORM = sky130hd
 export WORK_HOME ?= $(DESIGN_ROOT)/build/flow
 export SDC_FILE = $(DESIGN_ROOT)/constraints/dcr_flow.sdc
-export FLOW_SDC = $(SDC_FILE)# kept for the hooks after the tree, where the flow unsets SDC_FILE
+
+# The flow unsets SDC_FILE after the tree, and its own copy of the SDC lies in the results.
+export FLOW_SDC = $(SDC_FILE)
 
 # SYNTHESIS
 # Hierarchical synthesis keeps the lanes' equal pipeline registers apart, and the separator
@@ -16,8 +18,11 @@ export VERILOG_TOP_PARAMS = FILTER_TAPS 16
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 500
 export SYNTH_HIER_SEPARATOR = /
+# Fast adders come from the flow's own extra map and ABC's delay script, with no full-adder cells.
+# ABC's area script (ABC_AREA = 1) met timing with 1.5 times as many cells, which the cell limit
+# does not leave room for.
 export SYNTH_ARGS = -noabc
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ADDER_MAP_FILE :=
 
 # MACROS
@@ -51,12 +56,31 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # PLACE
+# Ports get a plain buffer, which drives the 50 fF board load, rather than the delay cell that
+# buffer_ports picks by default.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
+# The core clock's trunk is our own, and the tree builder works below its branches with the cluster
+# settings here. Timing is repaired after the branches are balanced and the SDC is read again.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CTS_CLUSTER_SIZE = 40
+export CTS_CLUSTER_DIAMETER = 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_END_ITERATION = 64
+export SKIP_REPORT_METRICS = 1

@@ -1,7 +1,6 @@
-# LAYOUT PICTURE
-# klayout -zz -r layout_image.py -rd boxes=BOXES -rd image=PNG, with BOXES from layout_image.tcl
 import pya
 
+# STYLES
 styles = {"die": (1, 0x000000, 1), "cell": (2, 0x2060c0, 0), "macro": (3, 0x909090, 0),
           "blockage": (4, 0xe0a000, 9), "pin": (5, 0xd02020, 0)}
 layout = pya.Layout()

@@ -1,6 +1,5 @@
 # LAYOUT OUTLINES
-# openroad -exit layout_image.tcl, with LAYOUT_DB and LAYOUT_BOXES set: one line per die, macro,
-# standard cell, blockage and pin, which layout_image.py draws
+# One line for the die and for each macro, standard cell, blockage and pin, which layout_image.py draws.
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set output [open $::env(LAYOUT_BOXES) w]

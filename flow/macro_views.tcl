@@ -1,5 +1,3 @@
-# Run-time copies of the SRAM views for the flow: tclsh macro_views.tcl MACRO SOURCE_LEF SOURCE_LIB OUTPUT_DIR
-
 lassign $argv macro source_lef source_lib output_dir
 if {$output_dir eq ""} {
     error "usage: macro_views.tcl MACRO SOURCE_LEF SOURCE_LIB OUTPUT_DIR"

@@ -39,10 +39,11 @@ set column_x [list [expr {$core_x + $west_width}] [expr {$core_x + $west_width +
 
 # ROW POSITIONS
 # The height left over by the four rows is shared out from the south: a strip for the clock trunk and
-# for nets between west and east, the band 0 channel, the narrow back-to-back channel, the band 1
-# channel, and a strip along the north edge.
+# for the few nets between west and east, the band 0 channel, the narrow back-to-back channel, the
+# band 1 channel, and a strip along the north edge. The band channels get most of it, because each
+# holds its correlator and four averagers and every one of their horizontal wires.
 set spare [expr {$core_height - 4 * $macro_height}]
-set shares {0.25 0.30 0.09 0.30}
+set shares {0.10 0.38 0.09 0.38}
 set orientations {MX R0 MX R0}
 
 # Each top edge is put 0.8 um above a multiple of 6.9 um, where the router reaches the macro pins
@@ -72,15 +73,34 @@ dict for {row columns} $macros {
     }
 }
 
+# LEGALITY
+set placed [concat {*}[lmap columns [dict values $macros] { dict values $columns }]]
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        utl::error FLW 903 "Macro [$inst getName] lies outside the core."
+    }
+    foreach other $placed {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            utl::error FLW 904 "Macros [$inst getName] and [$other getName] overlap."
+        }
+    }
+}
+
 # SOFT BLOCKAGES
-# Logic is kept out of the back-to-back channel, the gaps between the two macros of each row and the
-# strip north of the column, so that they stay free for routing.
-proc add_soft_blockage {x1 y1 x2 y2} {
+# Logic is kept out of the back-to-back channel, the gaps between the two macros of each row, the
+# strip north of the column and the south strip beneath it, so that they stay free for routing and
+# for the clock trunk. The band channels take their averagers and correlator.
+proc add_blockage {x1 y1 x2 y2 {soft 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
         [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-    $blockage setSoft
+    if {$soft} {
+        $blockage setSoft
+    }
 }
 
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
@@ -88,22 +108,26 @@ set column_west [expr {[lindex $column_x 0] - $halo}]
 set column_east [expr {[lindex $column_x 1] + $macro_width + $halo}]
 set gap_west [expr {[lindex $column_x 0] + $macro_width}]
 set gap_east [lindex $column_x 1]
-add_soft_blockage $column_west [expr {[lindex $rows 1] + $macro_height}] $column_east [lindex $rows 2]
-add_soft_blockage $column_west [expr {[lindex $rows 3] + $macro_height}] $column_east [expr {$core_y + $core_height}]
+add_blockage $column_west [expr {[lindex $rows 1] + $macro_height}] $column_east [lindex $rows 2]
+add_blockage $column_west [expr {[lindex $rows 3] + $macro_height}] $column_east [expr {$core_y + $core_height}]
+add_blockage $column_west $core_y $column_east [expr {[lindex $rows 0] - $halo}]
 foreach bottom $rows {
-    add_soft_blockage $gap_west $bottom $gap_east [expr {$bottom + $macro_height}]
+    add_blockage $gap_west $bottom $gap_east [expr {$bottom + $macro_height}]
 }
 
 # CLOCK REACH
 # No core_clk sink may lie further than 3.1 mm (x plus y) from the clock pins at the south end of the
-# west edge. A staircase of soft blockages keeps logic out of the northeast beyond 3.0 mm from the
-# core's southwest corner, which leaves some margin for legalisation.
-set reach 3000.0
+# west edge. A staircase of blockages keeps logic out of the northeast beyond 2.9 mm from the core's
+# southwest corner, which leaves some margin for legalisation. North of 500 um the blockages are hard,
+# because the placer would otherwise pull the read registers of the northeast SRAM to its pins. South
+# of it, beside the result pins, they stay soft so that the wires to the pins can still be buffered.
+set reach 2900.0
 set step 100.0
 for {set y $core_y} {$y < $core_y + $core_height} {set y [expr {$y + $step}]} {
     set top [expr {min($y + $step, $core_y + $core_height)}]
     set x [expr {$core_x + $reach - ($top - $core_y)}]
     if {$x < $core_x + $core_width} {
-        add_soft_blockage [expr {max($x, $core_x)}] $y [expr {$core_x + $core_width}] $top
+        add_blockage [expr {max($x, $core_x)}] $y [expr {$core_x + $core_width}] $top [expr {$y < $core_y + 500.0}]
     }
 }
+

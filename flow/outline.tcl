@@ -14,7 +14,7 @@ if {![env_var_exists_and_non_empty CORE_AREA]} {
             set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight]}]
             continue
         }
-        if {[$master isSequential] && [regexp {^sky130_fd_sc_hd__(df\w+)$} [$master getName] -> flop]} {
+        if {[$master isSequential] && [regexp {^sky130_fd_sc_hd__(e?df\w+)$} [$master getName] -> flop]} {
             set twin [$db findMaster sky130_fd_sc_hd__s$flop]
             if {$twin ne "NULL"} {
                 set master $twin

@@ -1,6 +1,5 @@
-# PLACED TIMING
-# openroad -exit placed_timing.tcl, with TIMING_DB, TIMING_SDC and SLOW_LIB_FILES set: setup at the
-# slow corner with ideal clocks and placement parasitics
+# SLOW CORNER
+# Setup only, with ideal clocks and placement parasitics, since the tree is not built yet.
 foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
 }

@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+set plain [lsort -unique $plain]
 set plain_cells [get_cells [lmap inst $plain { string map {\\ ""} [$inst getName] }]]
 set_dont_touch $plain_cells
 scan_replace

@@ -264,8 +264,7 @@ dict for {chain order} $chains {
         set previous [$output getNet]
     }
 
-    # scan_out is tied low in the RTL, and the last flop takes the tie cell's place. Without an output
-    # buffer, the flop's Q net is merged into the port's net, which keeps the port's name.
+    # scan_out is tied low in the RTL, and the last flop takes the tie cell's place.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set net $port_net
     set load ""
@@ -289,12 +288,15 @@ dict for {chain order} $chains {
         if {[llength [$previous getBTerms]]} {
             utl::error FLW 905 "Scan stitch: the last flop of chain $chain drives a port already."
         }
+        # The last flop drives the port through a buffer in the tie cell's place, like every other
+        # output port.
+        lassign [[$driver getInst] getLocation] tie_x tie_y
         $driver disconnect
-        foreach iterm [$previous getITerms] {
-            $iterm disconnect
-            $iterm connect $port_net
-        }
-        odb::dbNet_destroy $previous
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] scan_out_buffer_$chain]
+        $buffer setLocation $tie_x $tie_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $port_net
     }
     incr removed_ties [release_tie $driver]
 }

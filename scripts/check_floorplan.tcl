@@ -1,6 +1,3 @@
-# FLOORPLAN CHECK
-# openroad -no_init -exit scripts/check_floorplan.tcl, with FLOORPLAN_DB (placed database),
-# FLOORPLAN_CONFIG (flow configuration), FLOORPLAN_SDC (FUNC_90 constraints) and SLOW_LIB_FILES set.
 set failures 0
 set checks 0
 
@@ -27,7 +24,7 @@ proc microns {value} {
 # INPUTS
 foreach name {FLOORPLAN_DB FLOORPLAN_CONFIG FLOORPLAN_SDC SLOW_LIB_FILES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
-        stop "$name is not set"
+        stop "$name is not set (FLOORPLAN_DB, FLOORPLAN_CONFIG, FLOORPLAN_SDC and SLOW_LIB_FILES are read)"
     }
 }
 foreach path [concat $::env(FLOORPLAN_DB) $::env(FLOORPLAN_CONFIG) $::env(FLOORPLAN_SDC) $::env(SLOW_LIB_FILES)] {
@@ -358,8 +355,8 @@ set plain {}
 set scan 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {![[$inst getMaster] isSequential] || ![regexp {^sky130_fd_sc_hd__s?df} $master]} continue
-    if {[string match sky130_fd_sc_hd__sdf* $master]} {
+    if {![[$inst getMaster] isSequential] || ![regexp {^sky130_fd_sc_hd__s?e?df} $master]} continue
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
         incr scan
     } else {
         lappend plain [string map {\\ ""} [$inst getName]]
@@ -372,12 +369,15 @@ set stitched 0
 foreach term [$block getBTerms] {
     if {[string match scan_out* [$term getName]] && [$term getNet] ne "NULL"} {
         set driver [[$term getNet] getFirstOutput]
+        while {$driver ne "NULL" && [string match *buf_* [[[$driver getInst] getMaster] getName]]} {
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
         if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
             incr stitched
         }
     }
 }
-puts [format "NOTE chains: %d of 16 scan outputs driven by a flop, so chain lengths (about %d flops each) are not judged yet" \
+puts [format "NOTE chains: %d of 16 scan outputs driven by a flop through buffers, about %d flops a chain, judged by check_scan.tcl" \
     $stitched [expr {($scan + 15) / 16}]]
 
 puts "$checks checks, $failures failed"

@@ -53,15 +53,25 @@ step model_test python3 model/test_model.py
 step cases_current python3 model/cases.py --check
 
 # FUNCTION
-step signoff_function signoff run signoff/dcr.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j "$THREADS"
+step signoff_function signoff run signoff/dcr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j "$THREADS"
 
 # FLOW TO GLOBAL PLACEMENT
 step flow_place make place THREADS="$THREADS"
 step signoff_early make early THREADS="$THREADS"
 step floorplan_check listed_misses "$LOGS/check_floorplan.log" make check-floorplan
 
+# OWN CHECKS
+step switch_over make switch-over
+step reset_x make reset-x
+step utilization make utilization THREADS="$THREADS"
+step scan_chains make check-scan THREADS="$THREADS"
+step scan_shift make scan-shift THREADS="$THREADS"
+
 # OWN CHECKS ON BAD INPUTS
 step floorplan_check_fails make check-floorplan-bad
+step own_checks_fail make own-checks-bad THREADS="$THREADS"
+step scan_chains_fail make check-scan-bad THREADS="$THREADS"
+step scan_shift_fail make scan-shift-bad THREADS="$THREADS"
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,0 +1,5 @@
+# ANTENNAS
+# Long nets across the macro column need diodes, and a margin keeps them clear after detailed routing.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_repaired.log
