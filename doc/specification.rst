@@ -749,7 +749,16 @@ core.
    width     sqrt(1.5 x 6.17 mm2)             = 3,042 um
    height    3,042 / 1.5                      = 2,028 um
 
-The exact outline is set from the scan-inserted netlist at RTL freeze.
+The exact outline is set from the scan-inserted netlist at RTL freeze, where flow/outline.tcl
+counts every flop at the area of its scan twin.
+
+::
+
+   macros    8 x 683.1 x 416.54 um                        = 2.276 mm2
+   cells     85,220 cells, 9,868 flops as scan flops       = 0.807 mm2
+   core      (2.276 + 0.807) / 0.45                       = 6.855 mm2
+   width     3,206.2 um, height 2,137.9 um                = 1.5 : 1
+   die       core with a margin of 22 sites and 4 rows    = 3,226.4 x 2,159.7 um
 
 Macro column
 ------------
@@ -764,44 +773,38 @@ the south end of its west edge, so we orient the rows from south to north as MX,
 - Each macro's read data is captured by a register beside its pins, with no logic between.
 - Port 1 is tied off.
 
-The column takes 4 x 416.54 = 1,666 um of the 2,028 um core height, which leaves 362 um. A channel
-holds about 5,100 cells (a correlator and four averagers), or 67,000 um2, which at 45% density over
-the column's 1,430 um length needs about 105 um. We split the height as follows.
+The column takes 4 x 416.54 = 1,666 um of the core height, and the rest is shared out by fixed
+fractions, so that the channels follow the outline. At RTL freeze the core is 2,138 um high, which
+leaves 472 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 20 30
 
    * - strip, south to north
-     - height
-     - y
-   * - south strip (clock trunk, nets between west and east)
-     - 100 um
-     - 0 to 100
-   * - row 1, MX
-     - 416.5 um
-     - 100 to 517
-   * - band 0 channel
-     - 110 um
-     - 517 to 627
-   * - row 2, R0
-     - 416.5 um
-     - 627 to 1,043
-   * - back-to-back gap
-     - 20 um
-     - 1,043 to 1,063
-   * - row 3, MX
-     - 416.5 um
-     - 1,063 to 1,480
-   * - band 1 channel
-     - 110 um
-     - 1,480 to 1,590
-   * - row 4, R0
-     - 416.5 um
-     - 1,590 to 2,006
-   * - north margin
-     - 22 um
-     - 2,006 to 2,028
+     - share of the spare height
+     - height at RTL freeze
+   * - south strip (clock trunk, the few nets between west and east)
+     - 0.10
+     - about 47 um
+   * - band 0 channel, between rows 1 (MX) and 2 (R0)
+     - 0.38
+     - about 179 um
+   * - back-to-back gap, between rows 2 and 3
+     - 0.09
+     - about 42 um
+   * - band 1 channel, between rows 3 (MX) and 4 (R0)
+     - 0.38
+     - about 179 um
+   * - north strip
+     - the rest
+     - about 24 um, at least the 14 um that a row of taps needs
+
+Each row is then moved so that its top edge lies 0.8 um above a multiple of 6.9 um, where the router
+reaches the macro pins. The band channels get most of the height because each holds a correlator
+and four averagers (about 12,000 cells, 0.12 mm2 at synthesis) and all of their horizontal wires,
+since met1 to met3 have no track over an SRAM. The first split (0.25, 0.30, 0.09, 0.30) gave the
+south strip 119 um, which only about ten nets between west and east used.
 
 Regions
 -------

@@ -53,3 +53,48 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - n/a
      - n/a
      - bench-1.rst
+   * - synth-2
+     - synthesis (ABC default script, FILTER_TAPS 16)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 83,467 cells
+     - synthesis-2.rst
+   * - place-2
+     - global placement of synth-2
+     - -0.80
+     - -25.5
+     - not judged
+     - not run
+     - not run
+     - utilization 46.3%
+     - synthesis-2.rst
+   * - route-1
+     - stock clock tree, global route stopped with overflow
+     - -1.52 after the tree
+     - -212
+     - +0.1 margin not reached (RSZ-0064), 620 hold buffers
+     - 61,378 (three iterations), not cleared in 90
+     - not run
+     - as place-2
+     - route-1.rst
+   * - clock-1
+     - first own trunk, clock tree only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion 10.5 ns, spread 5.6 ns
+     - clock-1.rst
+   * - route-2
+     - frozen RTL, scan, own trunk, global route stopped with overflow
+     - -1.51 after the tree (four scan outputs; every other endpoint met)
+     - -3.4
+     - met with 0.1 ns margin, 902 hold buffers
+     - 8,277 (15 iterations), not cleared in 150
+     - not run
+     - 85,220 cells at synthesis, core 3,206.2 x 2,137.9 um; insertion 5.56 ns, spread 0.33 ns
+     - route-2.rst
