@@ -153,6 +153,18 @@ Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-
      - with the column ending at x = 1,858 um, the read registers of the northeast macro sit
        3,616 um (x plus y) from the clock pins, past the 3.1 mm that the insertion budget allows
      - serious
-     - open: to be settled with the clock tree, by moving the column or the top row's read
-       registers, or by a trunk faster than 0.63 ns per mm
-     - CI floorplan check item clock_reach (listed as a miss), insertion script after the tree
+     - open: the own trunk reaches a spread of 0.33 ns but an insertion of 5.56 ns on the placed
+       tree (route-2), and the farthest sink of that placement lies 3,356 um away; gated
+       registers spread over the die keep the clock gates at the root
+     - CI floorplan check item clock_reach (listed as a miss), own script clock report after the
+       tree
+   * - P3
+     - the west logic (extractors, NCOs, framer, ring and configuration, about 0.5 mm2 with scan)
+       fills its 0.41 mm wide strip at the placer's density, so the ring, configuration and
+       framer land east of the column and their nets cross the band 0 channel, where global
+       routing overflows (8,277 after 15 iterations, route-2)
+     - serious
+     - open: wider channels, lower derating, higher density, inclusive regions and a placement
+       guide were tried and did not clear it; the west strip needs room, or whole units kept on
+       one side
+     - global route overflow in runs/, pending item global_route

@@ -884,6 +884,16 @@ with buffers placed by query along the channels and the south strip and the tree
 taps. The macros' clock pins hang on the register tree. Skew and insertion are measured by our own
 script on the routed database in both FUNC modes.
 
+The trunk script (flow/clock_trunk.tcl) moves the mux cells beside the clock pins and puts a
+clkbuf_16 after the mux. The clock gates stand beside it, each driving a trunk of its own, because
+the registers behind one gate spread over most of the die in the current placement. The ungated
+flops are gathered into taps of one 400 um tile each on the core trunk. Trunks run as a spine
+through the west logic and lines along the south strip and the channels, with a clkbuf_16 every
+800 um. The tree builder works below the taps only. After it, each SRAM's clock pin joins the leaf
+net of its read registers, and clock delay cells pad the early taps and leaf groups until every
+branch's mean arrival lies within one cell's delay of the latest (flow/clock_balance.tcl). The
+insertion that this reaches, and its miss, are recorded in runs/.
+
 SRAM read
 ---------
 

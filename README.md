@@ -8,32 +8,46 @@ solves for distance and refractive index. A 64-bit result leaves on a valid/read
 flat sky130hd block, `dcr`, closed at 90 MHz at ss 1.60 V 100 C in the modes FUNC_90, FUNC_72 and
 SCAN_SHIFT.
 
-![placed layout](runs/layout_placed.png)
+![layout after the clock tree (route-2): macro column, band channels, west and southeast logic, clock keep-out in the northeast](runs/layout_cts.png)
 
 ## Status
 
-The design is **not signed off**. This is the trial netlist: the whole RTL at full size, its bench,
-the three-mode constraints and the flow through global placement. Clock tree, routing, GDS and a
-whole sign-off run have not been done. `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The RTL is frozen (below), and the flow runs through synthesis,
+scan stitching, placement and our own clock tree to global routing, which does not clear its
+overflow yet. Detailed routing, GDS and a whole sign-off run have not been done, so the routed
+figures are open. `signoff/pending` lists every open item with its figure.
+
+### RTL freeze
+
+The RTL is frozen at the commit that pipelined the mixers, the decimator products and the
+framer's threshold compare. From here on an RTL change needs a reason from a report, a review or a
+failing test. At freeze the scan-inserted netlist has 85,220 cells and 0.807 mm2 of cells, each flop
+counted at the area of its scan twin, with 2.276 mm2 of SRAM. At 45% utilization that gives a core
+of 3,206.2 x 2,137.9 um (1.5:1, wider than tall) and a die of 3,226.4 x 2,159.7 um.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| result latency | at most 10,000 core cycles | 9,540 | bench-1 |
-| switch-over | within 83.3 ns | 70.3 ns (bench, RTL) | bench-1 |
-| bench runs | twelve, under 40 s | 12 pass, 34 s | bench-1 |
-| mutants caught | 85% of 30, 70% of 20 in control | 76.7% of 30, control passes | mutants-1 |
-| cells | about 38,000 planned | 129,061 in the flow, 61,477 with a plain map | synth-1 |
-| placed setup WNS, FUNC_90 ss | within about 5% of 11.111 ns | +1.48 ns | place-1 |
-| placed setup WNS, FUNC_72 ss | within about 5% of 13.888 ns | +4.17 ns | place-1 |
-| utilization | 45% | 45.9% | place-1 |
-| outline | 1.5:1, wider than tall | 3,228.7 x 2,159.7 um (1.495) | place-1 |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3.097 mm in the CI placement, 3.616 mm in a placement with other blockages | place-1 |
-| core_clk insertion and skew | 4.0 ns, 0.6 ns | not yet measured | |
-| setup and hold after routing, IR drop, DRC, LVS | as the specification | not yet run | |
+| result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
+| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns | 70.7 ns A to B, 66.6 ns B to A, narrowest pulse 5.555 ns, RTL and zero-delay netlist | own switch-over report |
+| bench runs | twelve, under 40 s | 12 pass, 27 to 37 s | bench (CI) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 on the RTL before the timing fixes; not measured since, because the control run fails on Yosys's reading of the whole design (pending) | mutants |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
+| cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 85,220 | synth-2, route-2 |
+| setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
+| setup WNS FUNC_90 ss after the tree | met | -1.51 ns on four scan outputs, every other endpoint met | route-2 |
+| utilization | 45% | 45.6% of the core at global placement | route-2 |
+| outline | 1.5:1, wider than tall | die 3,226.4 x 2,159.7 um (1.494) | route-2 |
+| scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
+| core_clk insertion | at most 4.0 ns | 5.56 ns on the placed tree (miss) | route-2 |
+| core_clk skew | at most 0.6 ns | 0.33 ns spread over all sinks on the placed tree | route-2 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3.36 mm (miss) | route-2 |
+| global route | no overflow | 8,277 after 15 iterations, not cleared (miss) | route-2 |
+| setup and hold after routing, IR drop, power, DRC, LVS | as the specification | not reached | |
 
-Runs are recorded in `runs/runs.rst`. The placed figures use ideal clocks.
+Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
+has a typical-only model, so its timing is an estimate.
 
 ## Layout of the repository
 
@@ -54,11 +68,15 @@ Runs are recorded in `runs/runs.rst`. The placed figures use ideal clocks.
 
 The installed `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the
 design off. The project also needs OpenROAD-flow-scripts (in `$FLOW_HOME`), OpenROAD, Yosys with read_slang,
-Verilator, KLayout, Python 3 with NumPy, the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
+Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the sky130A PDK with its SRAM macros in `$PDK_ROOT`.
 
 ## Use
 
-    make ci          # the test command: model, cases, bench, mutants, flow to global placement, early sign-off, floorplan check
+    make ci          # the test command: model, cases, bench, mutants, coverage, flow to global placement,
+                     # early sign-off, floorplan, scan and own checks, each own check also on a bad input
     make cases       # regenerate tests/cases from the model
     make bench       # signoff run signoff/dcr.toml --only lock,design,bench
-    make place       # synthesis, floorplan and global placement under build/flow
+    make place       # synthesis, floorplan, global placement and scan stitching under build/flow
+    make cts         # detailed placement and the clock tree; make grt, route, final and gds go on
+    make signoff     # the flow to GDS, the hand-off views, the sign-off command and every own script
+    make handoff     # GDS, netlist, LEF, Liberty by corner, SPEF and SDC by mode under build/handoff
