@@ -164,7 +164,7 @@ Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-
        framer land east of the column and their nets cross the band 0 channel, where global
        routing overflows (8,277 after 15 iterations, route-2)
      - serious
-     - open: wider channels, lower derating, higher density, inclusive regions and a placement
-       guide were tried and did not clear it; the west strip needs room, or whole units kept on
-       one side
+     - west strip widened from 13% to 17% of the core width, which left an overflow of 67 in the
+       same short global route; wider channels, lower derating, higher density, inclusive regions
+       and a placement guide had not cleared it
      - global route overflow in runs/, pending item global_route

@@ -763,8 +763,10 @@ counts every flop at the area of its scan twin.
 Macro column
 ------------
 
-The eight macros stand in a column two wide and four high, west of the middle, from x = 400 um to
-x = 1,830 um (2 x 683.1 um with a 64 um gap). Port 0 has all its pins on the macro's south edge and
+The eight macros stand in a column two wide and four high, west of the middle. The plan put it
+from x = 400 um to x = 1,830 um (2 x 683.1 um with a 64 um gap). At RTL freeze the west strip
+takes 17% of the core width and the column runs from x = 556 um to x = 1,986 um, because at 13%
+the front end overfilled the strip and global routing overflowed (see runs/). Port 0 has all its pins on the macro's south edge and
 the south end of its west edge, so we orient the rows from south to north as MX, R0, MX, R0.
 
 - Rows 1 and 2 face each other across a channel that holds band 0's four averagers and its

@@ -33,7 +33,10 @@ set macro_height [expr {double([$master getHeight]) / $dbu}]
 # The west part of the core holds the capture, clock mux, framer, NCOs and extractors. The gap between
 # the two macros of a row leaves room for the left-edge pins of the east macro.
 set site_width 0.46
-set west_width [expr {round(0.13 * $core_width / $site_width) * $site_width}]
+# The west strip takes 17% of the core width. At 13% the front end filled it, the ring,
+# configuration and framer were placed east of the column, and their nets overflowed the band 0
+# channel in global routing (route-2).
+set west_width [expr {round(0.17 * $core_width / $site_width) * $site_width}]
 set gap [expr {140 * $site_width}]
 set column_x [list [expr {$core_x + $west_width}] [expr {$core_x + $west_width + $macro_width + $gap}]]
 

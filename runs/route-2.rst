@@ -65,11 +65,22 @@ Placement trials, each judged by the same short global route:
    * - ring and configuration held in the northwest during global placement
      - 21,623
      - worse, since their nets to the back end and the channels grew longer
+   * - west strip 17% of the core width in place of 13% (column from x = 556 um), derating 0.15,
+       0.1, 0.1 and 0.05
+     - 67
+     - taken into the flow; farthest core_clk sink 3,311 um (3,356 before)
 
 Cells per side of the column show what fills the band 0 channel: the ring (1,526 cells in the
 column, 3,360 east of it), the configuration (647 and 1,370), the framer (2,355 east) and both
 correlators split across it. The west logic fills its 0.41 mm wide strip, and the placer moves the
 rest east, so that the nets between the front end and the configuration cross the band 0 channel.
-The cause is the floorplan's capacity west of the column. The next step is to give the west logic
-room (a wider west strip with the column and its reach checked again) or to keep whole units on
-one side, before routing is tried again.
+The cause is the floorplan's capacity west of the column. With the west strip widened from 13% to
+17% of the core width the same short global route ended at an overflow of 67::
+
+    met1   1151722   235931   20.49%   1 / 1 / 6
+    met2   1055017   194838   18.47%   0 / 2 / 43
+    met3    822510    98662   12.00%   2 / 0 / 11
+    met4    522272    25454    4.87%   0 / 1 / 7
+
+The flow now uses that floorplan. The clock tree and a full global route on it have not been run
+yet, and neither has detailed routing.
