@@ -82,5 +82,17 @@ The cause is the floorplan's capacity west of the column. With the west strip wi
     met3    822510    98662   12.00%   2 / 0 / 11
     met4    522272    25454    4.87%   0 / 1 / 7
 
-The flow now uses that floorplan. The clock tree and a full global route on it have not been run
-yet, and neither has detailed routing.
+The flow now uses that floorplan (route-3 in the runs table). On it, the tree and repair gave::
+
+    wns max -0.060
+    tns max -0.093
+    worst slack min 0.100
+
+    CLOCK FUNC_90 core_clk sinks 8710 insertion max 5.855 ns min 5.560 ns spread 0.295 ns
+    CLOCK FUNC_90 ring_clk sinks 1112 insertion max 4.040 ns min 3.640 ns spread 0.400 ns
+
+The flow's global route then ran 65 extra iterations in rounds. After each round it dropped the
+double-spacing rule of one more clock net (``GRT-0273 Disabled NDR (to reduce congestion)``), and
+it was stopped there. The tree builder puts that rule on 430 clock nets. Without it on every clock
+net, the short global route on the same database ends at an overflow of 606 (met3 339). The next
+run builds the tree with the rule on its root nets only. Detailed routing has not been started.

@@ -98,3 +98,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - 85,220 cells at synthesis, core 3,206.2 x 2,137.9 um; insertion 5.56 ns, spread 0.33 ns
      - route-2.rst
+   * - route-3
+     - west strip 17%, tree, global route stopped in its NDR rounds
+     - -0.06 after the tree
+     - -0.09
+     - met with 0.1 ns margin
+     - 67 before the tree, 606 after it without clock NDRs (15 iterations)
+     - not run
+     - insertion 5.86 ns, spread 0.30 ns
+     - route-2.rst

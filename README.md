@@ -8,7 +8,7 @@ solves for distance and refractive index. A 64-bit result leaves on a valid/read
 flat sky130hd block, `dcr`, closed at 90 MHz at ss 1.60 V 100 C in the modes FUNC_90, FUNC_72 and
 SCAN_SHIFT.
 
-![layout after the clock tree (route-2): macro column, band channels, west and southeast logic, clock keep-out in the northeast](runs/layout_cts.png)
+![layout after the clock tree (route-3): macro column, band channels, west and southeast logic, clock keep-out in the northeast](runs/layout_cts.png)
 
 ## Status
 
@@ -36,14 +36,14 @@ of 3,206.2 x 2,137.9 um (1.5:1, wider than tall) and a die of 3,226.4 x 2,159.7 
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
 | cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 85,220 | synth-2, route-2 |
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
-| setup WNS FUNC_90 ss after the tree | met | -1.51 ns on four scan outputs, every other endpoint met | route-2 |
-| utilization | 45% | 45.6% of the core at global placement | route-2 |
+| setup WNS FUNC_90 ss after the tree | met | -0.06 ns, TNS -0.09 ns, placement parasitics | route-3 |
+| utilization | 45% | 45.5% of the core at global placement | route-3 |
 | outline | 1.5:1, wider than tall | die 3,226.4 x 2,159.7 um (1.494) | route-2 |
 | scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
-| core_clk insertion | at most 4.0 ns | 5.56 ns on the placed tree (miss) | route-2 |
-| core_clk skew | at most 0.6 ns | 0.33 ns spread over all sinks on the placed tree | route-2 |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3.36 mm (miss) | route-2 |
-| global route | no overflow | 8,277 after 15 iterations, not cleared (miss) | route-2 |
+| core_clk insertion | at most 4.0 ns | 5.86 ns on the placed tree (miss) | route-3 |
+| core_clk skew | at most 0.6 ns | 0.30 ns spread over all sinks on the placed tree | route-3 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3.31 mm (miss) | route-3 |
+| global route | no overflow | 67 in a short route before the tree, 606 after it without clock NDRs; not yet clean (miss) | route-3 |
 | setup and hold after routing, IR drop, power, DRC, LVS | as the specification | not reached | |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
