@@ -405,7 +405,9 @@ foreach inst [$block getInsts] {
         dict set tree_nets [$net getName] 1
     }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+# The tree's nets get no double-spacing rule. With it on the 430 tree nets the global router gave
+# the rule up net by net and did not finish, and the channels need the tracks (route-3).
+set ::env(CTS_ARGS) [list -apply_ndr none -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -repair_clock_nets \
     -clk_nets [join [dict keys $tree_nets] " "]]
 utl::report "Clock tree below the trunk on [dict size $tree_nets] nets."
