@@ -267,11 +267,21 @@ module dcr_interpolator (
         register_c <= magnitude;
       end
     end else begin
+      // Chunks are written by fixed slices. Yosys emits a write at 18 * add_chunk as a select at a
+      // negative offset, which Verilator evaluates wrongly, so netlist runs lost chunks 1 and 2.
       if (write_a) begin
-        register_a[18 * add_chunk +: 18] <= chunk_sum[18:1];
+        case (add_chunk)
+          2'd0: register_a[17:0]  <= chunk_sum[18:1];
+          2'd1: register_a[35:18] <= chunk_sum[18:1];
+          2'd2: register_a[53:36] <= chunk_sum[18:1];
+        endcase
       end
       if (write_b) begin
-        register_b[18 * add_chunk +: 18] <= chunk_sum[18:1];
+        case (add_chunk)
+          2'd0: register_b[17:0]  <= chunk_sum[18:1];
+          2'd1: register_b[35:18] <= chunk_sum[18:1];
+          2'd2: register_b[53:36] <= chunk_sum[18:1];
+        endcase
       end
     end
   end

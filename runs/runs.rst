@@ -107,3 +107,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - insertion 5.86 ns, spread 0.30 ns
      - route-2.rst
+   * - mutants-2
+     - frozen RTL, interpolator chunk writes by fixed slices
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants-2.rst

@@ -25,6 +25,11 @@ failing test. At freeze the scan-inserted netlist has 85,220 cells and 0.807 mm2
 counted at the area of its scan twin, with 2.276 mm2 of SRAM. At 45% utilization that gives a core
 of 3,206.2 x 2,137.9 um (1.5:1, wider than tall) and a die of 3,226.4 x 2,159.7 um.
 
+One RTL change has been made since the freeze. The interpolator writes its 18-bit chunks by fixed
+slices instead of an indexed part-select, with the same function (Yosys proves the two forms
+equivalent). Yosys writes the indexed form as a select at a negative offset, which Verilator
+evaluates wrongly, so the mutants check's control run failed on it (run mutants-2).
+
 ## Targets
 
 | target | specification | measured | run |
@@ -32,7 +37,7 @@ of 3,206.2 x 2,137.9 um (1.5:1, wider than tall) and a die of 3,226.4 x 2,159.7 
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
 | switch-over | within 83.3 ns, no pulse narrower than 5.555 ns | 70.7 ns A to B, 66.6 ns B to A, narrowest pulse 5.555 ns, RTL and zero-delay netlist | own switch-over report |
 | bench runs | twelve, under 40 s | 12 pass, 27 to 37 s | bench (CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 on the RTL before the timing fixes; not measured since, because the control run fails on Yosys's reading of the whole design (pending) | mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | mutants-2 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
 | cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 85,220 | synth-2, route-2 |
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
