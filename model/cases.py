@@ -149,6 +149,10 @@ TABLE = [
       "filter": (16, None, 32767),
       "config": {"nco_freq0": 0x00080000, "nco_freq1": 0x00060000, "window_offset": 96,
                  "thresh_ref": 1500, "thresh_meas": 1500, "disp_coef": 0x00800000}}),
+    ("phase_fine", "Phase periods of 256 and 192 decimated samples, so that a peak phase error "
+     "of a few steps changes the length or the index.",
+     {"delay": 2480.3, "seed": 37,
+      "config": {"phase_period0": 0x01000000, "phase_period1": 0x00C00000}}),
 ]
 
 

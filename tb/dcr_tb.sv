@@ -1518,7 +1518,7 @@ module dcr_tb;
     string item;
     longint interval;
     real start_ns;
-    list = case_list("sustained_t16,window_edges_t16,filter12_t16,lag_low_t16");
+    list = case_list("sustained_t16,window_edges_t16,filter12_t16,lag_low_t16,phase_fine_t16");
     load_case(0, item_case(list_item(list, 0)));
     power_on(0);
     start_ns = $realtime;

@@ -37,7 +37,7 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
 | switch-over | within 83.3 ns, no pulse narrower than 5.555 ns | 70.7 ns A to B, 66.6 ns B to A, narrowest pulse 5.555 ns, RTL and zero-delay netlist | own switch-over report |
 | bench runs | twelve, under 40 s | 12 pass, 27 to 37 s | bench (CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | mutants-2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot reach a port in legal operation (tb/README.rst) | mutants-2 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
 | cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 85,220 | synth-2, route-2 |
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
