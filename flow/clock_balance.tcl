@@ -56,33 +56,62 @@ proc is_sink {iterm} {
     return [expr {([$master isBlock] || [$master isSequential]) && [[$iterm getMTerm] getName] in {CLK clk0}}]
 }
 
+proc clock_input {inst} {
+    set iterm [$inst findITerm A]
+    return [expr {$iterm eq "NULL" ? [$inst findITerm CLK] : $iterm}]
+}
+
 # TAPS
-# The tree builder puts a root buffer of its own behind every tap. Where that buffer is the tap's
-# only load, the tap is taken out and the root buffer joins the trunk in its place.
+# The taps are the buffers and clock gates that the trunk drives. The tree builder puts a root
+# buffer of its own behind every tap. Where that buffer is a buffer tap's only load, the tap is
+# taken out and the root buffer joins the trunk in its place. Behind a clock gate the root buffer
+# is taken out instead where it drives no more than gate_fanout buffers, which the gate then drives
+# itself. The gate is too weak for the wider roots.
+set gate_fanout 4
 set taps {}
 foreach inst [$block getInsts] {
-    if {[string match clock_tap_* [$inst getName]]} {
+    set input [clock_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clock_trunk_* [[$driver getInst] getName]] \
+        && ![string match clock_trunk_* [$inst getName]]} {
         lappend taps $inst
     }
 }
 set branch_roots {}
 set bypassed 0
 foreach tap $taps {
-    set input_net [[$tap findITerm A] getNet]
-    set output_net [[$tap findITerm X] getNet]
+    set input_net [[clock_input $tap] getNet]
+    set output_net [[$tap getFirstOutput] getNet]
     set loads {}
     foreach iterm [$output_net getITerms] {
         if {![$iterm isOutputSignal]} {
             lappend loads $iterm
         }
     }
+    if {[llength $loads] == 0} continue
     set root [[lindex $loads 0] getInst]
-    if {[llength $loads] == 1 && ![is_sink [lindex $loads 0]] && [[$root getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16"} {
+    if {[llength $loads] == 1 && [string match clock_tap_* [$tap getName]] && ![is_sink [lindex $loads 0]] \
+        && [[$root getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16"} {
         [lindex $loads 0] disconnect
         odb::dbInst_destroy $tap
         odb::dbNet_destroy $output_net
         [$root findITerm A] connect $input_net
         lappend branch_roots $root
+        incr bypassed
+    } elseif {[llength $loads] == 1 && [string match *dlclkp* [[$tap getMaster] getName]] \
+        && ![is_sink [lindex $loads 0]] && [[$root getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16" \
+        && [llength [[[$root getFirstOutput] getNet] getITerms]] <= $gate_fanout + 1} {
+        set root_net [[$root getFirstOutput] getNet]
+        foreach iterm [$root_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $output_net
+            }
+        }
+        odb::dbInst_destroy $root
+        odb::dbNet_destroy $root_net
+        lappend branch_roots $tap
         incr bypassed
     } else {
         lappend branch_roots $tap
@@ -152,7 +181,9 @@ proc group_driver {pins} {
 # up what is left, so that most cells stand at the taps. A round takes for every early branch the
 # largest cell that does not overshoot the latest branch's mean arrival, with the delay that cells of
 # that kind measured in the round before, and stops once every branch is within the tolerance.
-# The cells drive one buffer input each, so neither the trunk nor the leaf nets gain load.
+# The cells drive one buffer input each, so neither the trunk nor the leaf nets gain load. A branch
+# is padded to 0.03 ns short of the target, because single cells vary by more than that around their
+# kind's mean and an overshoot raises every later target.
 proc pad_branches {level branches tolerance rounds} {
     upvar pad_delays pad_delays
     set block [ord::get_db_block]
@@ -201,19 +232,20 @@ proc pad_branches {level branches tolerance rounds} {
             }
             set choice ""
             dict for {master delay} $pad_delays {
-                if {$delay <= $deficit + 0.02 && ($choice eq "" || $delay > [dict get $pad_delays $choice])} {
+                if {$delay <= $deficit - 0.03 && ($choice eq "" || $delay > [dict get $pad_delays $choice])} {
                     set choice $master
                 }
             }
             if {$choice eq ""} continue
-            set driver_name [string map {\\ ""} [$driver getName]]
+            set input [clock_input $driver]
+            set input_pin [string map {\\ ""} [$driver getName]]/[[$input getMTerm] getName]
             set box [$driver getBBox]
             set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-            set count [expr {max(1, int(($deficit + 0.02) / [dict get $pad_delays $choice]))}]
+            set count [expr {max(1, int(($deficit - 0.03) / [dict get $pad_delays $choice]))}]
             for {set cell 0} {$cell < $count} {incr cell} {
-                insert_buffer -buffer_cell $choice -load_pins [get_pins $driver_name/A] -location $location \
+                insert_buffer -buffer_cell $choice -load_pins [get_pins $input_pin] -location $location \
                     -buffer_name clock_pad_[incr ::clock_pad_index] -net_name clock_pad_${::clock_pad_index}_clk
-                set pad [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+                set pad [[[$input getNet] getFirstOutput] getInst]
                 lappend pads [list [string map {\\ ""} [$pad getName]] $choice]
             }
         }
@@ -238,5 +270,5 @@ pad_branches taps $branches 0.15 5
 pad_branches groups [lmap pins $groups { list "" $pins }] 0.08 5
 
 set names [lmap inst [$block getInsts] { $inst getName }]
-utl::report "Clock balance: [llength [lsearch -all $names clock_pad_*]] delay cells, [llength [lsearch -all $names clock_split_*]] group buffers."
+utl::report "Clock balance: [llength [lsearch -all $names *clock_pad_*]] delay cells, [llength [lsearch -all $names clock_split_*]] group buffers."
 detailed_placement

@@ -1,8 +1,9 @@
 # CORE CLOCK TRUNK
-# The clock gates stand beside the mux and each drives a trunk of its own, because the registers
-# behind one gate are spread over most of the die. The ungated taps and the forwarded clock hang on
-# the core trunk. The tree builder works only below the taps, and clock_balance.tcl pads the early
-# ones after it.
+# Every branch of the core clock is a tap, either a buffer or a copy of the clock gate of its
+# registers, so that a gate drives only its own registers in one tile. The taps are grouped by the
+# part of the spine or line that reaches them, and every run of a few taps gets a trunk of its own
+# from the root, which carries no other load on its way out. The tree builder works only below the
+# taps, and clock_balance.tcl pads the early ones after it.
 
 # ORFS sources this file inside a procedure, so the settings that the procedures below share are
 # global.
@@ -106,11 +107,14 @@ proc off_macros {x y} {
 }
 
 # TAPS
-# One tap per tile of sinks, at the sinks' centre, and one per quarter of a tile that holds more
-# than 200, which would take the tree builder a level more. Each tap net gets a tree from the tree
-# builder.
+# One tap per tile of sinks, at the sinks' centre. A tile that holds more than tap_limit sinks is
+# split into quarters, down to an eighth of a tile, because a larger tap gets a wider tree from the
+# tree builder. Each tap net gets a tree from the tree builder. The sinks of a clock gate keep the
+# gate in their first tile and get a copy of it, with the same enable and scan enable, in every
+# other tile.
 set ::clock_tap_nets {}
-proc add_taps {sinks} {
+set ::tap_limit $::env(CTS_TAP_LIMIT)
+proc add_taps {sinks {gate ""}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set tiles [dict create]
@@ -118,12 +122,15 @@ proc add_taps {sinks} {
         lassign [iterm_location $iterm] x y
         dict lappend tiles [list [expr {($x - [$core xMin]) / $::tile}] [expr {($y - [$core yMin]) / $::tile}]] $iterm
     }
-    foreach {key members} $tiles {
-        if {[llength $members] > 200} {
-            dict unset tiles $key
-            foreach iterm $members {
-                lassign [iterm_location $iterm] x y
-                dict lappend tiles [list [expr {2 * ($x - [$core xMin]) / $::tile}] [expr {2 * ($y - [$core yMin]) / $::tile}] half] $iterm
+    for {set level 1} {$level <= 3} {incr level} {
+        set size [expr {$::tile >> $level}]
+        foreach {key members} $tiles {
+            if {[llength $members] > $::tap_limit} {
+                dict unset tiles $key
+                foreach iterm $members {
+                    lassign [iterm_location $iterm] x y
+                    dict lappend tiles [list [expr {($x - [$core xMin]) / $size}] [expr {($y - [$core yMin]) / $size}] $level] $iterm
+                }
             }
         }
     }
@@ -138,18 +145,42 @@ proc add_taps {sinks} {
         }
         lassign [off_macros [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] x y
         set index [llength $::clock_tap_nets]
-        set tap [odb::dbInst_create $block $::tap_master clock_tap_$index]
+        if {$gate eq ""} {
+            set tap [odb::dbInst_create $block $::tap_master clock_tap_$index]
+            set input [$tap findITerm A]
+            set output [$tap findITerm X]
+        } elseif {[llength $branches] == 0} {
+            set tap $gate
+            set input [$tap findITerm CLK]
+            set output [$tap findITerm GCLK]
+            $input disconnect
+        } else {
+            set tap [odb::dbInst_create $block [$gate getMaster] clock_gate_$index]
+            foreach iterm [$gate getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+                    [$tap findITerm $pin] connect [$iterm getNet]
+                }
+            }
+            set input [$tap findITerm CLK]
+            set output [$tap findITerm GCLK]
+        }
         $tap setLocation $x $y
         $tap setPlacementStatus PLACED
-        set tap_net [odb::dbNet_create $block clock_tap_${index}_clk]
-        $tap_net setSigType CLOCK
-        [$tap findITerm X] connect $tap_net
+        set tap_net [$output getNet]
+        if {$tap_net eq "NULL"} {
+            set tap_net [odb::dbNet_create $block clock_tap_${index}_clk]
+            $tap_net setSigType CLOCK
+            $output connect $tap_net
+        }
         foreach iterm $members {
-            $iterm disconnect
-            $iterm connect $tap_net
+            if {[$iterm getNet] ne $tap_net} {
+                $iterm disconnect
+                $iterm connect $tap_net
+            }
         }
         lappend ::clock_tap_nets [$tap_net getName]
-        lappend branches [list [$tap findITerm A] $x $y]
+        lappend branches [list $input $x $y]
     }
     return $branches
 }
@@ -350,43 +381,69 @@ foreach iterm $srams {
     $iterm disconnect
 }
 
-# The mux2i is too weak for the gates, so a buffer beside it drives them, and the core trunk's root
-# is its only other load.
-set root [add_buffer $::trunk_master clock_root $root_x $root_y $mux_net]
-set root_net [[$root findITerm X] getNet]
-foreach iterm $gates {
-    $iterm disconnect
-    $iterm connect $root_net
-}
-
-# GATED TRUNKS
-# The gates stay on the mux output, in a column beside it.
-set offset 0
+# BRANCHES
+set branches {}
 foreach iterm $gates {
     set gate [$iterm getInst]
-    set gated_net [[$gate findITerm GCLK] getNet]
     set sinks {}
-    foreach load [$gated_net getITerms] {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$load isOutputSignal]} {
             lappend sinks $load
         }
     }
-    set y [expr {$root_y + (10 + $offset) * $::dbu}]
-    $gate setLocation $root_x $y
-    $gate setPlacementStatus PLACED
-    incr offset 6
-    set name clock_trunk_[regsub -all {[^A-Za-z0-9]+} [lindex [split [$gate getName] /] 0] _]
-    build_trunk $name [add_buffer $::trunk_master ${name}_root $root_x $y $gated_net] [add_taps $sinks]
+    lappend branches {*}[add_taps $sinks $gate]
 }
-
-# CORE TRUNK
-set branches [add_taps $flops]
+lappend branches {*}[add_taps $flops]
 foreach iterm $others {
     lassign [iterm_location $iterm] x y
     $iterm disconnect
     lappend branches [list $iterm $x $y]
 }
-build_trunk clock_trunk_core [add_buffer $::trunk_master clock_trunk_core_root $root_x $root_y $mux_net] $branches
+set gate_copies [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clock_gate_*]]
+utl::report "Clock taps: [llength $branches] branches, $gate_copies clock gate copies."
+
+# TRUNK GROUPS
+# A branch near the spine is grouped by the pitch of the spine that reaches it, any other by its
+# line and the tile along that line. A trunk then carries the load of its own group only, at its
+# far end, and the nodes on the way out drive nothing but wire and the next node.
+set groups [dict create]
+foreach branch $branches {
+    lassign $branch iterm x y
+    if {abs($x - $root_x) <= $::spine_reach} {
+        set key [list spine [expr {($y - $root_y) / $::node_pitch}]]
+    } else {
+        set key [list [line_for $root_x $x $y] [expr {($x - $root_x) / $::tile}]]
+    }
+    dict lappend groups $key $branch
+}
+
+# A group of more than group_limit branches is cut into runs along its line or spine, so that no
+# node at the end of a trunk drives more taps than that.
+set group_limit 6
+set runs {}
+dict for {key members} $groups {
+    set axis [expr {[lindex $key 0] eq "spine" ? 2 : 1}]
+    set members [lsort -integer -index $axis $members]
+    for {set first 0} {$first < [llength $members]} {incr first $group_limit} {
+        lappend runs [lrange $members $first [expr {$first + $group_limit - 1}]]
+    }
+}
+
+# The mux2i is too weak for the trunk roots, so buffers beside it drive them, each a column of up to
+# column_size roots.
+set column_size 20
+set index 0
+foreach members $runs {
+    set column [expr {$index / $column_size}]
+    set x [expr {$root_x + 12 * $column * $::dbu}]
+    if {$index % $column_size == 0} {
+        set root [add_buffer $::trunk_master clock_root_$column $x $root_y $mux_net]
+        set root_net [[$root findITerm X] getNet]
+    }
+    set y [expr {$root_y + (10 + 6 * ($index % $column_size)) * $::dbu}]
+    set name clock_trunk_[incr index]
+    build_trunk $name [add_buffer $::trunk_master ${name}_root $x $y $root_net] $members
+}
 
 # TREE BELOW THE TAPS
 # Only the nets below the trunk get a tree: the taps' nets and every other net that reaches a

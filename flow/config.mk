@@ -60,7 +60,9 @@ export IO_PLACER_V = met2
 # buffer_ports picks by default.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
-export PLACE_DENSITY = 0.55
+# The placer packs the band 0 channel to its target density, and detailed routing could not clear
+# the channel at 0.55 (route-4), so cells are spread further over the free core.
+export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
@@ -71,6 +73,8 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export CTS_CLUSTER_SIZE = 40
 export CTS_CLUSTER_DIAMETER = 150
+# A tap tile with more sinks than this is split into quarters.
+export CTS_TAP_LIMIT = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -83,5 +87,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE
-export DETAILED_ROUTE_END_ITERATION = 64
+# A bound on the router's time. Whatever is left after it is listed by the DRC check.
+export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_REPORT_METRICS = 1

@@ -44,9 +44,11 @@ set column_x [list [expr {$core_x + $west_width}] [expr {$core_x + $west_width +
 # The height left over by the four rows is shared out from the south: a strip for the clock trunk and
 # for the few nets between west and east, the band 0 channel, the narrow back-to-back channel, the
 # band 1 channel, and a strip along the north edge. The band channels get most of it, because each
-# holds its correlator and four averagers and every one of their horizontal wires.
+# holds its correlator and four averagers and every one of their horizontal wires. The band 0
+# channel gets the larger share, because the ring, configuration and framer are placed there too
+# and detailed routing could not clear it at 0.38 (route-4).
 set spare [expr {$core_height - 4 * $macro_height}]
-set shares {0.10 0.38 0.09 0.38}
+set shares {0.06 0.48 0.06 0.34}
 set orientations {MX R0 MX R0}
 
 # Each top edge is put 0.8 um above a multiple of 6.9 um, where the router reaches the macro pins
