@@ -66,3 +66,29 @@ Repair on global-route parasitics then inserted 138 buffers for slew and capacit
 buffers, and ended with FUNC_90 WNS +0.002 ns and hold met with the 0.1 ns margin (ss and ff).
 Antenna repair with a 30% margin inserted 4,667 diodes in five rounds; 10 nets stayed above the
 margin, which detailed routing and the final check judge.
+
+Detailed routing
+----------------
+
+Detailed routing started on 14 threads and was stopped after five optimization iterations
+(1 h 45 min), because the count fell by only a third an iteration from the fourth on::
+
+    iteration        0        1        2       3       4       5
+    violations  155,130  115,285  110,575  42,566  22,869  15,872
+
+    Viol/Layer        mcon   met1    via   met2   met3   met4
+    Cut Spacing         42      0      5      0      0      0
+    Metal Spacing        0   3321      0    970     81      1
+    Short                0   9190      2   2166     76     15
+
+Of the 14,425 violations in the report after iteration 5, about 11,000 lie in the band 0 channel
+and its west mouth (x 400 to 1,200 um, y 400 to 650 um), mostly met1 shorts between the nets of
+the correlator, the ring and the configuration. That is the region where global routing had
+overflowed, and it is cleared there only on paper: the global router now counts every met1
+track, and met1 carried 46% of the wire. The channel holds the ring (5,028 cells), the
+configuration (2,264) and the framer (2,830) besides its averagers and part of the correlator,
+at the placer's target density of 0.55.
+
+The next run (route-5) places at a density of 0.45 and gives the band 0 channel 0.48 of the
+spare height in place of 0.38 (about 226 um in place of 179 um), taking it from the south strip,
+the back-to-back channel and the band 1 channel. It also takes the clock tree of clock-2.
