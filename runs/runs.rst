@@ -116,3 +116,21 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - n/a
      - n/a
      - mutants-2.rst
+   * - route-4
+     - tree without spacing rules, global route with every track, detailed route stopped
+     - +0.002 at global route
+     - 0
+     - met with 0.1 ns margin
+     - 0 after 27 iterations (flow's global route)
+     - 15,872 after five iterations of detailed routing, stopped
+     - insertion 5.86 ns (tree of route-3)
+     - route-4.rst
+   * - clock-2
+     - tree with gates among their registers, on the route-4 placement, to global route
+     - -0.003 after the tree, 0.000 at global route
+     - -0.003
+     - met with 0.1 ns margin, 499 hold buffers
+     - 0 after 31 iterations
+     - not run
+     - insertion 4.87 ns, spread 0.30 ns (placement parasitics)
+     - clock-2.rst
