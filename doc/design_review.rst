@@ -153,9 +153,10 @@ Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-
      - with the column ending at x = 1,858 um, the read registers of the northeast macro sit
        3,616 um (x plus y) from the clock pins, past the 3.1 mm that the insertion budget allows
      - serious
-     - open: the own trunk reaches a spread of 0.33 ns but an insertion of 5.56 ns on the placed
-       tree (route-2), and the farthest sink of that placement lies 3,356 um away; gated
-       registers spread over the die keep the clock gates at the root
+     - open: with the clock gates copied into the tiles of their registers and a trunk of its own
+       for each group of taps, insertion on the placed tree fell from 5.86 ns to 4.87 ns at a
+       spread of 0.30 ns (clock-2); the far-east logic is about 2.8 mm of trunk from the pins and
+       the farthest sink 3.36 mm, so 4.0 ns needs the east logic pulled inside the reach
      - CI floorplan check item clock_reach (listed as a miss), own script clock report after the
        tree
    * - P3
@@ -165,6 +166,8 @@ Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-
        routing overflows (8,277 after 15 iterations, route-2)
      - serious
      - west strip widened from 13% to 17% of the core width, which left an overflow of 67 in the
-       same short global route; wider channels, lower derating, higher density, inclusive regions
-       and a placement guide had not cleared it
+       same short global route (route-3); the rest sat at the west mouth of the band 0 channel and
+       the pin edge of the southwest SRAM, and cleared once the global router kept every track and
+       the clock nets had no spacing rule (route-4); the ring and configuration still stand in the
+       band 0 channel
      - global route overflow in runs/, pending item global_route

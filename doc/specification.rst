@@ -787,32 +787,37 @@ leaves 472 um.
      - share of the spare height
      - height at RTL freeze
    * - south strip (clock trunk, the few nets between west and east)
-     - 0.10
-     - about 47 um
+     - 0.06
+     - about 28 um
    * - band 0 channel, between rows 1 (MX) and 2 (R0)
-     - 0.38
-     - about 179 um
+     - 0.48
+     - about 226 um
    * - back-to-back gap, between rows 2 and 3
-     - 0.09
-     - about 42 um
+     - 0.06
+     - about 28 um
    * - band 1 channel, between rows 3 (MX) and 4 (R0)
-     - 0.38
-     - about 179 um
+     - 0.34
+     - about 160 um
    * - north strip
      - the rest
-     - about 24 um, at least the 14 um that a row of taps needs
+     - about 28 um, at least the 14 um that a row of taps needs
 
 Each row is then moved so that its top edge lies 0.8 um above a multiple of 6.9 um, where the router
 reaches the macro pins. The band channels get most of the height because each holds a correlator
 and four averagers (about 12,000 cells, 0.12 mm2 at synthesis) and all of their horizontal wires,
 since met1 to met3 have no track over an SRAM. The first split (0.25, 0.30, 0.09, 0.30) gave the
-south strip 119 um, which only about ten nets between west and east used.
+south strip 119 um, which only about ten nets between west and east used. The band 0 channel
+gets the larger share, because the placer also puts the ring, configuration and framer there
+(route-4), while the east half of the band 1 channel lies beyond the clock reach and holds no
+logic.
 
 Regions
 -------
 
 - West of the column: capture, clock mux, framer, NCOs and the four extractors, band 0 to the south
-  and band 1 to the north. The ring and configuration sit in the northwest under the ring pins.
+  and band 1 to the north. The plan puts the ring and configuration in the northwest under the
+  ring pins. The placer puts them and the framer in the band 0 channel instead, near the middle of
+  their loads, and holding them in the northwest made global routing worse (route-2).
 - East of the column and south of about y = 800 um: CORDICs, interpolators, solver and the result
   registers, with buffered wires to the result pins.
 - Northeast: power grid and routing only.
@@ -887,15 +892,19 @@ with buffers placed by query along the channels and the south strip and the tree
 taps. The macros' clock pins hang on the register tree. Skew and insertion are measured by our own
 script on the routed database in both FUNC modes.
 
-The trunk script (flow/clock_trunk.tcl) moves the mux cells beside the clock pins and puts a
-clkbuf_16 after the mux. The clock gates stand beside it, each driving a trunk of its own, because
-the registers behind one gate spread over most of the die in the current placement. The ungated
-flops are gathered into taps of one 400 um tile each on the core trunk. Trunks run as a spine
-through the west logic and lines along the south strip and the channels, with a clkbuf_16 every
-800 um. The tree builder works below the taps only. After it, each SRAM's clock pin joins the leaf
-net of its read registers, and clock delay cells pad the early taps and leaf groups until every
-branch's mean arrival lies within one cell's delay of the latest (flow/clock_balance.tcl). The
-insertion that this reaches, and its miss, are recorded in runs/.
+The trunk script (flow/clock_trunk.tcl) moves the mux cells beside the clock pins. The mux drives
+three clkbuf_16 root buffers, each with a column of up to 20 trunk roots. The flops are gathered
+into taps of one 400 um tile each, and a tile with more than 80 sinks is split into quarters, down
+to an eighth of a tile. Each clock gate stands among its registers. They are split by tile, and
+every tile past the first gets a copy of the gate on the same enable and test-enable nets, so a
+gate drives only a short local subtree. Taps are grouped by the part of the trunk that reaches
+them, at most six to a group, and each group gets a trunk of its own from the root, so that a
+trunk node drives only its wire and the next node. Trunks run as a spine through the west logic
+and lines along the south strip and the channels, with a clkbuf_16 every 800 um. The tree builder
+works below the taps only. After it, each SRAM's clock pin joins the leaf net of its read
+registers, and clock delay cells pad the early taps and leaf groups to just under the latest
+branch's arrival (flow/clock_balance.tcl). The insertion that this reaches, and its miss, are
+recorded in runs/.
 
 SRAM read
 ---------
