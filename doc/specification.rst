@@ -790,14 +790,14 @@ leaves 472 um.
      - 0.06
      - about 28 um
    * - band 0 channel, between rows 1 (MX) and 2 (R0)
-     - 0.48
-     - about 226 um
+     - 0.46
+     - about 217 um
    * - back-to-back gap, between rows 2 and 3
-     - 0.06
-     - about 28 um
+     - 0.09
+     - about 42 um, which the grid needs to cross between the halos
    * - band 1 channel, between rows 3 (MX) and 4 (R0)
-     - 0.34
-     - about 160 um
+     - 0.33
+     - about 156 um
    * - north strip
      - the rest
      - about 28 um, at least the 14 um that a row of taps needs

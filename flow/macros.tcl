@@ -48,7 +48,7 @@ set column_x [list [expr {$core_x + $west_width}] [expr {$core_x + $west_width +
 # channel gets the larger share, because the ring, configuration and framer are placed there too
 # and detailed routing could not clear it at 0.38 (route-4).
 set spare [expr {$core_height - 4 * $macro_height}]
-set shares {0.06 0.48 0.06 0.34}
+set shares {0.06 0.46 0.09 0.33}
 set orientations {MX R0 MX R0}
 
 # Each top edge is put 0.8 um above a multiple of 6.9 um, where the router reaches the macro pins

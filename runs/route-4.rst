@@ -89,6 +89,6 @@ track, and met1 carried 46% of the wire. The channel holds the ring (5,028 cells
 configuration (2,264) and the framer (2,830) besides its averagers and part of the correlator,
 at the placer's target density of 0.55.
 
-The next run (route-5) places at a density of 0.45 and gives the band 0 channel 0.48 of the
-spare height in place of 0.38 (about 226 um in place of 179 um), taking it from the south strip,
-the back-to-back channel and the band 1 channel. It also takes the clock tree of clock-2.
+The next run (route-5) places at a density of 0.45 and gives the band 0 channel 0.46 of the
+spare height in place of 0.38 (about 217 um in place of 179 um), taking it from the south strip,
+and the band 1 channel. It also takes the clock tree of clock-2.
