@@ -90,5 +90,5 @@ configuration (2,264) and the framer (2,830) besides its averagers and part of t
 at the placer's target density of 0.55.
 
 The next run (route-5) places at a density of 0.45 and gives the band 0 channel 0.46 of the
-spare height in place of 0.38 (about 217 um in place of 179 um), taking it from the south strip,
+spare height in place of 0.38 (about 217 um in place of 179 um), taking it from the south strip
 and the band 1 channel. It also takes the clock tree of clock-2.
