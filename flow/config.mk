@@ -87,6 +87,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE
-# A bound on the router's time. Whatever is left after it is listed by the DRC check.
-export DETAILED_ROUTE_END_ITERATION = 24
+# The router stops after six optimization iterations. In route-4 these took about 1 h 45 min and
+# left 15,872 violations in the band 0 channel, whose later iterations removed only a third
+# each. What is left is listed by the DRC check.
+export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_REPORT_METRICS = 1
