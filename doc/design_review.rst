@@ -168,6 +168,8 @@ Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-
      - west strip widened from 13% to 17% of the core width, which left an overflow of 67 in the
        same short global route (route-3); the rest sat at the west mouth of the band 0 channel and
        the pin edge of the southwest SRAM, and cleared once the global router kept every track and
-       the clock nets had no spacing rule (route-4); the ring and configuration still stand in the
-       band 0 channel
-     - global route overflow in runs/, pending item global_route
+       the clock nets had no spacing rule (route-4); detailed routing still stalls there (7,099
+       violations after six iterations at a density of 0.45 and a channel of 218 um, route-5),
+       because the ring, configuration and framer share the channel with band 0's logic; open
+     - global route overflow and detailed-routing violations in runs/, pending item
+       detailed_route

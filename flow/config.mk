@@ -91,4 +91,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # left 15,872 violations in the band 0 channel, whose later iterations removed only a third
 # each. What is left is listed by the DRC check.
 export DETAILED_ROUTE_END_ITERATION = 6
+# Antennas are repaired after global routing, with a margin. The flow's repair after detailed
+# routing restarts the router on every round, and in route-5 each round ended worse than the last
+# (7,099, then 15,003 and about 22,000 violations), so it is skipped.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1

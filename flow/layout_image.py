@@ -22,9 +22,11 @@ with open(boxes) as lines:
 # Standard cells are a few microns wide, so they are drawn grown by 1.5 um to stay visible
 top.shapes(layers["cell"]).insert(cells.sized(1500).merged())
 
-layout.write(image + ".gds")
+# The drawing is kept beside the outline list in the build folder, away from the committed picture
+drawing = boxes + ".gds"
+layout.write(drawing)
 view = pya.LayoutView()
-view.load_layout(image + ".gds", True)
+view.load_layout(drawing, True)
 view.max_hier()
 colors = {number: (color, pattern) for number, color, pattern in styles.values()}
 node = view.begin_layers()

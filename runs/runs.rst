@@ -134,3 +134,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - insertion 4.87 ns, spread 0.30 ns (placement parasitics)
      - clock-2.rst
+   * - route-5
+     - current RTL, tree of clock-2, density 0.45, band 0 channel 218 um; detailed route stopped
+     - -0.076 after the tree, +0.014 at global route
+     - -1.351 after the tree, 0 at global route
+     - met with 0.1 ns margin, 560 and 70 hold buffers
+     - 0 after 33 iterations
+     - 7,099 after six iterations, then worse in the flow's antenna rounds; stopped
+     - insertion 5.21 ns, spread 0.34 ns (placement parasitics); utilization 46.6%
+     - route-5.rst

@@ -8,14 +8,16 @@ solves for distance and refractive index. A 64-bit result leaves on a valid/read
 flat sky130hd block, `dcr`, closed at 90 MHz at ss 1.60 V 100 C in the modes FUNC_90, FUNC_72 and
 SCAN_SHIFT.
 
-![layout after the clock tree (route-3): macro column, band channels, west and southeast logic, clock keep-out in the northeast](runs/layout_cts.png)
+![layout after global routing (route-5): macro column, band channels, west and southeast logic, clock keep-out in the northeast](runs/layout_route5.png)
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen (below), and the flow runs through synthesis,
-scan stitching, placement and our own clock tree to global routing, which does not clear its
-overflow yet. Detailed routing, GDS and a whole sign-off run have not been done, so the routed
-figures are open. `signoff/pending` lists every open item with its figure.
+scan stitching, placement, our own clock tree and a clean global route. Detailed routing does not
+close yet: the band 0 channel between the two southern macro rows holds the ring, configuration
+and framer besides band 0's correlator and averagers, and 7,099 violations were left there after
+six iterations (route-5). So there is no GDS and no whole sign-off run yet, and every routed
+figure is open. `signoff/pending` lists every open item with its figure.
 
 ### RTL freeze
 
@@ -36,20 +38,22 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
 | switch-over | within 83.3 ns, no pulse narrower than 5.555 ns | 70.7 ns A to B, 66.6 ns B to A, narrowest pulse 5.555 ns, RTL and zero-delay netlist | own switch-over report |
-| bench runs | twelve, under 40 s | 12 pass, 27 to 37 s | bench (CI) |
+| bench runs | twelve, under 40 s | 12 pass, 45.5 s with the machine loaded by a routing run (27 to 37 s before case phase_fine) | CI rehearsal, commit 0df7dec |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot reach a port in legal operation (tb/README.rst) | mutants-2 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
 | cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 85,220 | synth-2, route-2 |
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
-| setup WNS FUNC_90 ss after the tree | met | -0.06 ns, TNS -0.09 ns, placement parasitics | route-3 |
-| utilization | 45% | 45.5% of the core at global placement | route-3 |
+| setup WNS FUNC_90 ss after the tree | met | -0.076 ns, TNS -1.35 ns, placement parasitics; +0.014 ns after repair at global route | route-5, commit 7bcc4b0 |
+| hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
+| utilization | 45% | 46.6% of the core after the tree (47.7% with taps) | route-5 |
 | outline | 1.5:1, wider than tall | die 3,226.4 x 2,159.7 um (1.494) | route-2 |
 | scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
-| core_clk insertion | at most 4.0 ns | 5.86 ns on the placed tree (miss) | route-3 |
-| core_clk skew | at most 0.6 ns | 0.30 ns spread over all sinks on the placed tree | route-3 |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3.31 mm (miss) | route-3 |
-| global route | no overflow | 67 in a short route before the tree, 606 after it without clock NDRs; not yet clean (miss) | route-3 |
-| setup and hold after routing, IR drop, power, DRC, LVS | as the specification | not reached | |
+| core_clk insertion | at most 4.0 ns | 5.21 ns on the placed tree (miss); 4.87 ns for the same tree on the denser route-4 placement | route-5, clock-2 |
+| core_clk skew | at most 0.6 ns | 0.34 ns spread over all sinks on the placed tree | route-5 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 4.48 mm, a register left in the northeast keep-out (miss); 3.31 mm in route-3 | route-5 |
+| global route | no overflow | 0 after 33 iterations | route-5 |
+| detailed route | no violations | 7,099 after six iterations, 93% of them in the band 0 channel (miss) | route-5 |
+| setup and hold after routing, IR drop, power, DRC, LVS, routed clock report | as the specification | not reached | |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
