@@ -36,7 +36,7 @@ BASE = {
     "quarter": None,
     "center": None,
     "results": 2,
-    "taps": (16, 24),
+    "taps": (12, 16, 24),               # FILTER_TAPS builds, 12 only where the testbench replays
     "filter": (16, 0.04, 30000),
     "config": {
         "enable": 1,
@@ -65,11 +65,11 @@ TABLE = [
     ("sustained", "Sustained workload, six results back to back at N = 1.",
      {"results": 6}),
     ("offset_few_pos", "Measurement burst 3.3 samples after the reference.",
-     {"delay": 3.3, "seed": 2}),
+     {"delay": 3.3, "seed": 2, "taps": (16, 24)}),
     ("offset_few_neg", "Measurement burst 5 samples before the reference.",
-     {"delay": -5.0, "seed": 3}),
+     {"delay": -5.0, "seed": 3, "taps": (16, 24)}),
     ("offset_hundreds_pos", "Channel offset of +347.6 samples.",
-     {"delay": 347.6, "seed": 4}),
+     {"delay": 347.6, "seed": 4, "taps": (16, 24)}),
     ("offset_hundreds_neg", "Channel offset of -612.25 samples.",
      {"delay": -612.25, "seed": 5}),
     ("offset_thousands_pos", "Channel offset of +3100.5 samples.",
@@ -79,15 +79,16 @@ TABLE = [
     ("offset_half_pos", "Channel offset of +8200 samples, near +P/2.",
      {"delay": 8200.0, "seed": 8}),
     ("offset_half_neg", "Channel offset of -8290 samples, near -P/2.",
-     {"delay": -8290.0, "seed": 9}),
+     {"delay": -8290.0, "seed": 9, "taps": (16, 24)}),
     ("full_scale_n1", "Full-scale bursts on both channels, N = 1.",
      {"delay": 2222.2, "seed": 10, "full_scale": True, "filter": (16, 0.04, 32767),
-      "config": {"thresh_ref": 1500, "thresh_meas": 1500}}),
+      "config": {"thresh_ref": 1500, "thresh_meas": 1500}, "taps": (16, 24)}),
     ("full_scale_n256", "Full-scale bursts on both channels, N = 256.",
      {"delay": 2222.2, "seed": 10, "full_scale": True, "filter": (16, 0.04, 32767),
-      "results": 1, "config": {"thresh_ref": 1500, "thresh_meas": 1500, "avg_log2": 8}}),
+      "results": 1, "config": {"thresh_ref": 1500, "thresh_meas": 1500, "avg_log2": 8},
+      "taps": (16, 24)}),
     ("filter16", "Sixteen-tap filter with negative outer coefficients.",
-     {"delay": 760.8, "seed": 11, "filter": (16, 0.075, 29000)}),
+     {"delay": 760.8, "seed": 11, "filter": (16, 0.075, 29000), "taps": (16, 24)}),
     ("filter12", "Twelve-tap filter, upper coefficients zero.",
      {"delay": -2410.3, "seed": 12, "filter": (12, 0.05, 31000)}),
     ("filter24", "Twenty-four-tap filter with negative outer coefficients.",
@@ -96,7 +97,7 @@ TABLE = [
      {"period": 16648, "delay": 1500.5, "seed": 14,
       "config": {"avg_log2": 1, "nco_freq0": 0x10000000}}),
     ("period_100008", "P = 100008, N = 2, band 0 NCO at 1/16 cycle per sample.",
-     {"period": 100008, "delay": 2500.7, "seed": 15, "results": 1,
+     {"period": 100008, "delay": 2500.7, "seed": 15, "results": 1, "taps": (16, 24),
       "config": {"avg_log2": 1, "nco_freq0": 0x10000000}}),
     ("commit_constants", "Commit in window 1 of the first average (N = 2) changing N to 4, "
      "an NCO word, the window offset, the scale and the coefficients.",
@@ -104,7 +105,7 @@ TABLE = [
       "commit": {"avg_log2": 2, "nco_freq1": 0x2B851EB8, "window_offset": 3900,
                  "dist_scale": 0x00020000, "filter": (16, 0.06, 28000)}}),
     ("commit_n256", "Commit in the second average changing N from 1 to 256 and the scale.",
-     {"delay": 1900.2, "seed": 16, "results": 3,
+     {"delay": 1900.2, "seed": 16, "results": 3, "taps": (16, 24),
       "commit": {"avg_log2": 8, "dist_scale": 0x00020000, "commit_average": 1}}),
     ("rate_change", "rate_sel changes in the second average, which is abandoned; results resume "
      "after relock.",
@@ -117,7 +118,7 @@ TABLE = [
     ("window_start", "Bursts at the start of their windows (word 0 and the pre-roll).",
      {"delay": -640.4, "seed": 20, "macro": True, "edge": "start"}),
     ("window_end", "Bursts at the end of their windows (word 511).",
-     {"delay": 431.7, "seed": 21, "macro": True, "edge": "end"}),
+     {"delay": 431.7, "seed": 21, "macro": True, "edge": "end", "taps": (16, 24)}),
     ("backpressure", "res_ready held low over three posts: the first is held, two are dropped.",
      {"delay": 1777.7, "seed": 22, "results": 6, "backpressure": True}),
     ("lag_low", "Band 0 measurement burst 170 samples early, so band 0 peaks at lag -8; the "
@@ -206,6 +207,9 @@ def stimulus(case):
 
 def coefficients(shape, filter_taps):
     taps, cutoff, peak = shape
+    # A build shorter than the shape takes the same cutoff and peak at its own length, because
+    # cutting the longer filter short would leave it lopsided.
+    taps = min(taps, filter_taps)
     if cutoff is None:
         values = [peak] * taps
     else:
@@ -428,7 +432,7 @@ def files(run):
         ("results", len(run["words"])),
         ("max_cycles", run["max_cycles"]),
         ("filter_taps", filter_taps),
-        ("filter_length", case["filter"][0]),
+        ("filter_length", min(case["filter"][0], filter_taps)),
         ("preroll", max(0, filter_taps - 16)),
         ("long", int(run["max_cycles"] > LONG_CYCLES)),
         ("full_scale", int(case["full_scale"])),
@@ -492,7 +496,8 @@ def place_edge(case):
 def place_quarter(case):
     """Align the quarter-rate pulse with the band 1 NCO, whose phase is 0 at the window origin.
     The pulse stays below both thresholds, so the origin follows from the bursts alone. The
-    pre-roll of a 24-tap build moves the origin by 8 samples, so one alignment serves both."""
+    pre-roll of a 24-tap build moves the origin by 8 samples and builds up to 16 taps have none,
+    so one alignment serves every build."""
     plain = merge(case, {"quarter": None})
     reference, measurement = stimulus(plain)
     stream = model.Stream(reference, measurement)

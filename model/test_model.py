@@ -310,6 +310,20 @@ def test_case_files_verify():
     assert cases.verify(folder) == 6
 
 
+def test_twelve_tap_cases():
+    # Without a pre-roll at either length, filter12 must give the same words at 12 and 16 taps.
+    words = {}
+    for taps in (12, 16):
+        folder = os.path.join(cases.CASES, f"filter12_t{taps}")
+        assert cases.verify(folder) == 2
+        with open(os.path.join(folder, "expect.hex")) as handle:
+            words[taps] = handle.readlines()[1:]
+    assert words[12] == words[16]
+
+    shortened = cases.coefficients(cases.BASE["filter"], 12)
+    assert len(shortened) == 12 and shortened == shortened[::-1]
+
+
 def test_corrupted_case_fails():
     source = os.path.join(cases.CASES, "offset_few_pos_t16")
     os.makedirs(cases.SCRATCH, exist_ok=True)

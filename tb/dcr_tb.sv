@@ -1401,11 +1401,21 @@ module dcr_tb;
       copy_image[a] = saved_copy[a];
   endfunction
 
+  // +cases gives folder names, a run's own list gets this build's suffix
   function automatic string case_list(string fallback);
     string value;
+    string list;
+    string item;
     if ($value$plusargs("cases=%s", value))
       return value;
-    return fallback;
+    list = "";
+    for (int i = 0; list_item(fallback, i) != ""; i++) begin
+      item = list_item(fallback, i);
+      list = {list, (i > 0) ? "," : "", item_case(item), $sformatf("_t%0d", FILTER_TAPS)};
+      if (item_log2(item) >= 0)
+        list = {list, $sformatf(":%0d", item_log2(item))};
+    end
+    return list;
   endfunction
 
   function automatic string list_item(string list, int index);
@@ -1518,7 +1528,7 @@ module dcr_tb;
     string item;
     longint interval;
     real start_ns;
-    list = case_list("sustained_t16,window_edges_t16,filter12_t16,lag_low_t16,phase_fine_t16");
+    list = case_list("sustained,window_edges,filter12,lag_low,phase_fine");
     load_case(0, item_case(list_item(list, 0)));
     power_on(0);
     start_ns = $realtime;
@@ -1541,7 +1551,7 @@ module dcr_tb;
   task automatic run_func72();
     string list;
     string item;
-    list = case_list("lag_high_t16,offset_thousands_neg_t16,offset_half_pos_t16,quarter_rate_t16,pulse_full_t16:3");
+    list = case_list("lag_high,offset_thousands_neg,offset_half_pos,quarter_rate,pulse_full:3");
     item = list_item(list, 0);
     load_case(0, item_case(item));
     power_on(1);
@@ -1558,7 +1568,7 @@ module dcr_tb;
   task automatic run_switch();
     logic [31:0] value;
     int count;
-    load_case(0, case_list("rate_change_t16"));
+    load_case(0, case_list("rate_change"));
     power_on(0);
     replay(0);
 
@@ -1590,7 +1600,7 @@ module dcr_tb;
   task automatic run_reset_core();
     logic [31:0] value;
     int count;
-    load_case(0, case_list("offset_hundreds_neg_t16"));
+    load_case(0, case_list("offset_hundreds_neg"));
     power_on(0);
     ready_mode = 2;
     ready_force = 0;
@@ -1642,7 +1652,7 @@ module dcr_tb;
     logic [31:0] value;
     logic [39:0] command;
     int count;
-    load_case(0, case_list("offset_thousands_pos_t16"));
+    load_case(0, case_list("offset_thousands_pos"));
     power_on(0);
     replay(0, 1);
     count = results_seen;
@@ -1698,7 +1708,7 @@ module dcr_tb;
   task automatic run_reset_both_min();
     logic [31:0] value;
     int count;
-    load_case(0, case_list("window_start_t16"));
+    load_case(0, case_list("window_start"));
     power_on(0);
     ready_mode = 1;
     replay(0, 1);
@@ -1738,7 +1748,7 @@ module dcr_tb;
     bit target_new;
     bit landed;
     real steps [$] = '{-40.0, 10.0, 45.0, 55.0, 78.4, 102.6, 203.7, 398.0};
-    load_case(0, case_list("commit_constants_t16"));
+    load_case(0, case_list("commit_constants"));
     power_on(0);
     write_config(0, 0);
     commit();
@@ -1782,7 +1792,7 @@ module dcr_tb;
   task automatic run_reset_core_in_frame();
     logic [31:0] value;
     int steps;
-    load_case(0, case_list("period_odd_t16"));
+    load_case(0, case_list("period_odd"));
     power_on(0);
     replay(0, 1);
     steps = plus_int("steps", 41);
@@ -1817,7 +1827,7 @@ module dcr_tb;
     real start_time;
     real offset;
     int count;
-    load_case(0, case_list("commit_constants_t16"));
+    load_case(0, case_list("commit_constants"));
     power_on(0);
     write_config(0);
     commit();
@@ -1940,7 +1950,7 @@ module dcr_tb;
   task automatic run_backpressure();
     int drops;
     longint latency;
-    load_case(0, case_list("backpressure_t16"));
+    load_case(0, case_list("backpressure"));
     power_on(0);
     replay(0);
     latency = latency_last;
@@ -1968,7 +1978,7 @@ module dcr_tb;
   // framer_limits
   task automatic run_framer_limits();
     logic [31:0] value;
-    load_case(0, case_list("meas_loss_t16"));
+    load_case(0, case_list("meas_loss"));
     power_on(0);
     replay(0);
 
