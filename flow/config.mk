@@ -87,10 +87,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # DETAILED ROUTE
-# The router stops after six optimization iterations. In route-4 these took about 1 h 45 min and
-# left 15,872 violations in the band 0 channel, whose later iterations removed only a third
-# each. What is left is listed by the DRC check.
-export DETAILED_ROUTE_END_ITERATION = 6
+# The router stops after 30 optimization iterations rather than the tool's 64. In route-5 the
+# first six took 1 h 15 min at 12 threads, the fifth and sixth only 4 and 3 minutes each, and
+# each removed a quarter of what was left (9,413, then 7,099 violations). What is left is listed
+# by the DRC check.
+export DETAILED_ROUTE_END_ITERATION = 30
 # Antennas are repaired after global routing, with a margin. The flow's repair after detailed
 # routing restarts the router on every round, and in route-5 each round ended worse than the last
 # (7,099, then 15,003 and about 22,000 violations), so it is skipped.
