@@ -830,7 +830,7 @@ the trunk budget under Clock tree below. With the clock pins near y = 150 um on 
 farthest sinks are the read registers of the northeast macro of the column, beside dout0[31] at
 about x = 1,677 um and y = 1,590 um. They lie 1,677 + 1,440 = 3,117 um from the pins, right at the
 limit in the plan's geometry. The wider west strip of RTL freeze moves the column 128 um east, and
-the farthest sink is measured by the floorplan check and recorded in runs/. The east logic stays
+the farthest sink is measured by the floorplan check and recorded in runs/. Global placement can leave registers on the hard blockages that keep logic out of the northeast, so they are moved west to the edge of the blockages before detailed placement, which ends with the farthest sink at 2,976 um (route-7). The east logic stays
 inside x + y <= 3,100 um, which leaves a region from x = 1,830 um to 3,100 - y, about 0.7 mm2 south of y = 800 um, for about
 0.23 mm2 of back-end logic at 45%.
 

@@ -60,10 +60,13 @@ export IO_PLACER_V = met2
 # buffer_ports picks by default.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
-# The placer packs the band 0 channel to its target density, and detailed routing could not clear
-# the channel at 0.55 (route-4), so cells are spread further over the free core.
+# The blockages leave 1.86 mm2 of free core for about 0.9 mm2 of cells, so the placer raises any
+# lower target to about 0.5 and packs the band 0 channel and its west mouth like the rest of the core.
+# The routability mode inflates the cells where its wire estimate is congested and may pack the rest
+# up to 0.55. It inflated 11% of the cell area, and the channel fell from 0.47 to 0.41 of its area.
 export PLACE_DENSITY = 0.45
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 

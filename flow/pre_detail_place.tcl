@@ -1,8 +1,37 @@
-# KEEP-OUT AFTER GLOBAL PLACEMENT
-# The hard blockages of the clock keep-out only steer global placement away from the northeast.
+# CLOCK KEEP-OUT
+# Global placement can leave a few cells on the hard blockages of the keep-out. In route-5 the read
+# registers of the northeast SRAM stayed there, 4,475 um from the clock pins. Every core_clk
+# register on a hard blockage is moved west to the edge of the staircase at its own height, so that
+# the legaliser keeps it inside the clock reach.
+set block [ord::get_db_block]
+set keep_out {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend keep_out [$blockage getBBox]
+    }
+}
+set moved 0
+foreach cell [all_registers -clock core_clk -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isFixed]} continue
+    set box [$inst getBBox]
+    set west [$box xMin]
+    foreach step $keep_out {
+        if {[$box yMin] < [$step yMax] && [$step yMin] < [$box yMax] && [$box xMax] > [$step xMin]} {
+            set west [expr {min($west, [$step xMin] - [$box getDX])}]
+        }
+    }
+    if {$west < [$box xMin]} {
+        $inst setLocation $west [$box yMin]
+        incr moved
+    }
+}
+utl::report "Registers moved out of the clock keep-out: $moved"
+
+# The hard blockages of the keep-out only steer global placement away from the northeast.
 # Repair puts repeaters next to the northeast SRAM's pins inside it, so from here on the keep-out
 # becomes soft, which lets the legaliser place buffers there.
-foreach blockage [[ord::get_db_block] getBlockages] {
+foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
         $blockage setSoft
     }
