@@ -169,7 +169,10 @@ Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-
        same short global route (route-3); the rest sat at the west mouth of the band 0 channel and
        the pin edge of the southwest SRAM, and cleared once the global router kept every track and
        the clock nets had no spacing rule (route-4); detailed routing still stalls there (7,099
-       violations after six iterations at a density of 0.45 and a channel of 218 um, route-5),
-       because the ring, configuration and framer share the channel with band 0's logic; open
+       violations after six iterations at a density of 0.45 and a channel of 218 um, route-5) and
+       comes down to 116 after 22 iterations at about ten minutes each (route-6), because the ring,
+       configuration and framer share the channel with band 0's logic; routability-driven
+       placement and met1 at 0.3 for the global router thin the channel's west mouth by a sixth
+       (route-7, judged at global route); open
      - global route overflow and detailed-routing violations in runs/, pending item
        detailed_route

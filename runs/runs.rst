@@ -152,3 +152,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - insertion 5.16 ns, spread 0.33 ns (placement parasitics); farthest core_clk sink 2,976 um
      - route-7.rst
+   * - route-6
+     - route-5's global route, detailed routing bounded at 30 iterations, no antenna rounds after it; still routing at this commit
+     - +0.014 at global route (route-5)
+     - 0 at global route
+     - met with 0.1 ns margin (route-5)
+     - 0 (route-5)
+     - 116 after 22 iterations (147,217 after the first)
+     - as route-5
+     - route-6.rst

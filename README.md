@@ -13,11 +13,13 @@ SCAN_SHIFT.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (below), and the flow runs through synthesis,
-scan stitching, placement, our own clock tree and a clean global route. Detailed routing does not
-close yet: the band 0 channel between the two southern macro rows holds the ring, configuration
-and framer besides band 0's correlator and averagers, and 7,099 violations were left there after
-six iterations (route-5). So there is no GDS and no whole sign-off run yet, and every routed
-figure is open. `signoff/pending` lists every open item with its figure.
+scan stitching, placement, our own clock tree and a clean global route. Detailed routing of the
+route-5 placement now gets to about a hundred violations (route-6: 116 after 22 iterations, all
+on met1 and met2), but its tail takes about ten minutes an iteration, so the
+final database, GDS and whole sign-off run of route-6 had not come out at this commit, and
+every routed figure is still open. Route-7's placement, judged at global route, keeps the core
+clock's registers inside the clock reach and takes a sixth of the wire off met1. `signoff/pending`
+lists every open item with its figure.
 
 ### RTL freeze
 
@@ -50,9 +52,9 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
 | core_clk insertion | at most 4.0 ns | 5.21 ns on the placed tree (miss); 4.87 ns for the same tree on the denser route-4 placement | route-5, clock-2 |
 | core_clk skew | at most 0.6 ns | 0.34 ns spread over all sinks on the placed tree | route-5 |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 4.48 mm, a register left in the northeast keep-out (miss); 3.31 mm in route-3 | route-5 |
-| global route | no overflow | 0 after 33 iterations | route-5 |
-| detailed route | no violations | 7,099 after six iterations, 93% of them in the band 0 channel (miss) | route-5 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.98 mm after detailed placement (the northeast SRAM's clock pin); 4.23 mm on the global-placement database that the floorplan check reads (miss) | route-7 |
+| global route | no overflow | 0 after 36 iterations, met1 at 0.3 | route-7 |
+| detailed route | no violations | 116 after 22 iterations, on met1 and met2 (miss, run continuing) | route-6 |
 | setup and hold after routing, IR drop, power, DRC, LVS, routed clock report | as the specification | not reached | |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
