@@ -143,15 +143,6 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 7,099 after six iterations, then worse in the flow's antenna rounds; stopped
      - insertion 5.21 ns, spread 0.34 ns (placement parasitics); utilization 46.6%
      - route-5.rst
-   * - route-7
-     - route-5 floorplan, routability-driven placement, met1 at 0.3 for the global router, registers kept out of the keep-out; to global route
-     - +0.003 at global route
-     - 0 at global route
-     - met, 0.097 ns against the flow's 0.1 ns margin
-     - 0 after 36 iterations
-     - not run
-     - insertion 5.16 ns, spread 0.33 ns (placement parasitics); farthest core_clk sink 2,976 um
-     - route-7.rst
    * - route-6
      - route-5's global route, detailed routing bounded at 30 iterations, no antenna rounds after it; still routing at this commit
      - +0.014 at global route (route-5)
@@ -161,3 +152,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 116 after 22 iterations (147,217 after the first)
      - as route-5
      - route-6.rst
+   * - route-7
+     - route-5 floorplan, routability-driven placement, met1 at 0.3 for the global router, registers kept out of the keep-out; to global route
+     - +0.003 at global route
+     - 0 at global route
+     - met, 0.097 ns against the flow's 0.1 ns margin
+     - 0 after 36 iterations
+     - not run
+     - insertion 5.16 ns, spread 0.33 ns (placement parasitics); farthest core_clk sink 2,976 um
+     - route-7.rst
