@@ -8,7 +8,7 @@ the first round. S1 to S6 come from a second round on the revised plan, because 
 changed the architecture. Every fix is in "Ferberite-DCR specification" and "Ferberite-DCR
 interface". No requirement was eased.
 
-Model cases carry a _t16 or _t24 suffix for the filter length. Bench runs, sign-off checks and own scripts are named by kind.
+Model cases carry a _t12, _t16 or _t24 suffix for the filter length. Bench runs, sign-off checks and own scripts are named by kind.
 
 .. list-table::
    :header-rows: 1

@@ -63,9 +63,9 @@ The data flow runs from the converter pins in the southwest to the result pins i
      - 1 each
      - register ring and bank in ring_clk, the commit copy, and the core's shadow and working sets
 
-FILTER_TAPS is a top-level parameter, 16 by default and legal from 12 to 24. The pre-roll is
-R = max(0, FILTER_TAPS - 16) samples, so R = 0 at 16 taps and R = 8 at 24. The design must work at
-16 and at 24 taps.
+FILTER_TAPS is a top-level parameter, 12 by default (see Sizes) and legal from 12 to 24. The
+pre-roll is R = max(0, FILTER_TAPS - 16) samples, so R = 0 up to 16 taps and R = 8 at 24. The
+design must work at 12, 16 and 24 taps.
 
 We pipeline every unit for the full core clock. There are no multicycle or false paths inside a
 clock. A multiplier wider than 12 x 12 is split into registered partial products, and an adder
@@ -726,10 +726,10 @@ FILTER_TAPS is the sizing parameter. From 12 to 16 taps each rail keeps one mult
 only the coefficient storage changes (16 bits per tap in each of bank, commit copy, shadow and
 working set). From 17 to 24 each rail gets a second multiply-accumulate, about 6,000 cells more.
 The cells are counted at the first synthesis, and FILTER_TAPS is set within 12 to 24 to come
-nearest 38,000. With the estimate of 36,000 at 16 taps and about 42,000 above, 16 is nearer (2,000
-against 4,000). The choice moves above 16 only if the count at 16 comes in below 35,000. If no
-legal value comes near, the planned size is corrected. The design is neither padded nor cut. The
-counts are recorded in runs/.
+nearest 38,000. The first synthesis gave 61,477 cells at 16 taps and 60,744 at 12 with a plain
+map (synth-1), so 12 is nearest, although both lie far above the plan. The planned size is
+corrected to the measured count instead of padding or cutting the design, and the build uses 12
+taps.
 
 
 Floorplan
@@ -981,8 +981,8 @@ the core tree, so a hop from a ring flop to a core flop would miss hold by about
 the core part first, only core-to-ring hops occur, and those gain hold margin. The stitch script
 reports the number of ring-to-core hops, which must be zero.
 
-The ring domain holds about 1,100 flops at 16 taps (40 frame bits, 522 bank bits, 522 commit copy
-bits and the handshake, status and reset synchronisers), or 1,360 at 24 taps. Each chain therefore
+The ring domain holds about 970 flops at 12 taps (40 frame bits, 458 bank bits, 458 commit copy
+bits and the handshake, status and reset synchronisers), 1,100 at 16 or 1,360 at 24 taps. Each chain therefore
 ends in about 70 ring flops. The core count, and so the chain length of about one sixteenth of all
 scan flops, comes from the scan-inserted netlist and is recorded in runs/.
 

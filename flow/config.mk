@@ -14,7 +14,7 @@ export FLOW_SDC = $(SDC_FILE)
 # gives flattened small modules the same instance paths as kept ones.
 export VERILOG_FILES ?= $(sort $(wildcard $(DESIGN_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = FILTER_TAPS 16
+export VERILOG_TOP_PARAMS = FILTER_TAPS 12
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 500
 export SYNTH_HIER_SEPARATOR = /

@@ -1,6 +1,6 @@
 // Dual-comb ranging processor, top level.
 module dcr #(
-  parameter int FILTER_TAPS = 16
+  parameter int FILTER_TAPS = 12
 ) (
   input  logic        smp_a,
   input  logic        smp_b,

@@ -10,7 +10,7 @@ package dcr_tb_model;
   localparam longint DRAIN = 124;        // last windowed sample to its averaged write, at most
 
   // REGISTER MAP
-  localparam int FILTER_TAPS = 16;       // the default of dcr, which the bench never overrides
+  localparam int FILTER_TAPS = 12;       // the default of dcr, which the bench never overrides
   localparam int ADDRESS_ID = 'h00;
   localparam int ADDRESS_CONTROL = 'h01;
   localparam int ADDRESS_COMMIT = 'h02;

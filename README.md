@@ -16,7 +16,7 @@ The design is **not signed off**. The RTL is frozen (below), and the flow runs t
 scan stitching, placement, our own clock tree and a clean global route. Detailed routing of the
 route-5 placement now gets to about a hundred violations (route-6: 116 after 22 iterations, all
 on met1 and met2), but its tail takes about ten minutes an iteration, so the
-final database, GDS and whole sign-off run of route-6 had not come out at this commit, and
+final database, GDS and whole sign-off run of route-6 (a 16-tap build) had not come out at this commit, and
 every routed figure is still open. Route-7's placement, judged at global route, keeps the core
 clock's registers inside the clock reach and takes a sixth of the wire off met1. `signoff/pending`
 lists every open item with its figure.
@@ -29,7 +29,10 @@ failing test. At freeze the scan-inserted netlist has 85,220 cells and 0.807 mm2
 counted at the area of its scan twin, with 2.276 mm2 of SRAM. At 45% utilization that gives a core
 of 3,206.2 x 2,137.9 um (1.5:1, wider than tall) and a die of 3,226.4 x 2,159.7 um.
 
-One RTL change has been made since the freeze. The interpolator writes its 18-bit chunks by fixed
+Two RTL changes have been made since the freeze. The top's FILTER_TAPS default is 12, the plan's
+sizing rule applied to the first cell count (60,744 cells at 12 taps against 61,477 at 16,
+synth-1), and the bench replays the 12-tap cases. The freeze figures above are those of the
+16-tap build. The interpolator writes its 18-bit chunks by fixed
 slices instead of an indexed part-select, with the same function (Yosys proves the two forms
 equivalent). Yosys writes the indexed form as a select at a negative offset, which Verilator
 evaluates wrongly, so the mutants check's control run failed on it (run mutants-2).
