@@ -37,6 +37,7 @@ BASE = {
     "center": None,
     "results": 2,
     "taps": (12, 16, 24),               # FILTER_TAPS builds, 12 only where the testbench replays
+    "builds": {},                       # changes for one FILTER_TAPS build
     "filter": (16, 0.04, 30000),
     "config": {
         "enable": 1,
@@ -149,7 +150,11 @@ TABLE = [
       "pulse": {"length": 8000, "levels": (2047, -2048), "edge": 16},
       "filter": (16, None, 32767),
       "config": {"nco_freq0": 0x00080000, "nco_freq1": 0x00060000, "window_offset": 96,
-                 "thresh_ref": 1500, "thresh_meas": 1500, "disp_coef": 0x00800000}}),
+                 "thresh_ref": 1500, "thresh_meas": 1500, "disp_coef": 0x00800000},
+      # At 12 taps the operands reach only three quarters of 2^15. Band 0 turns once in the 2608
+      # samples between the two window starts, so its real sums come to -1.09 * 2^38 instead of
+      # +0.53 * 2^38 and the correlator's carry vector reaches bit 39.
+      "builds": {12: {"config": {"nco_freq0": 0x00192000}}}}),
     ("phase_fine", "Phase periods of 256 and 192 decimated samples, so that a peak phase error "
      "of a few steps changes the length or the index.",
      {"delay": 2480.3, "seed": 37,
@@ -478,7 +483,8 @@ def cases():
         if case["quarter"]:
             case = place_quarter(case)
         for filter_taps in case["taps"]:
-            yield f"{name}_t{filter_taps}", case, filter_taps
+            build = merge(case, case["builds"].get(filter_taps, {}))
+            yield f"{name}_t{filter_taps}", build, filter_taps
 
 
 def place_edge(case):

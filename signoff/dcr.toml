@@ -127,9 +127,11 @@ scheme = "reset"
 from = ["u_reset_core.rst_sync_n"]
 reason = "the core's synchronised reset clears the core side of the configuration handshake"
 
-# While the chains shift, these inputs still reach running registers, whose captures are never used.
+# Chains put their core flops first and their ring flops last, so in functional operation a chain's
+# scan_out shows a ring register. The tester reads scan_out only while the chains shift.
 [[crossing]]
 scheme = "other"
-modes = ["SCAN_SHIFT"]
-from = ["adc_ref", "adc_meas", "res_ready", "ring_din", "ring_frame"]
-reason = "idle functional inputs in shift; the registers they reach are shifted over before capture"
+modes = ["FUNC_90", "FUNC_72"]
+from = ["u_ring"]
+to = ["scan_out"]
+reason = "scan_out is read only in SCAN_SHIFT; in functional operation it carries the last ring flop of its chain"
