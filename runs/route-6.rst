@@ -4,7 +4,8 @@ route-6
 
 Route-6 takes route-5's global route (commit 7bcc4b0 flow up to global routing, FILTER_TAPS 16)
 through detailed routing again, with the router's bound raised from six to 30 optimization
-iterations and without the flow's antenna rounds after detailed routing. Route-5 had stopped at
+iterations and without the flow's antenna rounds after detailed routing, then through fill, the
+final database, GDS and a whole sign-off run. Route-5 had stopped at
 six iterations because the first three took over half an hour, but its fifth and sixth took only
 4 and 3 minutes and each removed a quarter of what was left. It ran at 12 threads.
 
@@ -35,21 +36,49 @@ Detailed routing
    * - 19 / 20 / 21 / 22
      - 216 / 144 / 134 / 116
      - 9 / 12 / 15 / 10
+   * - 23 / 24 / 25
+     - 113 / 76 / 76
+     - about 12 each
+   * - 26 to 30
+     - 49, 47, 45, 45, 45
+     - under 2 each
 
 From the ninth iteration on, the router kept only 1.2 to 2.5 of its 12 threads busy (cpu time over
 elapsed time), as the work narrowed to the few regions that still held violations.
-At iteration 22 all that was left was on met1 and met2::
+Detailed routing took 4 h 24 min and ended with 45 violations. The final database and GDS followed
+in 4 minutes.
 
-    Viol/Layer        met1   met2
-    Metal Spacing       31      2
-    Short               81      2
+Sign-off
+--------
+
+The whole sign-off run (``signoff run signoff/dcr.toml``, 12 jobs, on the route-6 database of the
+16-tap build) was still running at this commit, in its DRC deck. Of the checks it had finished:
+
+- passed every item: lock, design, size, bench, coverage and mutants. Passed every item but the
+  pending row that still named them as not reached (since removed): structure, equiv, rtl,
+  gatesim, placement, macros, grid, power, ir, parasitics, corners, exceptions and constrained. IR drop is 0.03% on VDD
+  with every met5 pin shape as a source.
+- slack: FUNC_90 setup at ss -0.209 ns on 12 of 22,362 endpoints (TNS -0.757 ns), from the band 0
+  correlator's operand registers to its partial products. Hold misses by up to 0.099 ns at tt and
+  0.069 ns at ff on one averager's SRAM data inputs, and by 2.655 ns at ss in SCAN_SHIFT on 538
+  endpoints, the worst from the ring's handshake toggle into the configuration's synchroniser.
+- antenna: 327 nets over the ratio (up to 725.7 against 400), since antennas are repaired only after
+  global routing and detailed routing added length.
+- routing and LVS: 40 router violations and 15 shorts between nets, mostly in the band 0 channel.
+- electrical: 1,790 pins over the 1 ns slew limit at ss (worst 4.72 ns at two antenna diodes) and
+  27 over their capacitance limit. clocks: 1,102 ring_clk pins over 150 ps of slew at tt.
+- sdc: the scan ports in the functional modes are budgeted against core_clk at the pin instead of
+  the mean clock arrival.
+- crossings: the chains' last ring flops reach scan_out in the functional modes (seven crossings
+  each), which the configuration did not list.
 
 What follows
 ------------
 
-- The channel routes to within about a hundred violations without any change of placement. The
-  router needs about ten minutes an iteration there from the ninth on, so a run to GDS takes
-  about five hours at 12 threads, most of it in the tail.
-- Route-7's placement (routability-driven, met1 at 0.3 for the global router) takes a sixth of
-  the cells out of the channel's west mouth and a sixth of the wire off met1, which should shorten
-  the tail.
+- The router closes the band 0 channel to 45 violations without a change of placement, but the
+  tail from the ninth iteration on takes about three hours at 12 threads. Route-7's placement
+  takes a sixth of the cells out of the channel's west mouth and a sixth of the wire off met1.
+- An antenna round on the routed database (repair_antennas, then detailed routing again) was
+  started as an ECO stage and had not ended at this commit. It inserted 715 diodes.
+- Not run on the routed database: the own clock report, utilization, scan shift, scan check,
+  floorplan check, switch-over and reset simulations of the final netlist, and the layout picture.

@@ -144,12 +144,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - insertion 5.21 ns, spread 0.34 ns (placement parasitics); utilization 46.6%
      - route-5.rst
    * - route-6
-     - route-5's global route, detailed routing bounded at 30 iterations, no antenna rounds after it; still routing at this commit
-     - +0.014 at global route (route-5)
-     - 0 at global route
-     - met with 0.1 ns margin (route-5)
+     - route-5's global route, detailed routing to 30 iterations, final database and GDS; whole sign-off run still in its DRC deck at this commit
+     - -0.209 at ss after routing (12 endpoints)
+     - -0.757
+     - -0.099 at tt, -0.069 at ff (SRAM data inputs); SCAN_SHIFT -2.655 at ss
      - 0 (route-5)
-     - 116 after 22 iterations (147,217 after the first)
+     - 45 router violations after 30 iterations, 15 shorts in LVS, 327 antenna nets
      - as route-5
      - route-6.rst
    * - route-7
@@ -161,3 +161,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - insertion 5.16 ns, spread 0.33 ns (placement parasitics); farthest core_clk sink 2,976 um
      - route-7.rst
+   * - taps-12
+     - FILTER_TAPS 12 with the route-7 settings, synthesis to the clock tree
+     - 0.00 at detailed placement in FUNC_90 and FUNC_72, 0.000 after the tree
+     - 0
+     - met with 0.1 ns margin
+     - not run
+     - not run
+     - 84,000 cells at synthesis
+     - taps-12.rst

@@ -14,10 +14,10 @@ SCAN_SHIFT.
 
 The design is **not signed off**. The RTL is frozen (below), and the flow runs through synthesis,
 scan stitching, placement, our own clock tree and a clean global route. Detailed routing of the
-route-5 placement now gets to about a hundred violations (route-6: 116 after 22 iterations, all
-on met1 and met2), but its tail takes about ten minutes an iteration, so the
-final database, GDS and whole sign-off run of route-6 (a 16-tap build) had not come out at this commit, and
-every routed figure is still open. Route-7's placement, judged at global route, keeps the core
+route-5 placement ends with 45 violations after 30 iterations (route-6, a 16-tap build), and the
+flow goes on to the final database and GDS. Its whole sign-off run had finished every check but
+DRC at this commit, with setup missed by 0.209 ns at ss, 327 antenna nets and 15 shorts still open
+(runs/route-6.rst). Route-7's placement, judged at global route, keeps the core
 clock's registers inside the clock reach and takes a sixth of the wire off met1. `signoff/pending`
 lists every open item with its figure.
 
@@ -57,8 +57,11 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | core_clk skew | at most 0.6 ns | 0.34 ns spread over all sinks on the placed tree | route-5 |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.98 mm after detailed placement (the northeast SRAM's clock pin); 4.23 mm on the global-placement database that the floorplan check reads (miss) | route-7 |
 | global route | no overflow | 0 after 36 iterations, met1 at 0.3 | route-7 |
-| detailed route | no violations | 116 after 22 iterations, on met1 and met2 (miss, run continuing) | route-6 |
-| setup and hold after routing, IR drop, power, DRC, LVS, routed clock report | as the specification | not reached | |
+| detailed route | no violations | 45 from the router after 30 iterations; the routing check counts 40, 15 of them shorts (miss) | route-6 |
+| setup and hold after routing | met | FUNC_90 setup -0.209 ns at ss (12 endpoints); hold -0.099 ns at tt, -0.069 ns at ff, SCAN_SHIFT -2.655 ns at ss (misses) | route-6 sign-off run |
+| IR drop | at most 3% | 0.03% on VDD | route-6 sign-off run |
+| antennas, LVS | none | 327 nets over the ratio, 15 shorts (misses) | route-6 sign-off run |
+| DRC, routed clock report | as the specification | not finished at this commit | |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
