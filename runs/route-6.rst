@@ -46,7 +46,9 @@ Detailed routing
 From the ninth iteration on, the router kept only 1.2 to 2.5 of its 12 threads busy (cpu time over
 elapsed time), as the work narrowed to the few regions that still held violations.
 Detailed routing took 4 h 24 min and ended with 45 violations. The final database and GDS followed
-in 4 minutes.
+in 4 minutes. The routed layout (layout_route6.png, from ``make routed-image``) shows the rows filled
+with fill cells everywhere outside the macros, so the placement picture of route-5 stays the
+clearer view of where the logic lies.
 
 Sign-off
 --------
@@ -81,4 +83,4 @@ What follows
 - An antenna round on the routed database (repair_antennas, then detailed routing again) was
   started as an ECO stage and had not ended at this commit. It inserted 715 diodes.
 - Not run on the routed database: the own clock report, utilization, scan shift, scan check,
-  floorplan check, switch-over and reset simulations of the final netlist, and the layout picture.
+  floorplan check, and the switch-over and reset simulations of the final netlist.
