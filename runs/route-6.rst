@@ -53,8 +53,10 @@ clearer view of where the logic lies.
 Sign-off
 --------
 
-The whole sign-off run (``signoff run signoff/dcr.toml``, 12 jobs, on the route-6 database of the
-16-tap build) was still running at this commit, in its DRC deck. Of the checks it had finished:
+The whole sign-off run (``signoff run signoff/dcr.toml --record``, 12 jobs, on the route-6
+database of the 16-tap build, 43 minutes) ended SIGNOFF FAIL. Most of its failed checks failed only
+on pending rows that still said no routed database existed. runs/signoff.csv holds its figures, as
+written by the command's --record.
 
 - passed every item: lock, design, size, bench, coverage and mutants. Passed every item but the
   pending row that still named them as not reached (since removed): structure, equiv, rtl,
@@ -73,6 +75,24 @@ The whole sign-off run (``signoff run signoff/dcr.toml``, 12 jobs, on the route-
   the mean clock arrival.
 - crossings: the chains' last ring flops reach scan_out in the functional modes (seven crossings
   each), which the configuration did not list.
+- drc: 8 breaks of the met1 spacing rule m1.2 in the band 0 channel. Density was not checked.
+- power 136.2 mW over the workload (60.1 mW of it in the SRAMs, 35.8 mW in the clock network).
+
+Slack by mode and corner (ns, worst endpoint)::
+
+    mode         corner          setup     hold
+    FUNC_90      ss_100C_1v60   -0.209    +0.007
+    FUNC_90      tt_025C_1v80   +3.116    -0.099
+    FUNC_90      ff_n40C_1v95   +3.819    -0.069
+    FUNC_72      ss_100C_1v60   +2.464    +0.007
+    FUNC_72      tt_025C_1v80   +4.105    -0.099
+    FUNC_72      ff_n40C_1v95   +4.459    -0.069
+    SCAN_SHIFT   ss_100C_1v60   +1.787    -2.655
+    SCAN_SHIFT   tt_025C_1v80   +4.105    -1.569
+    SCAN_SHIFT   ff_n40C_1v95   +4.459    -1.066
+
+The only setup miss is FUNC_90 at ss (TNS -0.757 ns). The mean core_clk arrival is 5.18 ns at ss in
+FUNC_90 and 5.16 ns in FUNC_72, and the command reads a clock skew of 1.04 ns.
 
 What follows
 ------------

@@ -15,9 +15,9 @@ SCAN_SHIFT.
 The design is **not signed off**. The RTL is frozen (below), and the flow runs through synthesis,
 scan stitching, placement, our own clock tree and a clean global route. Detailed routing of the
 route-5 placement ends with 45 violations after 30 iterations (route-6, a 16-tap build), and the
-flow goes on to the final database and GDS. Its whole sign-off run had finished every check but
-DRC at this commit, with setup missed by 0.209 ns at ss, 327 antenna nets and 15 shorts still open
-(runs/route-6.rst). Route-7's placement, judged at global route, keeps the core
+flow goes on to the final database and GDS. Its whole sign-off run in all three modes ends SIGNOFF FAIL,
+with setup missed by 0.209 ns at ss, hold misses, 327 antenna nets, 15 shorts and 8 DRC breaks
+still open (runs/route-6.rst). Route-7's placement, judged at global route, keeps the core
 clock's registers inside the clock reach and takes a sixth of the wire off met1. `signoff/pending`
 lists every open item with its figure.
 
@@ -61,7 +61,9 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | setup and hold after routing | met | FUNC_90 setup -0.209 ns at ss (12 endpoints); hold -0.099 ns at tt, -0.069 ns at ff, SCAN_SHIFT -2.655 ns at ss (misses) | route-6 sign-off run |
 | IR drop | at most 3% | 0.03% on VDD | route-6 sign-off run |
 | antennas, LVS | none | 327 nets over the ratio, 15 shorts (misses) | route-6 sign-off run |
-| DRC, routed clock report | as the specification | not finished at this commit | |
+| DRC | none | 8 breaks of m1.2 (met1 spacing) in the band 0 channel (miss) | route-6 sign-off run |
+| power | no limit | 136.2 mW over the workload, 60.1 mW of it in the eight SRAMs | route-6 sign-off run |
+| routed clock report | core_clk insertion 4.0 ns, skew 0.6 ns | mean core_clk arrival 5.18 ns at ss (sign-off command); own report not run on the routed database | route-6 sign-off run |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
