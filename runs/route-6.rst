@@ -60,7 +60,7 @@ written by the command's --record.
 
 - passed every item: lock, design, size, bench, coverage and mutants. Passed every item but the
   pending row that still named them as not reached (since removed): structure, equiv, rtl,
-  gatesim, placement, macros, grid, power, ir, parasitics, corners, exceptions and constrained. IR drop is 0.03% on VDD
+  gatesim, placement, macros, grid, power, ir, parasitics, corners, exceptions and constrained. IR drop is 0.04% (0.67 mV)
   with every met5 pin shape as a source.
 - slack: FUNC_90 setup at ss -0.209 ns on 12 of 22,362 endpoints (TNS -0.757 ns), from the band 0
   correlator's operand registers to its partial products. Hold misses by up to 0.099 ns at tt and
@@ -102,5 +102,9 @@ What follows
   takes a sixth of the cells out of the channel's west mouth and a sixth of the wire off met1.
 - An antenna round on the routed database (repair_antennas, then detailed routing again) was
   started as an ECO stage and had not ended at this commit. It inserted 715 diodes.
-- Not run on the routed database: the own clock report, utilization, scan shift, scan check,
-  floorplan check, and the switch-over and reset simulations of the final netlist.
+- The own clock report on the routed database (``make clock-report``, ss, extracted) reads
+  core_clk insertion 4.538 ns in FUNC_90 and 4.530 ns in FUNC_72 with a spread of 1.491 ns. The
+  earliest sink is the northeast SRAM's read register left in the keep-out (3.048 ns), the latest a
+  band 0 decimator register. ring_clk: 1.543 ns, spread 0.119 ns.
+- Not run on the routed database: utilization, scan shift, scan check, floorplan check, and the
+  switch-over and reset simulations of the final netlist.

@@ -53,17 +53,17 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | utilization | 45% | 46.6% of the core after the tree (47.7% with taps) | route-5 |
 | outline | 1.5:1, wider than tall | die 3,226.4 x 2,159.7 um (1.494) | route-2 |
 | scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
-| core_clk insertion | at most 4.0 ns | 5.21 ns on the placed tree (miss); 4.87 ns for the same tree on the denser route-4 placement | route-5, clock-2 |
-| core_clk skew | at most 0.6 ns | 0.34 ns spread over all sinks on the placed tree | route-5 |
+| core_clk insertion | at most 4.0 ns | 4.54 ns in FUNC_90, 4.53 ns in FUNC_72 on the routed database (miss) | route-6, own clock report |
+| core_clk skew | at most 0.6 ns | 1.49 ns spread, the northeast SRAM's read register 1.49 ns early (miss) | route-6, own clock report |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.98 mm after detailed placement (the northeast SRAM's clock pin); 4.23 mm on the global-placement database that the floorplan check reads (miss) | route-7 |
 | global route | no overflow | 0 after 36 iterations, met1 at 0.3 | route-7 |
 | detailed route | no violations | 45 from the router after 30 iterations; the routing check counts 40, 15 of them shorts (miss) | route-6 |
 | setup and hold after routing | met | FUNC_90 setup -0.209 ns at ss (12 endpoints); hold -0.099 ns at tt, -0.069 ns at ff, SCAN_SHIFT -2.655 ns at ss (misses) | route-6 sign-off run |
-| IR drop | at most 3% | 0.03% on VDD | route-6 sign-off run |
+| IR drop | at most 3% | 0.04% (0.67 mV) | route-6 sign-off run |
 | antennas, LVS | none | 327 nets over the ratio, 15 shorts (misses) | route-6 sign-off run |
 | DRC | none | 8 breaks of m1.2 (met1 spacing) in the band 0 channel (miss) | route-6 sign-off run |
 | power | no limit | 136.2 mW over the workload, 60.1 mW of it in the eight SRAMs | route-6 sign-off run |
-| routed clock report | core_clk insertion 4.0 ns, skew 0.6 ns | mean core_clk arrival 5.18 ns at ss (sign-off command); own report not run on the routed database | route-6 sign-off run |
+| routed clock report | as the specification | run; figures in the two rows above, ring_clk 1.54 ns with 0.12 ns spread | route-6 |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
