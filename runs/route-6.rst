@@ -74,7 +74,8 @@ written by the command's --record.
 - sdc: the scan ports in the functional modes are budgeted against core_clk at the pin instead of
   the mean clock arrival.
 - crossings: the chains' last ring flops reach scan_out in the functional modes (seven crossings
-  each), which the configuration did not list.
+  each), which the configuration did not list. With an entry for them (scheme other, from
+  u_ring.*), ``--only crossings`` on the same database passes all 13 items.
 - drc: 8 breaks of the met1 spacing rule m1.2 in the band 0 channel. Density was not checked.
 - power 136.2 mW over the workload (60.1 mW of it in the SRAMs, 35.8 mW in the clock network).
 

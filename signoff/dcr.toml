@@ -132,6 +132,6 @@ reason = "the core's synchronised reset clears the core side of the configuratio
 [[crossing]]
 scheme = "other"
 modes = ["FUNC_90", "FUNC_72"]
-from = ["u_ring"]
+from = ["u_ring.*"]
 to = ["scan_out"]
 reason = "scan_out is read only in SCAN_SHIFT; in functional operation it carries the last ring flop of its chain"
