@@ -102,3 +102,11 @@ driver = "sky130_fd_sc_hd__clkbuf_8"
 [[goal]]
 figure = "bench_max_result_latency_cycles"
 max = 10000
+
+# OUTLINE
+# Fixed at RTL freeze: 45% utilization of the scan-inserted cells and the eight SRAMs, 1.5:1 and
+# wider than tall, which gives a die of 3,226.4 x 2,159.7 um. The outline may not grow.
+
+[[goal]]
+figure = "die_area_um2"
+max = 6970000
