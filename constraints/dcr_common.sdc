@@ -7,8 +7,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports {smp_a sm
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {rate_sel rst_n ring_rst_n}]
 set_load 0.050 [get_ports core_clk_out]
 
-# The SRAM pins are characterised up to 0.04 ns only, and no cell of the kit meets that, so the
-# limit is dropped from the flow's copy of their view and held here for the whole design.
+# The SRAM pins are characterised up to 0.04 ns only, and no cell of the kit meets that. The flow's
+# copy of their view holds them to 0.15 ns, and sign-off holds them to the design's limit.
 set_max_transition 1.0 [current_design]
 
 # DERATES

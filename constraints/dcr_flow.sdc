@@ -4,7 +4,7 @@ source [file join [file dirname $::env(FLOW_SDC)] dcr_func_90.sdc]
 
 # SCAN
 # The flow times one mode, so scan_en is left free there and the shift paths are timed with core_clk,
-# which gets them hold repair. The functional constraints hold the scan ports to 40% of the period.
+# which gets them hold repair. The functional constraints give the scan ports 10% of the period.
 unset_case_analysis [get_ports scan_en]
 
 # scan_en is static within each mode. It is bounded to one core period so that it settles across the

@@ -50,3 +50,15 @@ set_max_delay 11.111 -ignore_clock_latency -from [get_clocks smp_a] -to [get_clo
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks smp_b] -to [get_clocks smp_a]
 set_false_path -hold -from [get_clocks smp_a] -to [get_clocks smp_b]
 set_false_path -hold -from [get_clocks smp_b] -to [get_clocks smp_a]
+
+# FUNCTIONAL INPUTS OF SCAN FLOPS
+# scan_en at 1 makes every scan flop take SCD, so nothing that reaches its D pin is captured while the
+# chains shift. The kit's scan flops have no SCE-conditional checks, so the D pins keep a hold check
+# that the mode cannot exercise, and the ring tree reaches its flops about 3 ns before the core tree.
+# Their hold checks are removed here and their setup keeps its bound. Every shift path (scan_in to SCD,
+# Q to SCD, the last flop to scan_out) keeps its hold check. A netlist before scan insertion has no
+# scan flop, and then nothing is removed.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*"]
+if {[llength $scan_flops] > 0} {
+    set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}

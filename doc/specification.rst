@@ -922,6 +922,14 @@ This budget covers the macro's output delay, the wire and the register's setup. 
 typical-only timing model, which sign-off derates by 10%. The design review's check gives about
 3.8 ns of slack in FUNC_90, an estimate on that model.
 
+The model's tables reach an input slew of 0.04 ns, and it limits the address and mask pins to that
+value, which no cell of the kit can drive. We hold every data and control input of a macro (din0,
+addr0, wmask0, csb0, web0, addr1) to 0.15 ns instead, about what a buffer beside the pin gives at
+ss. The flow reads a copy of the model with that limit, so repair places a strong driver close to
+each pin, and sign-off holds the same pins to the design's 1.0 ns limit. The setup and hold tables
+of these pins are flat over their range, so reading them at 0.15 ns changes nothing. The clock pin
+is read past its table too, at the tree's slew, and the read delay from it is an extrapolation.
+
 Converter input
 ---------------
 

@@ -19,15 +19,29 @@ proc write_file {path text} {
 }
 
 # LIBERTY
-# The 0.04 ns max_transition on the address and mask pins is met by no cell in the kit and stops
-# repair_design at the slow corner, so it is dropped here and the SDC sets the limit instead.
+# The view limits the slew at the address and mask pins to 0.04 ns, the top of its tables, which no
+# cell of the kit meets. The copy holds every data and control input to 0.15 ns instead, what a
+# buffer beside the pin gives at the slow corner, so repair drives each of them from close by.
+set pin_slew 0.15
 set liberty [read_file $source_lib]
-set removed [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $liberty {} liberty]
-if {$removed == 0} {
+set replaced [regsub -all -line {^(\s*)max_transition\s*:\s*0\.04\s*;} $liberty "\\1max_transition : $pin_slew ;" liberty]
+if {$replaced == 0} {
     error "$source_lib: no 0.04 ns max_transition found"
 }
+set added 0
+foreach group {bus(din0) pin(csb0) pin(web0)} {
+    set start [string first $group $liberty]
+    set capacitance [string first capacitance $liberty $start]
+    set line_end [string first \n $liberty $capacitance]
+    if {$start < 0 || $capacitance < 0 || $line_end < 0} continue
+    set liberty [string replace $liberty $line_end $line_end "\n        max_transition : $pin_slew ;\n"]
+    incr added
+}
+if {$added != 3} {
+    error "$source_lib: found $added of the pins din0, csb0 and web0"
+}
 write_file [file join $output_dir $macro.lib] $liberty
-puts "$macro.lib: $removed pin slew limits removed"
+puts "$macro.lib: $replaced pin slew limits set to $pin_slew ns, $added added"
 
 # LEF
 # The kit's LEF states no antenna area, so every input pin gets one and the router protects its nets.

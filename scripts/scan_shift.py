@@ -12,6 +12,7 @@ import time
 PERIOD_NS = 40
 CHAIN_COUNT = 16
 EXTRA_CYCLES = 64
+HELD_INPUTS = {"scan_clk", "scan_en", "test_mode", "scan_in", "rst_n", "ring_rst_n", "smp_a", "smp_b", "ring_clk"}
 
 
 def fail(text):
@@ -82,10 +83,17 @@ def write_bench(path, ports, chains, patterns, fill, cycles):
     for chain in range(CHAIN_COUNT):
         text = "".join(str(bit) for bit in reversed(patterns[chain]))
         lines.append(f"  reg [{cycles - 1}:0] pattern_{chain} = {cycles}'b{text};")
+    # The functional data inputs change at random between edges, so the functional inputs of every
+    # scan flop carry noise while the chains shift.
+    noisy = [name for direction, _, name in ports if direction == "input" and name not in HELD_INPUTS]
     lines += [
         "  integer cycle;",
+        "  integer seed = 1;",
         "  task tick;",
         "    begin",
+    ]
+    lines += [f"      {name} = $random(seed);" for name in noisy]
+    lines += [
         f"      #{PERIOD_NS // 2 - 1};",
         "      $display(\"OUT %0d %b\", cycle, scan_out);",
         "      #1 scan_clk = 1;",

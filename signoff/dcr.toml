@@ -32,10 +32,10 @@ sdc = ["constraints/dcr_scan_shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 # The SRAM view limits the slew at its address and mask pins to 0.04 ns, which no cell of the kit
-# can drive. The SDC's 1.0 ns limit holds these pins instead.
+# can drive. The flow holds them to 0.15 ns through its copy of the view, and sign-off to the SDC's 1.0 ns.
 [[timing.macro_pin]]
 name = ["u_avg_*/u_sram/u_macro/addr0*", "u_avg_*/u_sram/u_macro/wmask0*", "u_avg_*/u_sram/u_macro/addr1*"]
-reason = "the SRAM view's 0.04 ns slew limit is met by no kit cell; the SDC holds them to 1.0 ns"
+reason = "the SRAM view's 0.04 ns slew limit is met by no kit cell; the flow drives these pins to 0.15 ns and the SDC holds them to 1.0 ns"
 
 # SCAN
 # Chains are stitched after placement. In functional operation both test straps are low.
