@@ -46,7 +46,8 @@ check-floorplan-bad: $(PLACED_ODB)
 
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, then the sign-off command and every own check. Each
-# runs even when an earlier one fails, and the target fails if any of them does.
+# runs even when an earlier one fails, and the target fails if any of them does. The routed netlist
+# has a clock tree, so the shift simulation gives its flops a unit delay.
 SIGNOFF_OWN := clock-report utilization scan-shift check-scan check-floorplan-routed
 
 signoff: $(FINAL_GDS) handoff
@@ -55,7 +56,7 @@ signoff: $(FINAL_GDS) handoff
 	$(MAKE) --no-print-directory switch-over NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	for check in $(SIGNOFF_OWN); do \
-	    $(MAKE) --no-print-directory $$check DB=$(FINAL_ODB) SCAN_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) || status=1; \
+	    $(MAKE) --no-print-directory $$check DB=$(FINAL_ODB) SCAN_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) SCAN_FLOP_DELAY=1 || status=1; \
 	done; \
 	exit $$status
 
