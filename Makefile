@@ -47,7 +47,7 @@ check-floorplan-bad: $(PLACED_ODB)
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, then the sign-off command and every own check. Each
 # runs even when an earlier one fails, and the target fails if any of them does.
-SIGNOFF_OWN := clock-report utilization scan-shift check-scan check-floorplan-routed
+SIGNOFF_OWN := clock-report clock-gating utilization scan-shift check-scan check-floorplan-routed
 
 signoff: $(FINAL_GDS) handoff
 	status=0; \

@@ -6,7 +6,8 @@ NETLIST ?=
 DB ?= $(PLACED_ODB)
 OWN_SUBJECT := $(if $(NETLIST),netlist,rtl)
 
-.PHONY: switch-over reset-x utilization switch-over-bad reset-x-bad utilization-bad own-checks-bad
+.PHONY: switch-over reset-x utilization clock-gating switch-over-bad reset-x-bad utilization-bad clock-gating-bad \
+    own-checks-bad
 
 switch-over:
 	$(PYTHON) scripts/switch_over.py --out $(OWN)/switch_over/$(OWN_SUBJECT) $(if $(NETLIST),--netlist $(NETLIST))
@@ -19,6 +20,36 @@ utilization: $(DB)
 	UTILIZATION_DB=$(DB) openroad -no_init -threads $(THREADS) -exit scripts/utilization.tcl \
 	    > $(OWN)/utilization/report.txt 2>&1; status=$$?; \
 	grep -v '^OpenROAD \|^Features \|license\|^\[INFO ORD-' $(OWN)/utilization/report.txt; exit $$status
+
+# CLOCK GATING
+# One session per mode and corner on a routed database. Each corner's wires are extracted once, in
+# its first session, with the kit's rules for that corner: maximum at ss, nominal at tt, minimum at ff.
+GATING := $(OWN)/clock_gating
+GATING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+GATING_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+GATING_SRAM_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+GATING_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+GATING_RUN = openroad -no_init -threads $(THREADS) -exit scripts/clock_gating.tcl
+
+clock-gating: $(DB) scripts/clock_gating.tcl
+	rm -rf $(GATING)
+	mkdir -p $(GATING)
+	status=0; for corner in $(GATING_CORNERS); do \
+	    case $$corner in ss_*) rules=max ;; ff_*) rules=min ;; *) rules=nom ;; esac; \
+	    for mode in FUNC_90 FUNC_72 SCAN_SHIFT; do \
+	        sdc=$$(echo $$mode | tr A-Z a-z); log=$(GATING)/$${mode}_$$corner.log; \
+	        GATING_DB=$(DB) GATING_SDC=$(abspath constraints)/dcr_$$sdc.sdc GATING_MODE=$$mode GATING_CORNER=$$corner \
+	        GATING_LIBS="$(GATING_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(GATING_SRAM_LIB)" \
+	        GATING_RC=$(GATING_RULES).$$rules.calibre GATING_SPEF=$(abspath $(GATING))/$$corner.spef \
+	        $(GATING_RUN) > $$log 2>&1 || status=1; \
+	        grep -q "^PASS \|^FAIL " $$log || echo "FAIL clock_gating: $$mode $$corner printed no result, see $$log"; \
+	        grep -h "^GATING\|^CHECK\|^NONE\|^PASS\|^FAIL" $$log; \
+	    done; \
+	    rm -f $(GATING)/$$corner.spef; \
+	done; \
+	grep -h "^CHECK" $(GATING)/*.log > $(GATING)/checks.txt; \
+	if [ $$status -eq 0 ]; then echo "PASS clock-gating: every mode and corner"; else echo "FAIL clock-gating"; fi; \
+	exit $$status
 
 # OWN CHECKS ON A BAD INPUT
 # Each target succeeds only when its check fails on the broken copy for the expected reason.
@@ -61,5 +92,30 @@ utilization-bad: $(DB)
 	    cat $(OWN_BAD)/utilization.log; echo "utilization check passed a die 1.3 times as wide"; exit 1; fi
 	grep "^FAIL outline" $(OWN_BAD)/utilization.log
 
-own-checks-bad: switch-over-bad reset-x-bad utilization-bad
+# Side B stopped by case analysis on its gate's enable must lose that gate's checks, and a hold
+# uncertainty of 3 ns on smp_b must leave that gate's hold check negative. Wires are estimated from
+# placement, so a placed database will do.
+GATING_BAD_RUN = GATING_DB=$(DB) GATING_MODE=FUNC_90 GATING_CORNER=ss_100C_1v60 GATING_RC=placement \
+    GATING_LIBS="$(GATING_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(GATING_SRAM_LIB)" $(GATING_RUN)
+
+clock-gating-bad: $(DB)
+	mkdir -p $(OWN_BAD)/gate_enable_tied $(OWN_BAD)/gate_hold_short
+	cp constraints/*.sdc $(OWN_BAD)/gate_enable_tied
+	cp constraints/*.sdc $(OWN_BAD)/gate_hold_short
+	sed 's|^set_sense -type clock -stop_propagation -clocks \[get_clocks smp_b\] \[get_pins u_clock_mux/u_gate_b/GCLK\]$$|set_case_analysis 0 [get_pins u_clock_mux/u_gate_b/GATE]|' \
+	    constraints/dcr_func_90.sdc > $(OWN_BAD)/gate_enable_tied/dcr_func_90.sdc
+	test $$(grep -c '^set_case_analysis 0 \[get_pins u_clock_mux/u_gate_b/GATE\]$$' $(OWN_BAD)/gate_enable_tied/dcr_func_90.sdc) -eq 1
+	sed 's|^set_clock_uncertainty -hold 0.05 \[get_clocks {smp_a smp_b ring_clk}\]$$|&\nset_clock_uncertainty -hold 3.0 [get_clocks smp_b]|' \
+	    constraints/dcr_func_90.sdc > $(OWN_BAD)/gate_hold_short/dcr_func_90.sdc
+	test $$(grep -c '^set_clock_uncertainty -hold 3.0 \[get_clocks smp_b\]$$' $(OWN_BAD)/gate_hold_short/dcr_func_90.sdc) -eq 1
+	if GATING_SDC=$(abspath $(OWN_BAD))/gate_enable_tied/dcr_func_90.sdc $(GATING_BAD_RUN) \
+	    > $(OWN_BAD)/clock_gating_enable_tied.log 2>&1; then \
+	    cat $(OWN_BAD)/clock_gating_enable_tied.log; echo "clock gating check passed a gate enable tied by case analysis"; exit 1; fi
+	grep "^FAIL missing: FUNC_90 ss_100C_1v60 u_clock_mux/u_gate_b/GATE has no setup check$$" $(OWN_BAD)/clock_gating_enable_tied.log
+	if GATING_SDC=$(abspath $(OWN_BAD))/gate_hold_short/dcr_func_90.sdc $(GATING_BAD_RUN) \
+	    > $(OWN_BAD)/clock_gating_hold_short.log 2>&1; then \
+	    cat $(OWN_BAD)/clock_gating_hold_short.log; echo "clock gating check passed a hold uncertainty of 3 ns"; exit 1; fi
+	grep "^FAIL slack: FUNC_90 ss_100C_1v60 u_clock_mux/u_gate_b/GATE hold against smp_b -" $(OWN_BAD)/clock_gating_hold_short.log
+
+own-checks-bad: switch-over-bad reset-x-bad utilization-bad clock-gating-bad
 	@echo "PASS own-checks-bad: each own check failed on its bad input"
