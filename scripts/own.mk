@@ -54,7 +54,8 @@ clock-gating: $(DB) scripts/clock_gating.tcl
 # OWN CHECKS ON A BAD INPUT
 # Each target succeeds only when its check fails on the broken copy for the expected reason.
 
-# A third synchroniser stage on each side of the clock mux must break the switch-over bound.
+# A third synchroniser stage on each side of the clock mux must break the switch-over bound, and a
+# side qualified by the other side's stage2 alone must let a reversal within a switch cut a pulse.
 switch-over-bad:
 	mkdir -p $(OWN_BAD)
 	sed -e 's/^  logic stage2_\([ab]\);/&\n  logic stage3_\1;/' \
@@ -68,6 +69,13 @@ switch-over-bad:
 	    --swap rtl/dcr_clock_mux.sv=$(OWN_BAD)/dcr_clock_mux_third_stage.sv > $(OWN_BAD)/switch_over.log 2>&1; then \
 	    cat $(OWN_BAD)/switch_over.log; echo "switch-over check passed a clock mux with three stages"; exit 1; fi
 	grep "^FAIL switch_a_to_b" $(OWN_BAD)/switch_over.log
+	sed -e 's/~(stage1_b | stage2_b)/~stage2_b/' -e 's/~(stage1_a | stage2_a)/~stage2_a/' \
+	    rtl/dcr_clock_mux.sv > $(OWN_BAD)/dcr_clock_mux_stage2_only.sv
+	test $$(grep -c '& ~stage2_[ab];$$' $(OWN_BAD)/dcr_clock_mux_stage2_only.sv) -eq 2
+	if $(PYTHON) scripts/switch_over.py --out $(OWN_BAD)/switch_over_stage2_only \
+	    --swap rtl/dcr_clock_mux.sv=$(OWN_BAD)/dcr_clock_mux_stage2_only.sv > $(OWN_BAD)/switch_over_stage2_only.log 2>&1; then \
+	    cat $(OWN_BAD)/switch_over_stage2_only.log; echo "switch-over check passed a clock mux qualified by stage2 alone"; exit 1; fi
+	grep "^FAIL pulses_a_to_b_reversed: .* [1-9][0-9]* partial" $(OWN_BAD)/switch_over_stage2_only.log
 
 # res_valid without its reset must stay X after the reset.
 reset-x-bad:

@@ -14,12 +14,21 @@ PERIOD_B_PS = 13889
 BOUND_PS = 6 * PERIOD_B_PS
 COMPILE_SECONDS = 600
 RUN_SECONDS = 900
-FIGURES = [
-    "switches_planned", "switches_a_to_b", "switches_b_to_a",
-    "switch_a_to_b_max_ps", "switch_a_to_b_min_ps", "switch_b_to_a_max_ps", "switch_b_to_a_min_ps",
-    "pulses", "narrowest_high_ps", "narrowest_low_ps", "shortest_input_phase_ps",
-    "partial_pulses", "unknown_levels", "foreign_pulses",
-    "samples_outside", "samples_lost_outside", "samples_in_window", "samples_lost_in_window",
+FIGURES = ["switches", "cases", "reversals", "reset_cases", "shortest_input_phase_ps", "presented", "end_ps"]
+NUMBER = r"(-?\d+)"
+SWITCH_FIELDS = ["delta_ps", "phase_ps", "offset_ps", "restart_ps", "time_ps", "pulses", "high_ps", "low_ps",
+                 "partial", "foreign", "unknown", "reopened", "outside", "lost", "inside", "untaken"]
+SWITCH_LINE = re.compile(r"^SWITCH (\d+) kind +(plain|reversal|reset) from ([ab]) toward ([ab]) to ([ab]) "
+                         + " ".join(f"{name} {NUMBER}" for name in SWITCH_FIELDS) + "$", re.M)
+STEADY_FIELDS = ["pulses", "high_ps", "low_ps", "partial", "foreign", "unknown", "outside", "lost"]
+STEADY_LINE = re.compile(r"^STEADY " + " ".join(f"{name} {NUMBER}" for name in STEADY_FIELDS) + "$", re.M)
+GROUPS = [
+    ("a_to_b", "A to B"),
+    ("b_to_a", "B to A"),
+    ("a_to_b_reversed", "A to B, reversed to A"),
+    ("b_to_a_reversed", "B to A, reversed to B"),
+    ("a_to_b_after_reset", "A to B after a reset"),
+    ("b_to_a_after_reset", "B to A after a reset"),
 ]
 
 
@@ -121,55 +130,143 @@ def main():
         if len(found) != 1:
             stop(f"figure {name} not found once in {out / 'simulation.log'}")
         figures[name] = int(found[0])
-    switches = re.findall(r"^SWITCH (\d+) (a_to_b|b_to_a) delta_ps (\d+) phase_ps (\d+) time_ps (\d+|none)$", log, re.M)
-    if len(switches) != figures["switches_planned"]:
-        stop(f"{len(switches)} switch lines for {figures['switches_planned']} planned switches")
+    records = []
+    for match in SWITCH_LINE.finditer(log):
+        index, kind, old, toward, final = match.groups()[:5]
+        record = dict(zip(SWITCH_FIELDS, (int(value) for value in match.groups()[5:])))
+        record.update(index=int(index), kind=kind, old=old, toward=toward, final=final)
+        if kind == "reset":
+            record["group"] = f"{old}_to_{toward}_after_reset"
+        elif final == old:
+            record["group"] = f"{old}_to_{toward}_reversed"
+        else:
+            record["group"] = f"{old}_to_{toward}"
+        records.append(record)
+    if len(records) != figures["switches"] or len(re.findall(r"^SWITCH \d+ ", log, re.M)) != len(records):
+        stop(f"{len(records)} switch lines read for {figures['switches']} switches, see {out / 'simulation.log'}")
+    steady_lines = STEADY_LINE.findall(log)
+    if len(steady_lines) != 1:
+        stop(f"the line for the time before the first switch not found once in {out / 'simulation.log'}")
+    steady = dict(zip(STEADY_FIELDS, (int(value) for value in steady_lines[0])))
+    shortest = figures["shortest_input_phase_ps"]
+    expected = {
+        "a_to_b": figures["cases"], "b_to_a": figures["cases"],
+        "a_to_b_reversed": figures["reversals"], "b_to_a_reversed": figures["reversals"],
+        "a_to_b_after_reset": figures["reset_cases"], "b_to_a_after_reset": figures["reset_cases"],
+    }
 
     # JUDGEMENT
+    # A plain group also holds the switches back after each reversal, so it needs at least its own cases.
     items = []
-    per_direction = figures["switches_planned"] // 2
-    for direction, label in (("a_to_b", "A to B"), ("b_to_a", "B to A")):
-        done = figures[f"switches_{direction}"]
-        slowest = figures[f"switch_{direction}_max_ps"]
-        fastest = figures[f"switch_{direction}_min_ps"]
-        passed = done == per_direction and 0 <= slowest <= BOUND_PS
-        items.append((f"switch_{direction}", passed,
-                      f"{label} slowest {ns(slowest)} ns, fastest {ns(fastest)} ns over {done} of {per_direction} "
-                      f"switches, bound {ns(BOUND_PS)} ns (6 T_B)"))
-    narrowest = min(figures["narrowest_high_ps"], figures["narrowest_low_ps"])
-    items.append(("narrowest_pulse",
-                  figures["pulses"] > 0 and narrowest >= figures["shortest_input_phase_ps"],
-                  f"narrowest high {ns(figures['narrowest_high_ps'])} ns, low {ns(figures['narrowest_low_ps'])} ns "
-                  f"over {figures['pulses']} pulses, shortest input phase {ns(figures['shortest_input_phase_ps'])} ns"))
-    items.append(("pulse_shape",
-                  figures["partial_pulses"] == 0 and figures["unknown_levels"] == 0 and figures["foreign_pulses"] == 0,
-                  f"{figures['partial_pulses']} pulses that are not a whole input high phase, "
-                  f"{figures['foreign_pulses']} from the deselected clock outside a switch, "
-                  f"{figures['unknown_levels']} X or Z levels"))
-    items.append(("samples_lost", figures["samples_outside"] > 0 and figures["samples_lost_outside"] == 0,
-                  f"{figures['samples_lost_outside']} of {figures['samples_outside']} samples lost outside the "
-                  f"switch windows ({figures['samples_lost_in_window']} of {figures['samples_in_window']} "
-                  f"not taken inside them)"))
+    summary_rows = []
+    for group, label in GROUPS:
+        members = [record for record in records if record["group"] == group]
+        done = [record for record in members if record["time_ps"] >= 0]
+        times = [record["time_ps"] for record in done]
+        slowest = max(times) if times else -1
+        fastest = min(times) if times else -1
+        enough = len(members) >= expected[group] if group in ("a_to_b", "b_to_a") else len(members) == expected[group]
+        reopened = sum(record["reopened"] for record in members)
+        allowed_reopen = group.endswith("_reversed")
+        passed = enough and members and len(done) == len(members) and 0 <= slowest <= BOUND_PS \
+            and (allowed_reopen or reopened == 0)
+        planned = f"{expected[group]} planned"
+        if group in ("a_to_b", "b_to_a"):
+            planned = f"{expected[group]} cases, the rest back after a reversal case"
+        text = (f"{label}: slowest {ns(slowest)} ns, fastest {ns(fastest)} ns over {len(done)} of {len(members)} "
+                f"switches ({planned}), bound {ns(BOUND_PS)} ns (6 T_B)")
+        if reopened:
+            text += f", {reopened} reopened by a missing pulse of the new clock"
+        items.append((f"switch_{group}", passed, text))
+
+        high = min((record["high_ps"] for record in members), default=-1)
+        low = min((record["low_ps"] for record in members), default=-1)
+        pulses = sum(record["pulses"] for record in members)
+        bad_shape = sum(record["partial"] + record["foreign"] + record["unknown"] for record in members)
+        items.append((f"pulses_{group}", pulses > 0 and min(high, low) >= shortest and bad_shape == 0,
+                      f"{label}: narrowest high {ns(high)} ns, low {ns(low)} ns over {pulses} pulses, shortest input "
+                      f"phase {ns(shortest)} ns; {sum(r['partial'] for r in members)} partial, "
+                      f"{sum(r['foreign'] for r in members)} from the deselected clock, "
+                      f"{sum(r['unknown'] for r in members)} X or Z"))
+
+        outside = sum(record["outside"] for record in members)
+        lost = sum(record["lost"] for record in members)
+        inside = sum(record["inside"] for record in members)
+        untaken = sum(record["untaken"] for record in members)
+        items.append((f"samples_{group}", outside > 0 and lost == 0,
+                      f"{label}: {lost} of {outside} samples lost outside the switch windows "
+                      f"({untaken} of {inside} not taken inside them)"))
+        summary_rows.append([label, str(len(members)), ns(slowest), ns(fastest), ns(high), ns(low), f"{lost} / {outside}",
+                             "PASS" if all(passed for name, passed, _ in items[-3:]) else "FAIL"])
+
+    items.append(("pulses_steady",
+                  steady["pulses"] > 0 and min(steady["high_ps"], steady["low_ps"]) >= shortest
+                  and steady["partial"] + steady["foreign"] + steady["unknown"] == 0,
+                  f"before the first switch: narrowest high {ns(steady['high_ps'])} ns, low {ns(steady['low_ps'])} ns "
+                  f"over {steady['pulses']} pulses"))
+    items.append(("samples_steady", steady["outside"] > 0 and steady["lost"] == 0,
+                  f"before the first switch: {steady['lost']} of {steady['outside']} samples lost"))
+    summary_rows.append(["before the first switch", "", "", "", ns(steady["high_ps"]), ns(steady["low_ps"]),
+                         f"{steady['lost']} / {steady['outside']}",
+                         "PASS" if all(passed for name, passed, _ in items[-2:]) else "FAIL"])
     failed = [name for name, passed, _ in items if not passed]
 
     # REPORT
-    lines = [f"Switch-over of dcr_clock_mux, {subject}", ""]
-    lines += [f"{'PASS' if passed else 'FAIL'} {name}: {text}" for name, passed, text in items]
-    lines += ["", "switch  direction  rate_sel after old edge (ns)  new clock after old edge (ns)  time (ns)"]
-    for index, direction, delta, phase, time in switches:
-        shown = "none" if time == "none" else ns(int(time))
-        lines.append(f"{int(index):6d}  {direction:9s}  {ns(int(delta)):>28s}  {ns(int(phase)):>29s}  {shown:>9s}")
-    (out / "report.txt").write_text("\n".join(lines) + "\n")
+    lines = ["Switch-over of dcr_clock_mux", "============================", "",
+             f"Subject: {subject}. Bench: tb/switch_over_tb.sv, zero delay. Bound {ns(BOUND_PS)} ns (6 T_B), shortest "
+             f"input phase {ns(shortest)} ns. Result: {'FAIL' if failed else 'PASS'}.", "",
+             "Each switch time runs from the last change of rate_sel to the fall of the first whole pulse of the new",
+             "clock at core_clk_out, after which the new clock reaches the output on every rise. Pulse widths and",
+             "samples count from the opening of a switch to the opening of the next one. A switch window runs from",
+             "the first change of rate_sel, or from the fall of rst_n, to the rise of that first whole pulse, and",
+             "after a reset until the core's reset synchroniser has released capture. A sample is lost when the",
+             "capture register does not hold both channels' values one nanosecond after the edge that presented",
+             "them.", "",
+             "Summary", "-------", ""]
+    lines += table(["direction", "switches", "slowest (ns)", "fastest (ns)", "narrowest high (ns)",
+                    "narrowest low (ns)", "lost / outside", "result"], summary_rows)
+    lines += ["", "Checks", "------", "", "::", ""]
+    lines += [f"   {'PASS' if passed else 'FAIL'} {name}: {text}" for name, passed, text in items]
+    lines += ["", "Switches", "--------", "",
+              "Plain switches place the new clock's next rise phase ns after an old edge and change rate_sel",
+              "delta ns after that edge. A reversal changes rate_sel back offset ns after the first change. After",
+              "a reset, offset is the change after rst_n rises and restart the first core_clk rise after it, so a",
+              "change before the restart is outside the select rule.", ""]
+    rows = []
+    for record in records:
+        direction = dict(GROUPS)[record["group"]]
+        rows.append([str(record["index"]), direction,
+                     ns(record["delta_ps"]) if record["kind"] != "reset" else "",
+                     ns(record["phase_ps"]) if record["kind"] != "reset" else "",
+                     ns(record["offset_ps"]) if record["offset_ps"] >= 0 else "",
+                     ns(record["restart_ps"]) if record["restart_ps"] >= 0 else "",
+                     ns(record["time_ps"]) if record["time_ps"] >= 0 else "none",
+                     ns(record["high_ps"]), str(record["reopened"]), f"{record['lost']} / {record['outside']}"])
+    lines += table(["switch", "direction", "delta (ns)", "phase (ns)", "offset (ns)", "restart (ns)", "time (ns)",
+                    "narrowest high (ns)", "reopened", "lost / outside"], rows)
+    (out / "report.rst").write_text("\n".join(lines) + "\n")
 
     for name, passed, text in items:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
-    summary = (f"A to B {ns(figures['switch_a_to_b_max_ps'])} ns, B to A {ns(figures['switch_b_to_a_max_ps'])} ns, "
-               f"narrowest pulse {ns(narrowest)} ns, {figures['samples_lost_outside']} samples lost, {subject}, "
-               f"report {out / 'report.txt'}")
+    times = {group: max((r["time_ps"] for r in records if r["group"] == group), default=-1) for group, _ in GROUPS}
+    narrowest = min([steady["high_ps"], steady["low_ps"]] + [min(r["high_ps"], r["low_ps"]) for r in records])
+    lost = steady["lost"] + sum(r["lost"] for r in records)
+    summary = (f"A to B {ns(times['a_to_b'])} ns, B to A {ns(times['b_to_a'])} ns, reversed {ns(times['a_to_b_reversed'])} "
+               f"and {ns(times['b_to_a_reversed'])} ns, after a reset {ns(times['a_to_b_after_reset'])} and "
+               f"{ns(times['b_to_a_after_reset'])} ns, narrowest pulse {ns(narrowest)} ns, {lost} samples lost, "
+               f"{subject}, report {out / 'report.rst'}")
     if failed:
         print(f"FAIL switch-over: {', '.join(failed)}; {summary}")
         sys.exit(1)
     print(f"PASS switch-over: {summary}")
+
+
+def table(header, rows):
+    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [rule]
 
 
 if __name__ == "__main__":

@@ -77,13 +77,20 @@ module switch_over_tb;
   localparam longint CLOCK_TO_OUT = 3000;     // converter, within 1.5 .. 4.5 ns
   localparam longint CAPTURE_LOOK = 1000;     // after the edge, before the next launch
   localparam longint RESET_LENGTH = 300000;
+  localparam longint RESET_LOW = 400000;      // later resets, rate_sel held throughout
   localparam longint HOLD = 200000;           // select rule asks for 83.3 ns
   localparam longint LEAD = 40000;            // phase set-up ahead of the switch
   localparam longint SEPARATION = 30;         // no two clock edges closer than this
   localparam int DELTAS = 4;
   localparam int PHASES = 8;
   localparam int CASES = DELTAS * PHASES + 2;
-  localparam int RECORDS = 65536;
+  localparam int REVERSALS = 12;
+  localparam longint REVERSAL_FIRST = 1000;
+  localparam longint REVERSAL_STEP = 5000;
+  localparam int RESET_CASES = 7;
+  // A reversal that comes after its switch has completed opens a record of its own.
+  localparam int RECORDS = CASES * 2 + REVERSALS * 6 + RESET_CASES * 2;
+  localparam int SAMPLES = 65536;
 
   // CLOCKS
   // Each generator lengthens one low phase by its stretch, which the switch driver sets only
@@ -132,6 +139,66 @@ module switch_over_tb;
   always #25000 ring_clk = ~ring_clk;
   always #20000 scan_clk = ~scan_clk;
 
+  // SWITCH RECORDS
+  // A record opens at a change of rate_sel, or at the fall of rst_n for a switch after a reset,
+  // and its window closes at the rise of the first whole pulse of the finally selected clock. A
+  // change while a window is open reverses that record. Segment s runs from the opening of record
+  // s - 1 to the opening of record s, so segment 0 is the time before the first record.
+  localparam int KIND_PLAIN = 0;
+  localparam int KIND_REVERSAL = 1;
+  localparam int KIND_RESET = 2;
+  int switches = 0;
+  int case_kind = KIND_PLAIN;
+  bit opened = 0;
+  bit switching = 0;
+  logic new_head;
+  int record_kind [RECORDS];
+  logic record_head [RECORDS];         // head of the first change
+  logic final_head [RECORDS];
+  bit reversed [RECORDS];
+  longint window_start [RECORDS];
+  longint change_at [RECORDS];         // last change of rate_sel, where the switch time starts
+  longint switch_end [RECORDS];        // fall of the first whole pulse of the new clock
+  longint window_end [RECORDS];        // its rise, where capture is judged again
+  longint switch_delta [RECORDS];
+  longint switch_phase [RECORDS];
+  longint switch_offset [RECORDS];     // reversal after the first change, or change after rst_n rises
+  longint restart_at [RECORDS];        // first rise of core_clk after rst_n rises
+  longint capture_from [RECORDS];      // core_clk rise where capture runs again after a reset
+
+  task automatic open_record(input int kind, input logic head);
+    record_kind[switches] = kind;
+    record_head[switches] = head;
+    final_head[switches] = head;
+    reversed[switches] = 0;
+    window_start[switches] = $time;
+    change_at[switches] = -1;
+    switch_end[switches] = -1;
+    window_end[switches] = -1;
+    switch_delta[switches] = 0;
+    switch_phase[switches] = 0;
+    switch_offset[switches] = 0;
+    restart_at[switches] = -1;
+    capture_from[switches] = -1;
+    switches++;
+    opened = 1;
+  endtask
+
+  task automatic select_head(input logic head);
+    if (switching) begin
+      reversed[switches-1] = 1;
+      switch_offset[switches-1] = $time - change_at[switches-1];
+    end else if (!opened) begin
+      open_record(case_kind, head);
+    end
+    opened = 0;
+    final_head[switches-1] = head;
+    change_at[switches-1] = $time;
+    new_head = head;
+    switching = 1;
+    rate_sel = head;
+  endtask
+
   // CONVERTER
   // Data follows each rising edge of the selected clock by CLOCK_TO_OUT, so the value at the pins
   // on an edge is the sample presented on that edge.
@@ -141,8 +208,8 @@ module switch_over_tb;
   longint core_rise = -1;
   longint core_fall = -1;
   int presented = 0;
-  longint presented_at [RECORDS];
-  bit presented_taken [RECORDS];
+  longint presented_at [SAMPLES];
+  bit presented_taken [SAMPLES];
 
   task automatic converter_edge(input logic head);
     longint now;
@@ -150,7 +217,7 @@ module switch_over_tb;
     now = $time;
     value = adc_ref;
     #(CAPTURE_LOOK);
-    if (judging && presented < RECORDS) begin
+    if (judging && presented < SAMPLES) begin
       presented_at[presented] = now;
       presented_taken[presented] = core_rise == now && captured_ref === value && captured_meas === ~value;
       presented++;
@@ -172,29 +239,29 @@ module switch_over_tb;
       converter_edge(1'b1);
 
   // PULSE MONITOR
-  longint narrowest_high = 1000000;
-  longint narrowest_low = 1000000;
-  int partial_pulses = 0;
-  int unknown_levels = 0;
-  int foreign_pulses = 0;
-  int pulses = 0;
+  longint narrowest_high [RECORDS+1];
+  longint narrowest_low [RECORDS+1];
+  int partial_pulses [RECORDS+1];
+  int unknown_levels [RECORDS+1];
+  int foreign_pulses [RECORDS+1];
+  int pulses [RECORDS+1];
+  bit after_reset = 0;
 
-  // SWITCH RECORDS
-  int switches = 0;
-  bit switching = 0;
-  logic new_head;
-  longint switch_start [CASES*2];
-  longint switch_end [CASES*2];       // fall of the first whole pulse of the new clock
-  longint window_end [CASES*2];       // its rise, where capture is judged again
-  logic switch_head [CASES*2];
-  longint switch_delta [CASES*2];
-  longint switch_phase [CASES*2];
+  initial
+    for (int s = 0; s <= RECORDS; s++) begin
+      narrowest_high[s] = 1000000;
+      narrowest_low[s] = 1000000;
+      partial_pulses[s] = 0;
+      unknown_levels[s] = 0;
+      foreign_pulses[s] = 0;
+      pulses[s] = 0;
+    end
 
   always @(posedge core_clk_out)
     if (core_clk_out === 1'b1) begin
       core_rise = $time;
-      if (judging && core_fall >= judge_start && core_rise - core_fall < narrowest_low)
-        narrowest_low = core_rise - core_fall;
+      if (judging && core_fall >= judge_start && core_rise - core_fall < narrowest_low[switches])
+        narrowest_low[switches] = core_rise - core_fall;
     end
 
   always @(negedge core_clk_out)
@@ -205,18 +272,18 @@ module switch_over_tb;
       whole_a = core_rise == rise_a && core_fall == fall_a;
       whole_b = core_rise == rise_b && core_fall == fall_b;
       if (judging && core_rise >= judge_start) begin
-        pulses++;
-        if (core_fall - core_rise < narrowest_high)
-          narrowest_high = core_fall - core_rise;
+        pulses[switches]++;
+        if (core_fall - core_rise < narrowest_high[switches])
+          narrowest_high[switches] = core_fall - core_rise;
         if (!whole_a && !whole_b) begin
-          partial_pulses++;
+          partial_pulses[switches]++;
           $display("PULSE partial %0d ps from %0d ps", core_fall - core_rise, core_rise);
         end
         if (!switching && (rate_sel === 1'b1 ? whole_a : whole_b)) begin
-          foreign_pulses++;
+          foreign_pulses[switches]++;
           $display("PULSE from the deselected clock at %0d ps", core_rise);
         end
-        if (switching && (new_head ? whole_b : whole_a)) begin
+        if (switching && core_rise > change_at[switches-1] && (new_head ? whole_b : whole_a)) begin
           switching = 0;
           switch_end[switches-1] = core_fall;
           window_end[switches-1] = core_rise;
@@ -226,11 +293,52 @@ module switch_over_tb;
 
   always @(core_clk_out)
     if (judging && core_clk_out !== 1'b0 && core_clk_out !== 1'b1)
-      unknown_levels++;
+      unknown_levels[switches]++;
+
+  // A rise of the finally selected clock that misses the output after the window has closed opens
+  // the window again. A reversal does this when the old side's gate was still open at the
+  // reversal and closes a cycle later.
+  int reopened [RECORDS];
+
+  initial
+    for (int i = 0; i < RECORDS; i++)
+      reopened[i] = 0;
+
+  task automatic check_gap(input logic head, input longint rise);
+    #1;
+    if (judging && switches > 0 && !switching && !opened && rst_n === 1'b1 && final_head[switches-1] === head &&
+        core_rise != rise) begin
+      reopened[switches-1]++;
+      switching = 1;
+      $display("GAP in switch %0d at %0d ps", switches - 1, rise);
+    end
+  endtask
+
+  always @(posedge smp_a)
+    check_gap(1'b0, $time);
+
+  always @(posedge smp_b)
+    check_gap(1'b1, $time);
+
+  // The core's reset synchroniser releases at the second core_clk edge after rst_n rises, so
+  // capture starts at the third. Until then a reset record's window stays open.
+  localparam int CAPTURE_EDGE = 3;
+  int rises_after_reset = 0;
+
+  always @(posedge core_clk_out)
+    if (core_clk_out === 1'b1 && after_reset && switches > 0) begin
+      rises_after_reset++;
+      if (rises_after_reset == 1)
+        restart_at[switches-1] = $time;
+      if (rises_after_reset == CAPTURE_EDGE) begin
+        capture_from[switches-1] = $time;
+        after_reset = 0;
+      end
+    end
 
   // SWITCH DRIVER
   // The new clock is first moved so that its next rise comes phase ps after an old edge, then
-  // rate_sel changes delta ps after that old edge.
+  // rate_sel changes delta ps after that old edge. A reversal follows the change by offset ps.
   function automatic longint next_rise(longint last, longint period, longint after);
     longint count;
     count = (after - last + period - 1) / period;
@@ -252,7 +360,7 @@ module switch_over_tb;
     return best;
   endfunction
 
-  task automatic switch_to(input logic head, input longint delta, input longint phase);
+  task automatic switch_to(input logic head, input longint delta, input longint phase, input longint reversal);
     longint old_period;
     longint new_period;
     longint old_edge;
@@ -260,6 +368,7 @@ module switch_over_tb;
     longint target;
     longint stretch;
     longint change;
+    longint back;
     old_period = head ? PERIOD_A : PERIOD_B;
     new_period = head ? PERIOD_B : PERIOD_A;
 
@@ -279,16 +388,50 @@ module switch_over_tb;
     #(change - $time);
     if (switching)
       $display("SWITCH incomplete %0d", switches - 1);
-    switch_start[switches] = $time;
-    switch_end[switches] = -1;
-    window_end[switches] = -1;
-    switch_head[switches] = head;
-    switch_delta[switches] = change - old_edge;
-    switch_phase[switches] = ((target - old_edge) % new_period + new_period) % new_period;
-    switches++;
-    new_head = head;
-    switching = 1;
-    rate_sel = head;
+    select_head(head);
+    switch_delta[switches-1] = change - old_edge;
+    switch_phase[switches-1] = ((target - old_edge) % new_period + new_period) % new_period;
+
+    if (reversal > 0) begin
+      back = change + reversal;
+      while (nearest(back, 1000000, target, new_period) < SEPARATION ||
+             nearest(back, 1000000, old_edge, old_period) < SEPARATION)
+        back = back + 50;
+      #(back - $time);
+      select_head(~head);
+    end
+    #(HOLD);
+  endtask
+
+  // After a reset with rate_sel held on the old head, rate_sel changes about cycles periods of the
+  // old clock after rst_n rises. Changes before core_clk runs again are outside the select rule.
+  function automatic bit near_edge(longint at);
+    return nearest(at, 1000000, rise_a, PERIOD_A) < SEPARATION || nearest(at, 1000000, rise_b, PERIOD_B) < SEPARATION;
+  endfunction
+
+  task automatic switch_after_reset(input logic head, input int cycles);
+    longint reset_rise;
+    longint change;
+    if (head) @(posedge smp_a); else @(posedge smp_b);
+    #(LEAD);
+    if (switching)
+      $display("SWITCH incomplete %0d", switches - 1);
+    open_record(KIND_RESET, head);
+    rst_n = 1'b0;
+    #(RESET_LOW);
+    reset_rise = $time;
+    while (near_edge(reset_rise))
+      reset_rise = reset_rise + 50;
+    #(reset_rise - $time);
+    rises_after_reset = 0;
+    after_reset = 1;
+    rst_n = 1'b1;
+    change = reset_rise + cycles * (head ? PERIOD_A : PERIOD_B) + 500;
+    while (near_edge(change))
+      change = change + 50;
+    #(change - $time);
+    select_head(head);
+    switch_offset[switches-1] = change - reset_rise;
     #(HOLD);
   endtask
 
@@ -316,9 +459,21 @@ module switch_over_tb;
     #(1000000);
     judging = 1;
     judge_start = $time;
+    case_kind = KIND_PLAIN;
     for (int index = 0; index < CASES; index++) begin
-      switch_to(1'b1, case_delta(index, PERIOD_A), case_phase(index, PERIOD_A, PERIOD_B));
-      switch_to(1'b0, case_delta(index, PERIOD_B), case_phase(index, PERIOD_B, PERIOD_A));
+      switch_to(1'b1, case_delta(index, PERIOD_A), case_phase(index, PERIOD_A, PERIOD_B), 0);
+      switch_to(1'b0, case_delta(index, PERIOD_B), case_phase(index, PERIOD_B, PERIOD_A), 0);
+    end
+    case_kind = KIND_REVERSAL;
+    for (int index = 0; index < REVERSALS; index++) begin
+      switch_to(1'b1, 50, case_phase(index, PERIOD_A, PERIOD_B), REVERSAL_FIRST + index * REVERSAL_STEP);
+      switch_to(1'b1, 50, case_phase(index, PERIOD_A, PERIOD_B), 0);
+      switch_to(1'b0, 50, case_phase(index, PERIOD_B, PERIOD_A), REVERSAL_FIRST + index * REVERSAL_STEP);
+      switch_to(1'b0, 50, case_phase(index, PERIOD_B, PERIOD_A), 0);
+    end
+    for (int index = 0; index < RESET_CASES; index++) begin
+      switch_after_reset(1'b1, index < 6 ? index + 1 : 8);
+      switch_after_reset(1'b0, index < 6 ? index + 1 : 8);
     end
     finish_run();
   end
@@ -330,78 +485,61 @@ module switch_over_tb;
   end
 
   // REPORT
+  // One line per record and one for segment 0. Samples are counted in the segment where they were
+  // presented, and inside or outside its record's window.
   task automatic finish_run();
-    int steady;
-    int lost_steady;
-    int during;
-    int lost_during;
-    int completed [2];
-    longint slowest [2];
-    longint fastest [2];
-    bit in_window;
+    int outside [RECORDS+1];
+    int lost_outside [RECORDS+1];
+    int windowed [RECORDS+1];
+    int lost_windowed [RECORDS+1];
+    int segment;
     judging = 0;
-    steady = 0;
-    lost_steady = 0;
-    during = 0;
-    lost_during = 0;
-    for (int direction = 0; direction < 2; direction++) begin
-      completed[direction] = 0;
-      slowest[direction] = -1;
-      fastest[direction] = -1;
+    for (int s = 0; s <= RECORDS; s++) begin
+      outside[s] = 0;
+      lost_outside[s] = 0;
+      windowed[s] = 0;
+      lost_windowed[s] = 0;
     end
 
-    for (int i = 0; i < switches; i++) begin
-      int direction;
-      direction = switch_head[i] ? 0 : 1;
-      if (switch_end[i] >= 0) begin
-        completed[direction]++;
-        if (switch_end[i] - switch_start[i] > slowest[direction])
-          slowest[direction] = switch_end[i] - switch_start[i];
-        if (fastest[direction] < 0 || switch_end[i] - switch_start[i] < fastest[direction])
-          fastest[direction] = switch_end[i] - switch_start[i];
-        $display("SWITCH %0d %s delta_ps %0d phase_ps %0d time_ps %0d", i, switch_head[i] ? "a_to_b" : "b_to_a",
-                 switch_delta[i], switch_phase[i], switch_end[i] - switch_start[i]);
-      end else
-        $display("SWITCH %0d %s delta_ps %0d phase_ps %0d time_ps none", i, switch_head[i] ? "a_to_b" : "b_to_a",
-                 switch_delta[i], switch_phase[i]);
-    end
+    for (int i = 0; i < switches; i++)
+      if (record_kind[i] == KIND_RESET && window_end[i] >= 0 && capture_from[i] > window_end[i])
+        window_end[i] = capture_from[i];
 
     for (int p = 0; p < presented; p++) begin
-      in_window = 0;
+      segment = 0;
       for (int i = 0; i < switches; i++)
-        if (presented_at[p] >= switch_start[i] && (window_end[i] < 0 || presented_at[p] < window_end[i]))
-          in_window = 1;
-      if (in_window) begin
-        during++;
-        if (!presented_taken[p]) lost_during++;
+        if (presented_at[p] >= window_start[i])
+          segment = i + 1;
+      if (segment > 0 && (window_end[segment-1] < 0 || presented_at[p] < window_end[segment-1])) begin
+        windowed[segment]++;
+        if (!presented_taken[p]) lost_windowed[segment]++;
       end else begin
-        steady++;
+        outside[segment]++;
         if (!presented_taken[p]) begin
-          lost_steady++;
-          if (lost_steady <= 10)
-            $display("LOST sample presented at %0d ps", presented_at[p]);
+          lost_outside[segment]++;
+          $display("LOST sample presented at %0d ps", presented_at[p]);
         end
       end
     end
 
-    $display("FIGURE switches_planned %0d", CASES * 2);
-    $display("FIGURE switches_a_to_b %0d", completed[0]);
-    $display("FIGURE switches_b_to_a %0d", completed[1]);
-    $display("FIGURE switch_a_to_b_max_ps %0d", slowest[0]);
-    $display("FIGURE switch_a_to_b_min_ps %0d", fastest[0]);
-    $display("FIGURE switch_b_to_a_max_ps %0d", slowest[1]);
-    $display("FIGURE switch_b_to_a_min_ps %0d", fastest[1]);
-    $display("FIGURE pulses %0d", pulses);
-    $display("FIGURE narrowest_high_ps %0d", narrowest_high);
-    $display("FIGURE narrowest_low_ps %0d", narrowest_low);
+    $display("STEADY pulses %0d high_ps %0d low_ps %0d partial %0d foreign %0d unknown %0d outside %0d lost %0d",
+             pulses[0], narrowest_high[0], narrowest_low[0], partial_pulses[0], foreign_pulses[0], unknown_levels[0],
+             outside[0], lost_outside[0]);
+    for (int i = 0; i < switches; i++)
+      $display("SWITCH %0d kind %s from %s toward %s to %s delta_ps %0d phase_ps %0d offset_ps %0d restart_ps %0d time_ps %0d pulses %0d high_ps %0d low_ps %0d partial %0d foreign %0d unknown %0d reopened %0d outside %0d lost %0d inside %0d untaken %0d",
+               i, record_kind[i] == KIND_RESET ? "reset" : record_kind[i] == KIND_REVERSAL ? "reversal" : "plain",
+               record_head[i] ? "a" : "b", record_head[i] ? "b" : "a", final_head[i] ? "b" : "a",
+               switch_delta[i], switch_phase[i], reversed[i] || record_kind[i] == KIND_RESET ? switch_offset[i] : -1,
+               record_kind[i] == KIND_RESET ? restart_at[i] - (change_at[i] - switch_offset[i]) : -1,
+               switch_end[i] < 0 ? -1 : switch_end[i] - change_at[i],
+               pulses[i+1], narrowest_high[i+1], narrowest_low[i+1], partial_pulses[i+1], foreign_pulses[i+1],
+               unknown_levels[i+1], reopened[i], outside[i+1], lost_outside[i+1], windowed[i+1], lost_windowed[i+1]);
+    $display("FIGURE switches %0d", switches);
+    $display("FIGURE cases %0d", CASES);
+    $display("FIGURE reversals %0d", REVERSALS);
+    $display("FIGURE reset_cases %0d", RESET_CASES);
     $display("FIGURE shortest_input_phase_ps %0d", shortest_input);
-    $display("FIGURE partial_pulses %0d", partial_pulses);
-    $display("FIGURE unknown_levels %0d", unknown_levels);
-    $display("FIGURE foreign_pulses %0d", foreign_pulses);
-    $display("FIGURE samples_outside %0d", steady);
-    $display("FIGURE samples_lost_outside %0d", lost_steady);
-    $display("FIGURE samples_in_window %0d", during);
-    $display("FIGURE samples_lost_in_window %0d", lost_during);
+    $display("FIGURE presented %0d", presented);
     $display("FIGURE end_ps %0d", $time);
     $display("SWITCH_OVER_TB DONE");
     $finish;
