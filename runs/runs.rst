@@ -170,3 +170,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - 84,000 cells at synthesis
      - taps-12.rst
+   * - switch-over-route6
+     - own switch-over report on the RTL and the route-6 final netlist at zero delay
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - switch-over-route6.rst
