@@ -34,7 +34,7 @@ if {$rc eq "placement"} {
 } elseif {$spef eq ""} {
     fail "GATING_SPEF is not set"
 } elseif {[file exists $spef]} {
-    set parasitics "read from $spef"
+    set parasitics "read from [file tail $spef]"
 } else {
     set routed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -101,11 +101,12 @@ foreach name [concat $gates $others] {
     }
 }
 
-# Inferred checks anywhere else in the mux.
+# Inferred checks on any other cell of the two muxes.
 foreach side {max min} {
-    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+    foreach end [sta::find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1] {
         if {![$end is_gated_clock]} continue
         set pin [$end pin]
+        if {![string match u_clock_mux/* [get_full_name $pin]] && ![string match u_ring_clock_mux/* [get_full_name $pin]]} continue
         set key [list [get_full_name $pin] [get_property [$pin instance] ref_name] [$end check_role] \
                      [get_full_name [$end target_clk]]]
         if {![dict exists $checks $key]} {
