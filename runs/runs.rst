@@ -170,6 +170,15 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - 84,000 cells at synthesis
      - taps-12.rst
+   * - clock-gating-route6
+     - own clock gating report on the route-6 routed database, three modes at ss, tt and ff
+     - n/a
+     - n/a
+     - gate enables: setup at least 8.824 (ss), hold at least 0.482 (ff), same in every mode
+     - n/a
+     - n/a
+     - n/a
+     - clock-gating-route6.rst
    * - switch-over-route6
      - own switch-over report on the RTL and the route-6 final netlist at zero delay
      - n/a

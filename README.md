@@ -43,6 +43,7 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
 | switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | 70.7 ns A to B, 66.6 ns B to A, 67.0 ns with a reversal within the switch, 59.4 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost; RTL and zero-delay route-6 netlist | switch-over-route6 |
+| clock mux gating checks | pass in all three modes | both gate enables timed in every mode and corner, setup at least 8.824 ns (ss), hold at least 0.482 ns (ff) | clock-gating-route6 |
 | bench runs | twelve, under 40 s | 12 pass, 45.5 s with the machine loaded by a routing run (27 to 37 s before case phase_fine) | CI rehearsal, commit 0df7dec |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot reach a port in legal operation (tb/README.rst) | mutants-2 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
@@ -99,3 +100,4 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the sky130A PDK with it
     make cts         # detailed placement and the clock tree; make grt, route, final and gds go on
     make signoff     # the flow to GDS, the hand-off views, the sign-off command and every own script
     make handoff     # GDS, netlist, LEF, Liberty by corner, SPEF and SDC by mode under build/handoff
+    make clock-gating DB=X.odb   # the clock mux's gating checks by mode and corner on a routed database
