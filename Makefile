@@ -48,7 +48,7 @@ check-floorplan-bad: $(PLACED_ODB)
 # The whole flow to GDS and the hand-off views, then the sign-off command and every own check. Each
 # runs even when an earlier one fails, and the target fails if any of them does. The routed netlist
 # has a clock tree, so the shift simulation gives its flops a unit delay.
-SIGNOFF_OWN := clock-report utilization scan-shift check-scan check-floorplan-routed
+SIGNOFF_OWN := clock-report clock-gating utilization scan-shift check-scan check-floorplan-routed
 
 signoff: $(FINAL_GDS) handoff
 	status=0; \
