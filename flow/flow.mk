@@ -188,19 +188,38 @@ $(HANDOFF)/dcr_%.sdc: $(FINAL_ODB) flow/handoff.tcl $(FLOW_SDC)
 	    HANDOFF_LIBS="$(FLOW_SLOW_LIBS)" $(HANDOFF_RUN) > $(HANDOFF)/dcr_$*_sdc.log 2>&1
 
 # CLOCK TREE REPORT
-# core_clk insertion from the pin and its spread over every sink, at the slow corner without derates,
-# on the routed database in each mode. The limits are the specification's.
+# core_clk insertion from the pin and its spread over every sink, at the slow corner with the kit's
+# maximum extraction rules and without derates, on the routed database in each mode, with the
+# segments of the slowest and the fastest branch. The limits and budgets are the specification's.
 CLOCK_DB ?= $(FINAL_ODB)
-CLOCK_RC ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+CLOCK_RC ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+CLOCK_RUN = CLOCK_SDC=$(abspath constraints)/dcr_$$sdc.sdc CLOCK_MODE=$$mode CLOCK_LIBS="$(FLOW_SLOW_LIBS)" \
+    CLOCK_RC=$(CLOCK_RC) CLOCK_INSERTION_NS=4.0 CLOCK_SKEW_NS=0.6 \
+    openroad -no_init -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl
 
-.PHONY: clock-report
+.PHONY: clock-report clock-report-bad
 clock-report: $(CLOCK_DB) scripts/clock_report.tcl
 	mkdir -p $(BUILD)/own
 	status=0; for mode in FUNC_90 FUNC_72 SCAN_SHIFT; do \
 	    sdc=$$(echo $$mode | tr A-Z a-z); \
-	    CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(abspath constraints)/dcr_$$sdc.sdc CLOCK_MODE=$$mode \
-	    CLOCK_LIBS="$(FLOW_SLOW_LIBS)" CLOCK_RC=$(CLOCK_RC) \
-	    CLOCK_INSERTION_NS=4.0 CLOCK_SKEW_NS=0.6 \
-	    openroad -no_init -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl > $(BUILD)/own/clock_$$mode.log 2>&1 || status=1; \
-	    grep -h "^CLOCK\|^PASS\|^FAIL" $(BUILD)/own/clock_$$mode.log; \
+	    CLOCK_DB=$(CLOCK_DB) $(CLOCK_RUN) > $(BUILD)/own/clock_$$mode.log 2>&1 || status=1; \
+	    grep -h "^CLOCK\|^BRANCH\|^SEGMENT\|^CLASS\|^OVER\|^PASS\|^FAIL" $(BUILD)/own/clock_$$mode.log; \
 	done; exit $$status
+
+# A copy of the database with every trunk buffer weakened to clkbuf_2 must fail on insertion in
+# FUNC_90 and show its trunk nodes over budget. Its wires are estimated from placement, because the
+# routed wires end on the pins of clkbuf_16 and the extractor leaves them unconnected.
+clock-report-bad: CLOCK_RC = placement
+clock-report-bad: $(CLOCK_DB) scripts/clock_report.tcl
+	mkdir -p $(BUILD)/own/bad
+	printf '%s\n' 'read_db $$::env(SOURCE_DB)' 'set weak [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]' \
+	    'foreach inst [[ord::get_db_block] getInsts] { if {[string match clock_trunk_* [$$inst getName]]} { $$inst swapMaster $$weak } }' \
+	    'write_db $$::env(TARGET_DB)' > $(BUILD)/own/bad/weak_trunk.tcl
+	SOURCE_DB=$(CLOCK_DB) TARGET_DB=$(BUILD)/own/bad/weak_trunk.odb openroad -no_init -exit $(BUILD)/own/bad/weak_trunk.tcl \
+	    > $(BUILD)/own/bad/weak_trunk.log 2>&1
+	mode=FUNC_90; sdc=func_90; \
+	if CLOCK_DB=$(BUILD)/own/bad/weak_trunk.odb $(CLOCK_RUN) > $(BUILD)/own/bad/clock_report.log 2>&1; then \
+	    grep "^CLOCK\|^PASS" $(BUILD)/own/bad/clock_report.log; echo "clock report passed a trunk of clkbuf_2"; exit 1; fi
+	grep "^FAIL insertion" $(BUILD)/own/bad/clock_report.log
+	grep "^OVER FUNC_90 slowest trunk node" $(BUILD)/own/bad/clock_report.log
+	rm -f $(BUILD)/own/bad/weak_trunk.odb
