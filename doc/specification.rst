@@ -868,14 +868,27 @@ Insertion
 ---------
 
 core_clk insertion must stay within 4.0 ns from the pin and its skew within 0.6 ns, in both FUNC
-modes. Insertion is the propagated arrival at ss with extracted parasitics and no OCV derate. A
-repeated clock wire in sky130hd measures 0.63 ns per mm at ss (clkbuf_16 every 760 um).
+modes. Insertion is the propagated arrival at ss with extracted parasitics and no OCV derate. We
+judge it as follows:
+
+- the late arrival of the rising edge at the latest register or macro clock pin of core_clk,
+  counted from the sample clock pin with the SDC's driving cell on it,
+- at ss, with the wires extracted by the kit's maximum rules,
+- without the 5% derates of the SDC.
+
+Skew is the spread between the latest and the earliest of the same pins under the same
+conditions. We take the latest pin rather than a mean, because every branch must fit the budget
+below and the limit is meant to bound each of them. The maximum rules are the wires that sign-off
+pairs with ss, so our figures and its slack rest on one extraction. The derates are margins of the
+slack checks and stay out of the tree's own budget.
+
+A repeated clock wire in sky130hd measures 0.63 ns per mm at ss (clkbuf_16 every 760 um).
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - segment
+   * - segment class
      - ss budget
    * - pin, mux and test mux
      - 0.7 ns
@@ -905,6 +918,61 @@ works below the taps only. After it, each SRAM's clock pin joins the leaf net of
 registers, and clock delay cells pad the early taps and leaf groups to just under the latest
 branch's arrival (flow/clock_balance.tcl). The insertion that this reaches, and its miss, are
 recorded in runs/.
+
+Each class is shared out among the segments of a branch, named by the instances that the trunk
+and balance scripts create. A segment is a cell with the wire it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - segment
+     - instances
+     - ss budget
+   * - pin, clock mux and test mux
+     - the driving cell and wire at smp_a or smp_b, u_clock_mux/u_gate_a or u_gate_b, u_combine,
+       u_test_mux
+     - 0.70 ns together
+   * - root buffer
+     - clock_root_N
+     - 0.63 ns per mm of the wire it drives
+   * - trunk root
+     - clock_trunk_N_root
+     - 0.63 ns per mm of the wire it drives
+   * - trunk node
+     - clock_trunk_N_spine_M, clock_trunk_N_line_Y_M
+     - 0.63 ns per mm of the wire it drives, 0.50 ns for an 800 um hop
+   * - branch clock gate or tap
+     - the gate itself, its copies clock_gate_N, or a buffer tap clock_tap_N
+     - 0.40 ns
+   * - tree builder levels
+     - clkbuf_L_... between the tap and the leaf
+     - 0.40 ns together
+   * - leaf
+     - the cell that drives the sinks, with its wire
+     - 0.30 ns
+   * - balance cells
+     - clock_pad_N, clock_split_N
+     - none
+
+A branch's trunk budget is therefore 0.63 ns for every mm of its own trunk wire, at most 1.95 ns.
+The root buffer and the trunk root drive the fan-out at the root, not a length of wire, so this
+rule gives them only a few tens of picoseconds. The plan did not foresee these two stages, and they
+show as over budget by nearly their whole delay. The balance cells are delay added on purpose to
+branches that would otherwise be early, so they have no budget, and the total is judged without
+them. The report prints every segment of the slowest and the fastest branch with its cell and wire
+delay and its arrival, sums the classes against these budgets and names each segment over budget.
+Only insertion and skew are limits, and the segment budgets show where a miss comes from.
+
+Insertion and the mean arrival
+------------------------------
+
+The sign-off command reports a different figure, the mean core_clk arrival over the registers. It
+takes the midpoint of the early and the late arrival at every register clock pin, with the SDC's
+derates and the maximum rules at ss, and leaves out the SRAM clock pins and the clock gates. The
+derates cancel in the midpoint. This mean is the reference of the port budgets and is not judged
+against the 4.0 ns limit. The latest pin lies above the mean by up to the skew, so it is the
+latest pin that binds. The steps from one figure to the other on route-6 are recorded in runs/.
 
 SRAM read
 ---------
@@ -940,8 +1008,11 @@ data path and never by clocking them early. The flow repairs hold at ss and at f
 Result port
 -----------
 
-The 5.5 ns output delay counts from the mean clock arrival at the port registers. The registers may
-sit 500 ps from that mean, so the clock-to-output and the buffered wire to the east pins get
+The 5.5 ns output delay counts from the mean clock arrival of core_clk, the sign-off's mean over
+all its registers above. The SDC takes it as the arrival at the register nearest that mean at
+every corner (at_mean_arrival), so the budget follows the tree and needs no change when insertion
+moves. The port registers may sit 500 ps from that mean, so the clock-to-output and the buffered
+wire to the east pins get
 
 ::
 

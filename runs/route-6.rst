@@ -103,9 +103,10 @@ What follows
   takes a sixth of the cells out of the channel's west mouth and a sixth of the wire off met1.
 - An antenna round on the routed database (repair_antennas, then detailed routing again) was
   started as an ECO stage and had not ended at this commit. It inserted 715 diodes.
-- The own clock report on the routed database (``make clock-report``, ss, extracted) reads
-  core_clk insertion 4.538 ns in FUNC_90 and 4.530 ns in FUNC_72 with a spread of 1.491 ns. The
-  earliest sink is the northeast SRAM's read register left in the keep-out (3.048 ns), the latest a
-  band 0 decimator register. ring_clk: 1.543 ns, spread 0.119 ns.
+- The own clock report on the routed database (``make clock-report``, ss, extracted) read
+  core_clk insertion 4.538 ns in FUNC_90 and 4.530 ns in FUNC_72 with a spread of 1.491 ns. Those
+  figures were timed without the wires, because the extraction never reached the timer. Read
+  again with the wires (clock-3), insertion is 5.799 ns in FUNC_90 and 5.784 ns in FUNC_72 with a
+  spread of 1.054 ns, and ring_clk 4.009 ns with a spread of 0.309 ns.
 - Not run on the routed database: utilization, scan shift, scan check, floorplan check, and the
   switch-over and reset simulations of the final netlist.

@@ -170,3 +170,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - 84,000 cells at synthesis
      - taps-12.rst
+   * - clock-3
+     - own clock report with branch segments on the route-6 database; no flow stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion 5.80 ns, spread 1.05 ns (extracted, maximum rules); 4.54 ns before was timed without wires
+     - clock-3.rst

@@ -53,8 +53,8 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | utilization | 45% | 46.6% of the core after the tree (47.7% with taps) | route-5 |
 | outline | 1.5:1, wider than tall | die 3,226.4 x 2,159.7 um (1.494) | route-2 |
 | scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
-| core_clk insertion | at most 4.0 ns | 4.54 ns in FUNC_90, 4.53 ns in FUNC_72 on the routed database (miss) | route-6, own clock report |
-| core_clk skew | at most 0.6 ns | 1.49 ns spread, the northeast SRAM's read register 1.49 ns early (miss) | route-6, own clock report |
+| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 5.80 ns in FUNC_90, 5.78 ns in FUNC_72 on the routed database, the latest pin an SRAM clock pin behind 1.30 ns of balance cells (miss) | clock-3 |
+| core_clk skew | at most 0.6 ns | 1.05 ns spread, the earliest pin a correlator register at 4.75 ns (miss) | clock-3 |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.98 mm after detailed placement (the northeast SRAM's clock pin); 4.23 mm on the global-placement database that the floorplan check reads (miss) | route-7 |
 | global route | no overflow | 0 after 36 iterations, met1 at 0.3 | route-7 |
 | detailed route | no violations | 45 from the router after 30 iterations; the routing check counts 40, 15 of them shorts (miss) | route-6 |
@@ -63,7 +63,7 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | antennas, LVS | none | 327 nets over the ratio, 15 shorts (misses) | route-6 sign-off run |
 | DRC | none | 8 breaks of m1.2 (met1 spacing) in the band 0 channel (miss) | route-6 sign-off run |
 | power | no limit | 136.2 mW over the workload, 60.1 mW of it in the eight SRAMs | route-6 sign-off run |
-| routed clock report | as the specification | run; figures in the two rows above, ring_clk 1.54 ns with 0.12 ns spread | route-6 |
+| routed clock report | as the specification | run with the segments of the slowest and the fastest branch; figures in the two rows above, ring_clk 4.01 ns with 0.31 ns spread | clock-3 |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
