@@ -38,7 +38,7 @@ early: place
 check-floorplan-bad: $(PLACED_ODB)
 	mkdir -p $(BUILD)/ci
 	sed 's/^export MAX_ROUTING_LAYER.*/export MAX_ROUTING_LAYER = met5/' flow/config.mk > $(BUILD)/ci/config_met5.mk
-	if FLOORPLAN_DB=$(PLACED_ODB) FLOORPLAN_CONFIG=$(abspath $(BUILD))/ci/config_met5.mk \
+	if FLOORPLAN_DB=$(PLACED_ODB) FLOORPLAN_DETAIL_DB=$(PLACED_ODB) FLOORPLAN_CONFIG=$(abspath $(BUILD))/ci/config_met5.mk \
 	    FLOORPLAN_SDC=$(abspath constraints)/dcr_func_90.sdc SLOW_LIB_FILES="$(FLOW_SLOW_LIBS)" \
 	    openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl > $(BUILD)/ci/floorplan_met5.log 2>&1; then \
 	    echo "floorplan check passed a met5 routing setting"; exit 1; fi

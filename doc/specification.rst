@@ -830,7 +830,7 @@ the trunk budget under Clock tree below. With the clock pins near y = 150 um on 
 farthest sinks are the read registers of the northeast macro of the column, beside dout0[31] at
 about x = 1,677 um and y = 1,590 um. They lie 1,677 + 1,440 = 3,117 um from the pins, right at the
 limit in the plan's geometry. The wider west strip of RTL freeze moves the column 128 um east, and
-the farthest sink is measured by the floorplan check and recorded in runs/. Global placement can leave registers on the hard blockages that keep logic out of the northeast, so they are moved west to the edge of the blockages before detailed placement, which ends with the farthest sink at 2,976 um (route-7). The east logic stays
+the farthest sink is measured by the floorplan check on the detailed placement and recorded in runs/. Global placement can leave registers on the hard blockages that keep logic out of the northeast, so they are moved west to the edge of the blockages before detailed placement, which ends with the farthest sink at 2,976 um (route-7). The east logic stays
 inside x + y <= 3,100 um, which leaves a region from x = 1,830 um to 3,100 - y, about 0.7 mm2 south of y = 800 um, for about
 0.23 mm2 of back-end logic at 45%.
 
@@ -913,7 +913,9 @@ every tile past the first gets a copy of the gate on the same enable and test-en
 gate drives only a short local subtree. Taps are grouped by the part of the trunk that reaches
 them, at most six to a group, and each group gets a trunk of its own from the root, so that a
 trunk node drives only its wire and the next node. Trunks run as a spine through the west logic
-and lines along the south strip and the channels, with a clkbuf_16 every 800 um. The tree builder
+and lines along the channels, and along the south strip where it is at least 40 um high, with a
+clkbuf_16 every 800 um. A narrower strip is not used, and the lines to the southeast logic then
+run through the band 0 channel. The tree builder
 works below the taps only. After it, each SRAM's clock pin joins the leaf net of its read
 registers, and clock delay cells pad the early taps and leaf groups to just under the latest
 branch's arrival (flow/clock_balance.tcl). The insertion that this reaches, and its miss, are

@@ -120,14 +120,18 @@ $(FINAL_GDS): $(FINAL_ODB)
 	$(ORFS) do-gds
 
 # CHECKS AND REPORTS
-check-floorplan: $(PLACED_ODB)
-	FLOORPLAN_DB=$(PLACED_ODB) FLOORPLAN_CONFIG=$(FLOW_CONFIG) FLOORPLAN_SDC=$(abspath constraints)/dcr_func_90.sdc \
-	SLOW_LIB_FILES="$(FLOW_SLOW_LIBS)" openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+# The floorplan is judged on the global placement and the clock reach on the detailed placement,
+# where the registers have left the keep-out.
+check-floorplan: $(PLACED_ODB) $(FLOW_RESULTS)/3_place.odb
+	FLOORPLAN_DB=$(PLACED_ODB) FLOORPLAN_DETAIL_DB=$(FLOW_RESULTS)/3_place.odb FLOORPLAN_CONFIG=$(FLOW_CONFIG) \
+	FLOORPLAN_SDC=$(abspath constraints)/dcr_func_90.sdc SLOW_LIB_FILES="$(FLOW_SLOW_LIBS)" \
+	openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
 # The same targets held on the routed database.
 check-floorplan-routed: $(FINAL_ODB)
-	FLOORPLAN_DB=$(FINAL_ODB) FLOORPLAN_CONFIG=$(FLOW_CONFIG) FLOORPLAN_SDC=$(abspath constraints)/dcr_func_90.sdc \
-	SLOW_LIB_FILES="$(FLOW_SLOW_LIBS)" openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(FINAL_ODB) FLOORPLAN_DETAIL_DB=$(FINAL_ODB) FLOORPLAN_CONFIG=$(FLOW_CONFIG) \
+	FLOORPLAN_SDC=$(abspath constraints)/dcr_func_90.sdc SLOW_LIB_FILES="$(FLOW_SLOW_LIBS)" \
+	openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
 
 placed-timing: $(PLACED_ODB)
 	for sdc in $(FLOW_MODES); do \

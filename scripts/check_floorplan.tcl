@@ -22,12 +22,13 @@ proc microns {value} {
 }
 
 # INPUTS
-foreach name {FLOORPLAN_DB FLOORPLAN_CONFIG FLOORPLAN_SDC SLOW_LIB_FILES} {
+foreach name {FLOORPLAN_DB FLOORPLAN_DETAIL_DB FLOORPLAN_CONFIG FLOORPLAN_SDC SLOW_LIB_FILES} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
-        stop "$name is not set (FLOORPLAN_DB, FLOORPLAN_CONFIG, FLOORPLAN_SDC and SLOW_LIB_FILES are read)"
+        stop "$name is not set (FLOORPLAN_DB, FLOORPLAN_DETAIL_DB, FLOORPLAN_CONFIG, FLOORPLAN_SDC and SLOW_LIB_FILES are read)"
     }
 }
-foreach path [concat $::env(FLOORPLAN_DB) $::env(FLOORPLAN_CONFIG) $::env(FLOORPLAN_SDC) $::env(SLOW_LIB_FILES)] {
+foreach path [concat $::env(FLOORPLAN_DB) $::env(FLOORPLAN_DETAIL_DB) $::env(FLOORPLAN_CONFIG) $::env(FLOORPLAN_SDC) \
+    $::env(SLOW_LIB_FILES)] {
     if {![file readable $path]} {
         stop "$path cannot be read"
     }
@@ -173,6 +174,10 @@ set column_east [tcl::mathfunc::max {*}$east_edges]
 result column_position [expr {$column_west - $core_x >= 0.10 * $core_width && ($column_west + $column_east) / 2 < $core_x + $core_width / 2}] \
     [format "column from x %.0f to %.0f um in a core %.0f um wide, west of the middle" $column_west $column_east $core_width]
 
+# The south strip must be 40 um high because flow/clock_trunk.tcl takes a strip for its lines only
+# from that height, and below it the lines to the southeast logic run through the band 0 channel.
+# Tracks are not the limit: about 15 trunk lines and 30 signal nets cross under the column there
+# (route-6), fewer than the 43 met3 tracks of even a 29 um strip.
 set south [expr {[lindex $row_bottoms 0] - $core_y}]
 set band0 [expr {[lindex $row_bottoms 1] - [lindex $row_tops 0]}]
 set back [expr {[lindex $row_bottoms 2] - [lindex $row_tops 1]}]
@@ -315,7 +320,24 @@ result power_grid [expr {$grid eq {met1 met4 met5} && [dict keys $supply_pins] e
     "supply straps on [join $grid {, }], supply pins on [join [dict keys $supply_pins] {, }] (followpins on met1, grid on met4 and met5)"
 
 # CLOCK REACH
-# Distance is x plus y from the nearer sample clock pin to each core_clk register and macro clock pin.
+# Distance is x plus y from the nearer sample clock pin to each core_clk register and macro clock
+# pin. Positions are read from the detailed placement, because the registers that global placement
+# leaves in the keep-out are moved out only when detailed placement starts. Cells are found there by
+# name, in a database of their own beside the one that the timer reads.
+set detail_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $detail_db $::env(FLOORPLAN_DETAIL_DB)} message] || [$detail_db getChip] eq "NULL"} {
+    stop "$::env(FLOORPLAN_DETAIL_DB) holds no design[expr {$message eq "" ? "" : ": $message"}]"
+}
+set detail_block [[$detail_db getChip] getBlock]
+set detail_pins {}
+foreach clock {smp_a smp_b} {
+    set term [$detail_block findBTerm $clock]
+    if {$term eq "NULL"} {
+        stop "$::env(FLOORPLAN_DETAIL_DB) has no pin $clock"
+    }
+    set box [$term getBBox]
+    dict set detail_pins $clock [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
 set sinks [get_pins -quiet [all_registers -clock core_clk -clock_pins]]
 foreach inst $macros {
     lappend sinks [get_pins "[string map {\\ ""} [$inst getName]]/clk0"]
@@ -330,15 +352,20 @@ foreach pin $sinks {
         incr lost
         continue
     }
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-        set box [[sta::sta_to_db_pin $pin] getBBox]
+    set placed [$detail_block findInst [$inst getName]]
+    if {$placed eq "NULL"} {
+        incr lost
+        continue
+    }
+    set box [$placed getBBox]
+    if {[[$placed getMaster] isBlock]} {
+        set box [[$placed findITerm clk0] getBBox]
     }
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set distance 1e9
     foreach clock {smp_a smp_b} {
-        lassign [dict get $positions $clock] clock_x clock_y
+        lassign [dict get $detail_pins $clock] clock_x clock_y
         set distance [expr {min($distance, abs($x - $clock_x) + abs($y - $clock_y))}]
     }
     if {$distance > $farthest} {
@@ -347,8 +374,9 @@ foreach pin $sinks {
     }
 }
 result clock_reach [expr {[llength $sinks] > 100 && !$lost && $farthest <= 3100.0}] \
-    [format "%d core_clk sinks (%d not found in the layout), farthest %.0f um (x plus y) from the clock pins at %s, limit 3100 um" \
+    [format "%d core_clk sinks (%d not found in the detailed placement), farthest %.0f um (x plus y) from the clock pins at %s, limit 3100 um" \
     [llength $sinks] $lost $farthest $farthest_name]
+odb::dbDatabase_destroy $detail_db
 
 # SCAN
 set plain {}

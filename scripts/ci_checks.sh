@@ -55,10 +55,13 @@ step cases_current python3 model/cases.py --check
 # FUNCTION
 step signoff_function signoff run signoff/dcr.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j "$THREADS"
 
-# FLOW TO GLOBAL PLACEMENT
+# FLOW TO DETAILED PLACEMENT
+# Detailed placement is run only for the floorplan check's clock reach, which needs the registers
+# where the legaliser leaves them. It adds about four minutes.
 step flow_place make place THREADS="$THREADS"
 step signoff_early make early THREADS="$THREADS"
-step floorplan_check listed_misses "$LOGS/check_floorplan.log" make check-floorplan
+step flow_detail_place make detail-place THREADS="$THREADS"
+step floorplan_check listed_misses "$LOGS/check_floorplan.log" make check-floorplan THREADS="$THREADS"
 
 # OWN CHECKS
 step switch_over make switch-over

@@ -55,7 +55,7 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
 | core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 5.80 ns in FUNC_90, 5.78 ns in FUNC_72 on the routed database, the latest pin an SRAM clock pin behind 1.30 ns of balance cells (miss) | clock-3 |
 | core_clk skew | at most 0.6 ns | 1.05 ns spread, the earliest pin a correlator register at 4.75 ns (miss) | clock-3 |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.98 mm after detailed placement (the northeast SRAM's clock pin); 4.23 mm on the global-placement database that the floorplan check reads (miss) | route-7 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.98 mm after detailed placement (the northeast SRAM's clock pin), which the floorplan check now reads; route-6's detailed placement, made before registers were moved out of the keep-out, gives 4.48 mm | route-7 |
 | global route | no overflow | 0 after 36 iterations, met1 at 0.3 | route-7 |
 | detailed route | no violations | 45 from the router after 30 iterations; the routing check counts 40, 15 of them shorts (miss) | route-6 |
 | setup and hold after routing | met | FUNC_90 setup -0.209 ns at ss (12 endpoints); hold -0.099 ns at tt, -0.069 ns at ff, SCAN_SHIFT -2.655 ns at ss (misses) | route-6 sign-off run |
