@@ -697,30 +697,51 @@ gate is open during scan shift. The gates sit at branch level, each driving a su
 Sizes
 =====
 
+The design has 84,000 cells at FILTER_TAPS 12 after the flow's synthesis (taps-12), which are
+83,992 standard cells and the eight SRAMs. The plan had estimated about 38,000. The table gives
+the cells of each unit beside the plan's estimate.
+
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - unit
-     - estimate (cells)
-   * - 4 extractors (mixers, 8 decimator rails at 16 taps)
+     - plan (cells)
+     - taps-12 (cells)
+   * - 4 extractors (mixers, 8 decimator rails)
      - 10,000
+     - 36,357
    * - 2 NCOs with sine tables
      - 4,300
+     - 3,799
    * - coefficients and their multiplexers
      - 600
+     - in the extractors and the ring
    * - 8 averagers and read registers
      - 1,600
+     - 5,406
    * - 2 correlators
      - 8,600
+     - 19,210
    * - 2 CORDICs, 2 interpolators
      - 4,000
+     - 7,037
    * - solver
      - 3,500
+     - 3,232
    * - ring, configuration, result, framer, capture, clocking
      - 3,400
+     - 8,951
    * - total
      - about 36,000
+     - 83,992
+
+The count is taken by top-level instance from the synthesis netlist with scripts/unit_cells.py.
+Synthesis leaves 4,240 cells at the top with generated names, most of them the averagers' logic
+and their read paths, and each of them is counted with the unit of the net it drives or, failing a
+named net, with the unit of most of its neighbours. The extractors and the correlators hold two
+thirds of the cells and most of the difference to the plan. In the last row the ring and
+configuration take 5,867 cells and the framer 2,865.
 
 FILTER_TAPS is the sizing parameter. From 12 to 16 taps each rail keeps one multiply-accumulate, and
 only the coefficient storage changes (16 bits per tap in each of bank, commit copy, shadow and
@@ -728,8 +749,9 @@ working set). From 17 to 24 each rail gets a second multiply-accumulate, about 6
 The cells are counted at the first synthesis, and FILTER_TAPS is set within 12 to 24 to come
 nearest 38,000. The first synthesis gave 61,477 cells at 16 taps and 60,744 at 12 with a plain
 map (synth-1), so 12 is nearest, although both lie far above the plan. The planned size is
-corrected to the measured count instead of padding or cutting the design, and the build uses 12
-taps.
+therefore replaced by the measured count above instead of padding or cutting the design, and the
+build uses 12 taps. The flow's synthesis gives more cells than the plain map (85,413 at 16 taps,
+84,000 at 12), and it is the flow's count that the floorplan uses.
 
 
 Floorplan
@@ -738,19 +760,11 @@ Floorplan
 Outline
 -------
 
-The outline is 1.5:1, wider than tall, at 45% utilization of standard cells and macros over the
-core.
-
-::
-
-   macros    8 x 683.1 x 416.54 um            = 2.276 mm2
-   cells     about 38,000 x 13.2 um2          = 0.50 mm2
-   core      (2.276 + 0.50) / 0.45            = 6.17 mm2
-   width     sqrt(1.5 x 6.17 mm2)             = 3,042 um
-   height    3,042 / 1.5                      = 2,028 um
-
-The exact outline is set from the scan-inserted netlist at RTL freeze, where flow/outline.tcl
-counts every flop at the area of its scan twin.
+The outline is 1.5:1, wider than tall. Utilization is the area of the scan-inserted cells and the
+SRAMs over the core, each flop counted at the area of its scan twin, and it is 45% at the outline.
+The plan sized the core from 38,000 cells, and the measured count (see Sizes) replaces it.
+flow/outline.tcl sets the outline from the netlist at the floorplan. At RTL freeze (16 taps) it
+gave:
 
 ::
 
@@ -759,6 +773,20 @@ counts every flop at the area of its scan twin.
    core      (2.276 + 0.807) / 0.45                       = 6.855 mm2
    width     3,206.2 um, height 2,137.9 um                = 1.5 : 1
    die       core with a margin of 22 sites and 4 rows    = 3,226.4 x 2,159.7 um
+
+The same rule on the taps-12 netlist, with the cells' Liberty areas, gives a core 0.5% smaller.
+It has not yet been taken through a floorplan here.
+
+::
+
+   macros    8 x 683.1 x 416.54 um                        = 2.276 mm2
+   cells     83,992 cells, 9,612 flops as scan flops       = 0.792 mm2
+   core      (2.276 + 0.792) / 0.45                       = 6.818 mm2
+   width     3,197.9 um, height 2,132.5 um                = 1.5 : 1
+
+The flow then adds buffers, tie cells and the clock tree. On route-6 (16 taps) the cells and SRAMs
+take 45.7% of the core at global placement (floorplan check) and 46.7% on the final database, or
+47.7% with the well taps (scripts/utilization.tcl).
 
 Macro column
 ------------

@@ -46,11 +46,11 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | bench runs | twelve, under 40 s | 12 pass, 45.5 s with the machine loaded by a routing run (27 to 37 s before case phase_fine) | CI rehearsal, commit 0df7dec |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot reach a port in legal operation (tb/README.rst) | mutants-2 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
-| cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 85,220 | synth-2, route-2 |
+| cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 84,000 at 12 taps after the flow's synthesis; 85,220 at 16 taps at RTL freeze | taps-12, synth-2 |
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
 | setup WNS FUNC_90 ss after the tree | met | -0.076 ns, TNS -1.35 ns, placement parasitics; +0.014 ns after repair at global route | route-5, commit 7bcc4b0 |
 | hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
-| utilization | 45% | 46.6% of the core after the tree (47.7% with taps) | route-5 |
+| utilization | 45% of scan-inserted cells and SRAMs at the outline | 45.7% at global placement, 46.7% on the final database (47.7% with taps) | route-6 |
 | outline | 1.5:1, wider than tall | die 3,226.4 x 2,159.7 um (1.494) | route-2 |
 | scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
 | core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 5.80 ns in FUNC_90, 5.78 ns in FUNC_72 on the routed database, the latest pin an SRAM clock pin behind 1.30 ns of balance cells (miss) | clock-3 |
