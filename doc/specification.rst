@@ -815,26 +815,30 @@ leaves 472 um.
      - share of the spare height
      - height at RTL freeze
    * - south strip (clock trunk, the few nets between west and east)
-     - 0.06
-     - about 28 um
+     - 0.09
+     - about 43 um, at least the 40 um from which the trunk runs lines in a strip
    * - band 0 channel, between rows 1 (MX) and 2 (R0)
      - 0.46
-     - about 217 um
+     - about 218 um
    * - back-to-back gap, between rows 2 and 3
      - 0.09
-     - about 42 um, which the grid needs to cross between the halos
+     - about 46 um, which the grid needs to cross between the halos
    * - band 1 channel, between rows 3 (MX) and 4 (R0)
-     - 0.33
-     - about 156 um
+     - 0.32
+     - about 149 um
    * - north strip
      - the rest
-     - about 28 um, at least the 14 um that a row of taps needs
+     - about 16 um, at least the 14 um that a row of taps needs
 
 Each row is then moved so that its top edge lies 0.8 um above a multiple of 6.9 um, where the router
 reaches the macro pins. The band channels get most of the height because each holds a correlator
 and four averagers (about 12,000 cells, 0.12 mm2 at synthesis) and all of their horizontal wires,
 since met1 to met3 have no track over an SRAM. The first split (0.25, 0.30, 0.09, 0.30) gave the
-south strip 119 um, which only about ten nets between west and east used. The band 0 channel
+south strip 119 um, which only about ten nets between west and east used. At 0.06 (route-4 to
+route-7) the south strip was 29 um, too low for the trunk, which then ran the lines to the
+southeast logic through the band 0 channel (15 trunks and 41 line buffers of route-6). At 0.09 the
+trunk takes the strip again, and the band 1 channel and the north strip give up one 6.9 um step
+each. The band 0 channel
 gets the larger share, because the placer also puts the ring, configuration and framer there
 (route-4), while the east half of the band 1 channel lies beyond the clock reach and holds no
 logic.
