@@ -697,30 +697,51 @@ gate is open during scan shift. The gates sit at branch level, each driving a su
 Sizes
 =====
 
+The design has 84,000 cells at FILTER_TAPS 12 after the flow's synthesis (taps-12), which are
+83,992 standard cells and the eight SRAMs. The plan had estimated about 38,000. The table gives
+the cells of each unit beside the plan's estimate.
+
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - unit
-     - estimate (cells)
-   * - 4 extractors (mixers, 8 decimator rails at 16 taps)
+     - plan (cells)
+     - taps-12 (cells)
+   * - 4 extractors (mixers, 8 decimator rails)
      - 10,000
+     - 36,357
    * - 2 NCOs with sine tables
      - 4,300
+     - 3,799
    * - coefficients and their multiplexers
      - 600
+     - in the extractors and the ring
    * - 8 averagers and read registers
      - 1,600
+     - 5,406
    * - 2 correlators
      - 8,600
+     - 19,210
    * - 2 CORDICs, 2 interpolators
      - 4,000
+     - 7,037
    * - solver
      - 3,500
+     - 3,232
    * - ring, configuration, result, framer, capture, clocking
      - 3,400
+     - 8,951
    * - total
      - about 36,000
+     - 83,992
+
+The count is taken by top-level instance from the synthesis netlist with scripts/unit_cells.py.
+Synthesis leaves 4,240 cells at the top with generated names, most of them the averagers' logic
+and their read paths, and each of them is counted with the unit of the net it drives or, failing a
+named net, with the unit of most of its neighbours. The extractors and the correlators hold two
+thirds of the cells and most of the difference to the plan. In the last row the ring and
+configuration take 5,867 cells and the framer 2,865.
 
 FILTER_TAPS is the sizing parameter. From 12 to 16 taps each rail keeps one multiply-accumulate, and
 only the coefficient storage changes (16 bits per tap in each of bank, commit copy, shadow and
@@ -728,8 +749,9 @@ working set). From 17 to 24 each rail gets a second multiply-accumulate, about 6
 The cells are counted at the first synthesis, and FILTER_TAPS is set within 12 to 24 to come
 nearest 38,000. The first synthesis gave 61,477 cells at 16 taps and 60,744 at 12 with a plain
 map (synth-1), so 12 is nearest, although both lie far above the plan. The planned size is
-corrected to the measured count instead of padding or cutting the design, and the build uses 12
-taps.
+therefore replaced by the measured count above instead of padding or cutting the design, and the
+build uses 12 taps. The flow's synthesis gives more cells than the plain map (85,413 at 16 taps,
+84,000 at 12), and it is the flow's count that the floorplan uses.
 
 
 Floorplan
@@ -738,19 +760,11 @@ Floorplan
 Outline
 -------
 
-The outline is 1.5:1, wider than tall, at 45% utilization of standard cells and macros over the
-core.
-
-::
-
-   macros    8 x 683.1 x 416.54 um            = 2.276 mm2
-   cells     about 38,000 x 13.2 um2          = 0.50 mm2
-   core      (2.276 + 0.50) / 0.45            = 6.17 mm2
-   width     sqrt(1.5 x 6.17 mm2)             = 3,042 um
-   height    3,042 / 1.5                      = 2,028 um
-
-The exact outline is set from the scan-inserted netlist at RTL freeze, where flow/outline.tcl
-counts every flop at the area of its scan twin.
+The outline is 1.5:1, wider than tall. Utilization is the area of the scan-inserted cells and the
+SRAMs over the core, each flop counted at the area of its scan twin, and it is 45% at the outline.
+The plan sized the core from 38,000 cells, and the measured count (see Sizes) replaces it.
+flow/outline.tcl sets the outline from the netlist at the floorplan. At RTL freeze (16 taps) it
+gave:
 
 ::
 
@@ -759,6 +773,20 @@ counts every flop at the area of its scan twin.
    core      (2.276 + 0.807) / 0.45                       = 6.855 mm2
    width     3,206.2 um, height 2,137.9 um                = 1.5 : 1
    die       core with a margin of 22 sites and 4 rows    = 3,226.4 x 2,159.7 um
+
+The same rule on the taps-12 netlist, with the cells' Liberty areas, gives a core 0.5% smaller.
+It has not yet been taken through a floorplan here.
+
+::
+
+   macros    8 x 683.1 x 416.54 um                        = 2.276 mm2
+   cells     83,992 cells, 9,612 flops as scan flops       = 0.792 mm2
+   core      (2.276 + 0.792) / 0.45                       = 6.818 mm2
+   width     3,197.9 um, height 2,132.5 um                = 1.5 : 1
+
+The flow then adds buffers, tie cells and the clock tree. On route-6 (16 taps) the cells and SRAMs
+take 45.7% of the core at global placement (floorplan check) and 46.7% on the final database, or
+47.7% with the well taps (scripts/utilization.tcl).
 
 Macro column
 ------------
@@ -787,26 +815,30 @@ leaves 472 um.
      - share of the spare height
      - height at RTL freeze
    * - south strip (clock trunk, the few nets between west and east)
-     - 0.06
-     - about 28 um
+     - 0.09
+     - about 43 um, at least the 40 um from which the trunk runs lines in a strip
    * - band 0 channel, between rows 1 (MX) and 2 (R0)
      - 0.46
-     - about 217 um
+     - about 218 um
    * - back-to-back gap, between rows 2 and 3
      - 0.09
-     - about 42 um, which the grid needs to cross between the halos
+     - about 46 um, which the grid needs to cross between the halos
    * - band 1 channel, between rows 3 (MX) and 4 (R0)
-     - 0.33
-     - about 156 um
+     - 0.32
+     - about 149 um
    * - north strip
      - the rest
-     - about 28 um, at least the 14 um that a row of taps needs
+     - about 16 um, at least the 14 um that a row of taps needs
 
 Each row is then moved so that its top edge lies 0.8 um above a multiple of 6.9 um, where the router
 reaches the macro pins. The band channels get most of the height because each holds a correlator
 and four averagers (about 12,000 cells, 0.12 mm2 at synthesis) and all of their horizontal wires,
 since met1 to met3 have no track over an SRAM. The first split (0.25, 0.30, 0.09, 0.30) gave the
-south strip 119 um, which only about ten nets between west and east used. The band 0 channel
+south strip 119 um, which only about ten nets between west and east used. At 0.06 (route-4 to
+route-7) the south strip was 29 um, too low for the trunk, which then ran the lines to the
+southeast logic through the band 0 channel (15 trunks and 41 line buffers of route-6). At 0.09 the
+trunk takes the strip again, and the band 1 channel and the north strip give up one 6.9 um step
+each. The band 0 channel
 gets the larger share, because the placer also puts the ring, configuration and framer there
 (route-4), while the east half of the band 1 channel lies beyond the clock reach and holds no
 logic.
@@ -830,7 +862,7 @@ the trunk budget under Clock tree below. With the clock pins near y = 150 um on 
 farthest sinks are the read registers of the northeast macro of the column, beside dout0[31] at
 about x = 1,677 um and y = 1,590 um. They lie 1,677 + 1,440 = 3,117 um from the pins, right at the
 limit in the plan's geometry. The wider west strip of RTL freeze moves the column 128 um east, and
-the farthest sink is measured by the floorplan check and recorded in runs/. Global placement can leave registers on the hard blockages that keep logic out of the northeast, so they are moved west to the edge of the blockages before detailed placement, which ends with the farthest sink at 2,976 um (route-7). The east logic stays
+the farthest sink is measured by the floorplan check on the detailed placement and recorded in runs/. Global placement can leave registers on the hard blockages that keep logic out of the northeast, so they are moved west to the edge of the blockages before detailed placement, which ends with the farthest sink at 2,976 um (route-7). The east logic stays
 inside x + y <= 3,100 um, which leaves a region from x = 1,830 um to 3,100 - y, about 0.7 mm2 south of y = 800 um, for about
 0.23 mm2 of back-end logic at 45%.
 
@@ -868,14 +900,27 @@ Insertion
 ---------
 
 core_clk insertion must stay within 4.0 ns from the pin and its skew within 0.6 ns, in both FUNC
-modes. Insertion is the propagated arrival at ss with extracted parasitics and no OCV derate. A
-repeated clock wire in sky130hd measures 0.63 ns per mm at ss (clkbuf_16 every 760 um).
+modes. Insertion is the propagated arrival at ss with extracted parasitics and no OCV derate. We
+judge it as follows:
+
+- the late arrival of the rising edge at the latest register or macro clock pin of core_clk,
+  counted from the sample clock pin with the SDC's driving cell on it,
+- at ss, with the wires extracted by the kit's maximum rules,
+- without the 5% derates of the SDC.
+
+Skew is the spread between the latest and the earliest of the same pins under the same
+conditions. We take the latest pin rather than a mean, because every branch must fit the budget
+below and the limit is meant to bound each of them. The maximum rules are the wires that sign-off
+pairs with ss, so our figures and its slack rest on one extraction. The derates are margins of the
+slack checks and stay out of the tree's own budget.
+
+A repeated clock wire in sky130hd measures 0.63 ns per mm at ss (clkbuf_16 every 760 um).
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - segment
+   * - segment class
      - ss budget
    * - pin, mux and test mux
      - 0.7 ns
@@ -900,11 +945,68 @@ every tile past the first gets a copy of the gate on the same enable and test-en
 gate drives only a short local subtree. Taps are grouped by the part of the trunk that reaches
 them, at most six to a group, and each group gets a trunk of its own from the root, so that a
 trunk node drives only its wire and the next node. Trunks run as a spine through the west logic
-and lines along the south strip and the channels, with a clkbuf_16 every 800 um. The tree builder
+and lines along the channels, and along the south strip where it is at least 40 um high, with a
+clkbuf_16 every 800 um. A narrower strip is not used, and the lines to the southeast logic then
+run through the band 0 channel. The tree builder
 works below the taps only. After it, each SRAM's clock pin joins the leaf net of its read
 registers, and clock delay cells pad the early taps and leaf groups to just under the latest
 branch's arrival (flow/clock_balance.tcl). The insertion that this reaches, and its miss, are
 recorded in runs/.
+
+Each class is shared out among the segments of a branch, named by the instances that the trunk
+and balance scripts create. A segment is a cell with the wire it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - segment
+     - instances
+     - ss budget
+   * - pin, clock mux and test mux
+     - the driving cell and wire at smp_a or smp_b, u_clock_mux/u_gate_a or u_gate_b, u_combine,
+       u_test_mux
+     - 0.70 ns together
+   * - root buffer
+     - clock_root_N
+     - 0.63 ns per mm of the wire it drives
+   * - trunk root
+     - clock_trunk_N_root
+     - 0.63 ns per mm of the wire it drives
+   * - trunk node
+     - clock_trunk_N_spine_M, clock_trunk_N_line_Y_M
+     - 0.63 ns per mm of the wire it drives, 0.50 ns for an 800 um hop
+   * - branch clock gate or tap
+     - the gate itself, its copies clock_gate_N, or a buffer tap clock_tap_N
+     - 0.40 ns
+   * - tree builder levels
+     - clkbuf_L_... between the tap and the leaf
+     - 0.40 ns together
+   * - leaf
+     - the cell that drives the sinks, with its wire
+     - 0.30 ns
+   * - balance cells
+     - clock_pad_N, clock_split_N
+     - none
+
+A branch's trunk budget is therefore 0.63 ns for every mm of its own trunk wire, at most 1.95 ns.
+The root buffer and the trunk root drive the fan-out at the root, not a length of wire, so this
+rule gives them only a few tens of picoseconds. The plan did not foresee these two stages, and they
+show as over budget by nearly their whole delay. The balance cells are delay added on purpose to
+branches that would otherwise be early, so they have no budget, and the total is judged without
+them. The report prints every segment of the slowest and the fastest branch with its cell and wire
+delay and its arrival, sums the classes against these budgets and names each segment over budget.
+Only insertion and skew are limits, and the segment budgets show where a miss comes from.
+
+Insertion and the mean arrival
+------------------------------
+
+The sign-off command reports a different figure, the mean core_clk arrival over the registers. It
+takes the midpoint of the early and the late arrival at every register clock pin, with the SDC's
+derates and the maximum rules at ss, and leaves out the SRAM clock pins and the clock gates. The
+derates cancel in the midpoint. This mean is the reference of the port budgets and is not judged
+against the 4.0 ns limit. The latest pin lies above the mean by up to the skew, so it is the
+latest pin that binds. The steps from one figure to the other on route-6 are recorded in runs/.
 
 SRAM read
 ---------
@@ -948,8 +1050,11 @@ data path and never by clocking them early. The flow repairs hold at ss and at f
 Result port
 -----------
 
-The 5.5 ns output delay counts from the mean clock arrival at the port registers. The registers may
-sit 500 ps from that mean, so the clock-to-output and the buffered wire to the east pins get
+The 5.5 ns output delay counts from the mean clock arrival of core_clk, the sign-off's mean over
+all its registers above. The SDC takes it as the arrival at the register nearest that mean at
+every corner (at_mean_arrival), so the budget follows the tree and needs no change when insertion
+moves. The port registers may sit 500 ps from that mean, so the clock-to-output and the buffered
+wire to the east pins get
 
 ::
 

@@ -47,16 +47,16 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | bench runs | twelve, under 40 s | 12 pass, 45.5 s with the machine loaded by a routing run (27 to 37 s before case phase_fine) | CI rehearsal, commit 0df7dec |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot reach a port in legal operation (tb/README.rst) | mutants-2 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
-| cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 85,220 | synth-2, route-2 |
+| cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 84,000 at 12 taps after the flow's synthesis; 85,220 at 16 taps at RTL freeze | taps-12, synth-2 |
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
 | setup WNS FUNC_90 ss after the tree | met | -0.076 ns, TNS -1.35 ns, placement parasitics; +0.014 ns after repair at global route | route-5, commit 7bcc4b0 |
 | hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
-| utilization | 45% | 46.6% of the core after the tree (47.7% with taps) | route-5 |
+| utilization | 45% of scan-inserted cells and SRAMs at the outline | 45.7% at global placement, 46.7% on the final database (47.7% with taps) | route-6 |
 | outline | 1.5:1, wider than tall | die 3,226.4 x 2,159.7 um (1.494) | route-2 |
 | scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
-| core_clk insertion | at most 4.0 ns | 4.54 ns in FUNC_90, 4.53 ns in FUNC_72 on the routed database (miss) | route-6, own clock report |
-| core_clk skew | at most 0.6 ns | 1.49 ns spread, the northeast SRAM's read register 1.49 ns early (miss) | route-6, own clock report |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.98 mm after detailed placement (the northeast SRAM's clock pin); 4.23 mm on the global-placement database that the floorplan check reads (miss) | route-7 |
+| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 5.80 ns in FUNC_90, 5.78 ns in FUNC_72 on the routed database, the latest pin an SRAM clock pin behind 1.30 ns of balance cells (miss) | clock-3 |
+| core_clk skew | at most 0.6 ns | 1.05 ns spread, the earliest pin a correlator register at 4.75 ns (miss) | clock-3 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.98 mm after detailed placement (the northeast SRAM's clock pin), which the floorplan check now reads; route-6's detailed placement, made before registers were moved out of the keep-out, gives 4.48 mm | route-7 |
 | global route | no overflow | 0 after 36 iterations, met1 at 0.3 | route-7 |
 | detailed route | no violations | 45 from the router after 30 iterations; the routing check counts 40, 15 of them shorts (miss) | route-6 |
 | setup and hold after routing | met | FUNC_90 setup -0.209 ns at ss (12 endpoints); hold -0.099 ns at tt, -0.069 ns at ff, SCAN_SHIFT -2.655 ns at ss (misses) | route-6 sign-off run |
@@ -64,7 +64,7 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 | antennas, LVS | none | 327 nets over the ratio, 15 shorts (misses) | route-6 sign-off run |
 | DRC | none | 8 breaks of m1.2 (met1 spacing) in the band 0 channel (miss) | route-6 sign-off run |
 | power | no limit | 136.2 mW over the workload, 60.1 mW of it in the eight SRAMs | route-6 sign-off run |
-| routed clock report | as the specification | run; figures in the two rows above, ring_clk 1.54 ns with 0.12 ns spread | route-6 |
+| routed clock report | as the specification | run with the segments of the slowest and the fastest branch; figures in the two rows above, ring_clk 4.01 ns with 0.31 ns spread | clock-3 |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
