@@ -81,6 +81,10 @@ export CTS_TAP_LIMIT = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Shift paths get their hold repair in the SCAN_SHIFT constraints after the tree (flow/scan_hold.tcl).
+# The margin covers the wire that routing adds to scan_in, which runs from the north pins.
+export SCAN_SDC = $(DESIGN_ROOT)/constraints/dcr_scan_shift.sdc
+export SCAN_HOLD_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 
 # GLOBAL ROUTE
@@ -100,3 +104,8 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # (7,099, then 15,003 and about 22,000 violations), so it is skipped.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
+
+# ROUTED ECO
+# flow/eco.tcl repairs slew, capacitance, setup and hold with parasitics extracted from the routed
+# wires, routes again only the nets whose pins changed, and adds diodes where the router's detours
+# broke an antenna rule. It uses HOLD_SLACK_MARGIN and DETAILED_ROUTE_END_ITERATION from above.

@@ -55,9 +55,10 @@ $(eval $(call flow_stamp,sdc,,$(sort $(FLOW_SDC)) flow/check_constraints.tcl))
 $(eval $(call flow_stamp,floorplan,FLOORPLAN,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supplies.tcl))
 $(eval $(call flow_stamp,place,PLACE,flow/pins.tcl $(wildcard flow/scan_stitch.tcl)))
 $(eval $(call flow_stamp,detail_place,,flow/pre_detail_place.tcl))
-$(eval $(call flow_stamp,cts,CLOCK TREE AND REPAIR,flow/post_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl))
+$(eval $(call flow_stamp,cts,CLOCK TREE AND REPAIR,flow/post_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_hold.tcl constraints/dcr_scan_shift.sdc))
 $(eval $(call flow_stamp,grt,GLOBAL ROUTE,flow/pre_global_route.tcl flow/post_global_route.tcl))
 $(eval $(call flow_stamp,route,DETAILED ROUTE,))
+$(eval $(call flow_stamp,eco,ROUTED ECO,flow/eco_extract.tcl flow/eco.tcl))
 
 # MACRO VIEWS
 $(FLOW_VIEWS) &: $(FLOW_STAMPS)/views.sha
@@ -100,17 +101,38 @@ $(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
 $(FLOW_RESULTS)/3_place.odb: $(PLACED_ODB) $(FLOW_STAMPS)/detail_place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# CLOCK TREE
+# CLOCK TREE AND SHIFT HOLD
+# The tree step's database is 4_1_cts.odb, and the shift hold repair writes the 4_cts.odb that
+# global routing reads. The flow's run target pipes the tool through tee, so the result is judged by
+# its database.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-cts
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scan_hold.tcl) RUN_LOG_NAME_STEM=4_2_scan_hold
+	test -s $@
 
 # GLOBAL ROUTE
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
-# DETAILED ROUTE AND FILL
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# DETAILED ROUTE
+# The router's database is kept as 5_2_drt.odb, and the routed ECO writes the 5_2_route.odb that fill reads.
+# The flow's run target pipes the tool through tee, so the ECO's result is judged by its database.
+$(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+# ROUTED ECO
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_STAMPS)/eco.sha
+	rm -f $@ $(FLOW_RESULTS)/5_2_drt.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract
+	test -s $(FLOW_RESULTS)/5_2_drt.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
+	test -s $@
+
+# FILL
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL DATABASE AND GDS
 $(FINAL_ODB): $(FLOW_RESULTS)/5_route.odb
