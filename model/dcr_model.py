@@ -109,6 +109,44 @@ def ring_writes(config, filter_taps):
     return writes
 
 
+# COMMIT UNDER A RING RESET
+# Ring edges count from the COMMIT execute edge (edge 0), whose frame shifts in at edges -40 to
+# -1. A ring reset is named by the first edge that samples ring_rst_n low, and it clears the frame
+# at once. The core answers an offer within one ring period on either head, so ack follows offer
+# by one edge.
+
+RING_CLEAR_EDGES = 2                # edges from the first low sample to the bank clear
+
+
+def commit_under_ring_reset(seen, low_edges=2, busy_until=0, asynchronous=False, last_edge=16):
+    """Outcome of a COMMIT and a ring reset first seen at edge `seen`, edge by edge. An earlier
+    transfer holds ack_sync high before edge `busy_until`. asynchronous stands for a bank and
+    commit request that clear with the reset pin, ahead of the edge that first sees it."""
+    executes = seen >= 1 or seen + low_edges + 2 <= -40
+    pending, offer, ack, ack_first, ack_seen = False, False, False, False, False
+    bank, copy = "written", "old"
+    outcome = {"copy_edge": None, "clear_edge": None, "idle_edge": None}
+    for n in range(-41, last_edge + 1):
+        if asynchronous and seen <= n < seen + low_edges + 2:
+            pending, bank = False, "defaults"
+        busy = ack_seen or n < busy_until
+        copy_start = pending and not offer and not busy
+        clear = seen <= n - RING_CLEAR_EDGES < seen + low_edges
+        if copy_start:
+            copy = bank
+            outcome["copy_edge"] = n
+        if clear and outcome["clear_edge"] is None:
+            outcome["clear_edge"] = n
+        pending = not clear and ((pending and not copy_start) or (n == 0 and executes))
+        bank = "defaults" if clear else bank
+        offer = copy_start or (offer and not busy)
+        ack_seen, ack_first, ack = ack_first, ack, offer
+        if n >= 0 and outcome["idle_edge"] is None and not (pending or offer or ack or ack_seen):
+            outcome["idle_edge"] = n
+    outcome["kept"] = copy == "written"
+    return outcome
+
+
 # STIMULUS
 
 class Stream:

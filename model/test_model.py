@@ -266,6 +266,44 @@ def test_commit_case_detects_mixed_configuration():
     assert late_scale != results[0]["word"]
 
 
+# COMMIT UNDER A RING RESET
+
+def ring_reset_table_errors(**options):
+    errors = []
+    for seen in range(-41, 12):
+        outcome = model.commit_under_ring_reset(seen, **options)
+        expected = seen >= 1
+        if outcome["kept"] != expected:
+            errors.append(f"edge {seen}: {'kept' if outcome['kept'] else 'lost'}, "
+                          f"expected {'kept' if expected else 'lost'}")
+        if outcome["clear_edge"] != seen + 2:
+            errors.append(f"edge {seen}: bank cleared at edge {outcome['clear_edge']}")
+        if expected and (outcome["copy_edge"], outcome["idle_edge"]) != (1, 6):
+            errors.append(f"edge {seen}: copy at {outcome['copy_edge']}, idle at {outcome['idle_edge']}")
+    return errors
+
+
+def test_ring_reset_in_each_cycle_of_a_commit():
+    assert ring_reset_table_errors() == []
+
+
+def test_ring_reset_table_rejects_an_asynchronous_clear():
+    assert ring_reset_table_errors(asynchronous=True) == [
+        "edge 1: lost, expected kept", "edge 1: copy at None, idle at 1"]
+
+
+def test_ring_reset_against_a_waiting_commit():
+    for busy_until in range(2, 10):
+        for seen in range(-2, 12):
+            outcome = model.commit_under_ring_reset(seen, busy_until=busy_until)
+            assert outcome["kept"] == (seen >= 1 and busy_until <= seen + 2), (busy_until, seen)
+
+
+def test_shortest_ring_reset_clears_once():
+    outcome = model.commit_under_ring_reset(-10, low_edges=1)
+    assert outcome["clear_edge"] == -8 and not outcome["kept"]
+
+
 def test_full_scale_reaches_both_limits():
     case = case_named("full_scale_n1")
     reference, measurement = cases.stimulus(case)
