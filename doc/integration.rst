@@ -14,8 +14,9 @@ Clocks
 
 - smp_a (90 MHz) and smp_b (72 MHz) come from the two comb heads' converters and must both run at
   all times, including during reset. The block is timed with a clkbuf_8 driving each clock pin.
-- ring_clk (20 MHz) must run whenever the ring is used and during the power-up reset, because the
-  commit copy is cleared by a synchronous clear in ring_clk.
+- ring_clk (20 MHz) must run whenever the ring is used and during every ring reset, because the
+  register bank, the commit request and, with both resets, the commit copy are cleared
+  synchronously in ring_clk.
 - scan_clk (25 MHz) is needed only in test.
 - core_clk is made inside the block. The chip does not supply it, and it leaves the block again on
   core_clk_out for the result receiver.
@@ -39,7 +40,8 @@ At power-up:
    reads 0.
 
 Later, either reset may be used alone at its minimum length. A ring reset alone leaves the core
-measuring on its last committed set. A core reset alone brings the core back on the last committed
+measuring on its last committed set, and a COMMIT that executed before the ring reset was asserted
+still reaches the core unless it was waiting behind an earlier transfer when the bank cleared. A core reset alone brings the core back on the last committed
 set without any ring access. Only both together return to the defaults.
 
 

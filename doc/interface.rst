@@ -400,6 +400,51 @@ copy again without any ring access, so after a core reset the core returns to th
 set.
 
 
+Ring reset during a commit
+==========================
+
+Ring edges are counted here from the rising edge of ring_clk that executes the COMMIT frame (edge
+0). The frame shifts in at edges -40 to -1. With no transfer in flight the copy is made at edge 1,
+and the handshake is idle again after edge 6, from which COMMIT reads 0. A ring reset is placed by
+the first edge k that samples ring_rst_n low with setup met, so it was asserted in the ring cycle
+that ends at edge k. The frame register clears when the pin falls, and the register bank and
+commit pending clear at edge k + 2. These outcomes hold for the minimum length of 100 ns and for
+any longer reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - first edge k
+     - ring cycle of the assertion
+     - outcome
+   * - -40 to -1
+     - while the COMMIT frame shifts in
+     - the frame is lost, so the commit is lost and the core keeps its set. The bank reads its
+       defaults after the reset.
+   * - 0
+     - the last shift cycle, before the execute edge
+     - the commit is lost and the core keeps its set
+   * - 1
+     - between the execute edge and the copy
+     - the commit is kept. The copy at edge 1 takes the whole bank, the transfer completes, and
+       the bank clears at edge 3.
+   * - 2 to 6
+     - during the handshake
+     - the commit is kept and the transfer completes
+   * - 7 and later
+     - after the handshake
+     - the commit is kept
+   * - any
+     - a commit that waits for a transfer in flight and is copied at edge c
+     - kept when c is at most k + 2, since the copy on the clearing edge takes the old bank,
+       else lost and the core keeps the earlier copy
+
+A reset asserted inside the setup window of edge 0 gives either outcome, and in either case the
+core receives a whole set. Compared with a reset that clears the bank asynchronously, the boundary
+between lost and kept lies one ring cycle earlier, at the execute edge instead of the copy edge.
+
+
 Result port
 ===========
 
@@ -509,12 +554,16 @@ Where requests meet
      - that result is still posted
    * - a rate_sel change while a word is held
      - the word stays held and core_clk_out stops low during the switch
-   * - ring_rst_n after a COMMIT write and before the copy
-     - the commit is lost and the core keeps its set
-   * - ring_rst_n after the copy
-     - the transfer completes and the core gets the committed set
+   * - ring_rst_n before the COMMIT execute edge
+     - the commit is lost and the core keeps its set, as in section Ring reset during a commit
+   * - ring_rst_n after the COMMIT execute edge
+     - the commit is kept unless its copy waits for a transfer beyond the bank clear, and the
+       transfer completes
    * - ring_rst_n during a frame
      - the frame is lost, the frame register reads 0 and ring_dout is 0 until new bits arrive
+   * - ring_rst_n inside the setup window of a write's execute edge
+     - the register may take part of the write until the bank clears two or three edges later,
+       and a waiting commit copied in that time takes the register as it stands
    * - rst_n during a transfer
      - the transfer repeats after the core leaves reset, and the core gets the same commit copy
    * - rst_n while a word is held

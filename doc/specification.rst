@@ -229,8 +229,9 @@ clock domain that they clear.
      - the ring reads STATUS with core in reset, not locked and not configured, after its
        synchroniser. A transfer in flight completes or is offered again after the release.
    * - ring_rst_n
-     - the ring_clk domain except the commit copy, offer and the ring-side synchronisers of ack
-       and need
+     - the frame register and the status synchroniser at once, the register bank and commit
+       pending on a ring_clk edge (below). Not the commit copy, offer or the ring-side
+       synchronisers of ack and need.
      - ring_clk
      - 100 ns
      - nothing. The core keeps its shadow and working sets, and a transfer in flight completes.
@@ -246,12 +247,22 @@ The lengths are derived as follows.
 - rst_n alone clears by its asynchronous assertion, and core_clk stops within half a period. We ask
   for 100 ns, two ring periods, so that the ring's synchroniser samples the reset at least once and
   STATUS shows it.
-- ring_rst_n alone also clears asynchronously. Its 100 ns are two ring periods, so at least one
-  ring_clk edge falls inside it.
+- ring_rst_n alone clears the frame register asynchronously. The register bank and commit pending
+  are cleared on a ring_clk edge by the pin's own two-flop synchroniser in the ring, so the 100 ns
+  (two ring periods) must hold the pin low at an edge with setup met, and two periods always
+  contain one. ring_clk must run during this reset.
 - Both low must be seen inside the ring domain. Each reset reaches ring_clk through a two-flop
   synchroniser and is seen low within three ring edges (150 ns). The clear acts at the next edge,
   within 200 ns. The 300 ns leave two ring periods of margin. ring_clk must run during this
   reset.
+
+The register bank and commit pending never see the asynchronous ring reset. The first ring_clk
+edge that samples ring_rst_n low sets the first stage of the pin's synchroniser, and the clear acts
+two edges later. A copy into the commit copy on that edge still samples the old bank and commit
+pending, so it takes the whole old bank, and no copy follows it. The frame register is cleared at
+once, so a COMMIT frame that has not executed when the pin falls is lost. The outcome of a ring
+reset in each ring cycle of a commit is given in "Ferberite-DCR interface", section Ring reset
+during a commit.
 
 A single reset never clears the commit copy. The commit copy has no other reset, so at power-up
 both resets must be low together for 300 ns. No port accepts a transfer while the logic behind it
@@ -283,7 +294,8 @@ C crosses to the shadow by a four-phase handshake on two levels, offer in ring_c
 core_clk. Each side sees the other's level through a dcr_sync (offer_sync, ack_sync, need_sync).
 
 - need (core_clk) is 1 once the core leaves reset and falls when a load completes.
-- A COMMIT write sets commit_pending, which a ring reset clears.
+- A COMMIT write sets commit_pending, which a ring reset clears two edges after the first edge
+  that sees it.
 - When offer = 0, ack_sync = 0 and either commit_pending or need_sync is 1, the ring raises offer.
   If commit_pending is set, C takes the bank on the same edge and commit_pending clears. If only
   need_sync is set, C is offered as it stands.

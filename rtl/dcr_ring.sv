@@ -123,8 +123,8 @@ module dcr_ring #(
     .q     ({need_seen, ack_seen})
   );
 
-  // The commit copy outlives a single reset, so both reset pins are taken as synchronised levels
-  // and an asynchronous assertion can never reach its inputs.
+  // The commit copy, the bank it copies and the commit request see the reset pins only as
+  // synchronised levels, so an asynchronous assertion never reaches the copy's inputs.
   dcr_sync #(
     .WIDTH     (2),
     .USE_RESET (1'b0)
@@ -270,8 +270,11 @@ module dcr_ring #(
   assign ring_dout = frame[39];
 
   // REGISTER BANK
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Cleared on the edge after ring_pin_seen_n falls, so a copy on that edge takes the whole old
+  // bank. The pin has a second synchroniser in u_reset_ring, and the two may release one edge
+  // apart, but no write reaches the bank until 40 bits have shifted in after the release.
+  always_ff @(posedge clk) begin
+    if (!ring_pin_seen_n) begin
       bank_enable        <= DEFAULT_ENABLE;
       bank_nco_freq0     <= DEFAULT_NCO_FREQ0;
       bank_nco_freq1     <= DEFAULT_NCO_FREQ1;
@@ -324,8 +327,8 @@ module dcr_ring #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!ring_pin_seen_n) begin
       commit_pending <= 1'b0;
     end else begin
       commit_pending <= pending_next;

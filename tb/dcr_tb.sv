@@ -1742,12 +1742,51 @@ module dcr_tb;
 
   // reset_ring_in_commit
   // Both sets run at N = 1 and give different words, so each result shows the set in the core.
-  task automatic run_reset_ring_in_commit();
-    logic [31:0] status;
+  // Ring edges are counted from the COMMIT execute edge (edge 0), and each reset is asserted in
+  // the cycle before its edge. The commit is lost when that edge is 0 or earlier and kept after.
+  task automatic ring_reset_in_commit(int seen, real phase, bit with_result, ref bit target_new);
     real delta;
-    bit target_new;
     bit landed;
-    real steps [$] = '{-40.0, 10.0, 45.0, 55.0, 78.4, 102.6, 203.7, 398.0};
+    if (with_result) begin
+      wait_new_average(1);
+      write_config(0, 0, target_new);
+    end
+    save_copy();
+    delta = 50.0 * (seen - 1) + phase;
+    @(posedge ring_clk);
+    fork
+      ring_send(1, ADDRESS_COMMIT, 32'h0);
+      begin
+        #(2050.0 + delta);
+        ring_reset(100.0);
+      end
+    join
+    ring_din = 0;
+    ring_frame = 0;
+    landed = seen >= 1;
+    if (!landed) begin
+      cancel_changes();
+      restore_copy();
+    end
+    note($sformatf("ring reset %0.1f ns after the COMMIT edge, first seen at edge %0d, the commit is %s",
+                   delta, seen, landed ? "kept" : "lost"));
+    if (!with_result)
+      return;
+    cycles(100);
+    ring_flush();
+    poll_commit_idle();
+    if (landed) begin
+      settle_all();
+      target_new = !target_new;
+    end
+  endtask
+
+  task automatic run_reset_ring_in_commit();
+    logic [31:0] value;
+    bit target_new;
+    int steps;
+    int edges [$] = '{1, 1, 2, 3, 4, 5, 6, 7};
+    real phases [$] = '{1.0, 35.0, 28.4, 2.6, 3.7, 48.0, 16.1, 41.2};
     load_case(0, case_list("commit_constants"));
     power_on(0);
     write_config(0, 0);
@@ -1755,34 +1794,45 @@ module dcr_tb;
     start_stream(0);
     wait_results(results_seen + 1);
     target_new = 1;
-    for (int step = 0; step < steps.size() && step < plus_int("steps", 99) && failures == 0; step++) begin
-      wait_new_average(1);
-      write_config(0, 0, target_new);
+    steps = plus_int("steps", 99);
+
+    // copy and handshake, each shown by the next result
+    for (int step = 0; step < edges.size() && step < steps && failures == 0; step++)
+      ring_reset_in_commit(edges[step], phases[step], 1, target_new);
+
+    // Edges -40 to 0 in a row, edge 0 1 ns before the execute edge. The bank holds its defaults
+    // from the first reset on, so a commit kept by mistake would stop the results.
+    for (int seen = -40; seen <= 0 && steps > edges.size() && failures == 0; seen++)
+      ring_reset_in_commit(seen, seen == 0 ? 49.0 : 4.1 + 5.3 * ((seen + 40) % 9), 0, target_new);
+    ring_flush();
+    poll_commit_idle();
+
+    // A commit waits behind a transfer that the core reset holds. The core's need may offer the
+    // commit copy during the reset, so the first COMMIT repeats the core's set and the core gets
+    // that set whether it was copied or not. The ring reset comes 110 ns after the core's release,
+    // late enough that the two resets are never seen low together, and its clear precedes the
+    // copy edge, which needs the whole handshake first. The waiting commit of the other set is
+    // lost, and had it survived it would copy the cleared bank.
+    if (steps > edges.size() + 1) begin
+      wait_quiet(600);
+      drive_reset(0);
+      #300;
+      write_config(0, 0, !target_new);
+      ring_write(ADDRESS_COMMIT, 32'h0);
       save_copy();
-      delta = steps[step];
-      @(posedge ring_clk);
-      fork
-        ring_send(1, ADDRESS_COMMIT, 32'h0);
-        begin
-          #(2050.0 + delta);
-          ring_reset(100.0);
-        end
-      join
-      ring_din = 0;
-      ring_frame = 0;
-      landed = delta > 50.0;
-      if (!landed) begin
-        cancel_changes();
-        restore_copy();
-      end
-      note($sformatf("ring reset %0.1f ns after the COMMIT edge, the commit is %s", delta, landed ? "kept" : "lost"));
-      cycles(100);
+      write_config(0, 0, target_new);
+      ring_write(ADDRESS_COMMIT, 32'h0);
+      ring_read(ADDRESS_COMMIT, value);
+      `check(value[1:0] == 2'b11, $sformatf("COMMIT status %b with a second commit waiting, expected 11", value[1:0]));
+      restore_copy();
+      @(negedge ring_clk);
+      core_release();
+      #110;
+      ring_reset(100.0);
       ring_flush();
       poll_commit_idle();
-      if (landed) begin
-        settle_all();
-        target_new = !target_new;
-      end
+      settle_all();
+      note("ring reset with a commit waiting behind a transfer, the commit is lost");
     end
     wait_results(results_seen + 2);
   endtask
