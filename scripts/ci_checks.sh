@@ -63,6 +63,7 @@ step floorplan_check listed_misses "$LOGS/check_floorplan.log" make check-floorp
 # OWN CHECKS
 step switch_over make switch-over
 step reset_x make reset-x
+step copy_inputs make copy-inputs
 step utilization make utilization THREADS="$THREADS"
 step scan_chains make check-scan THREADS="$THREADS"
 step scan_shift make scan-shift THREADS="$THREADS"

@@ -6,13 +6,17 @@ NETLIST ?=
 DB ?= $(PLACED_ODB)
 OWN_SUBJECT := $(if $(NETLIST),netlist,rtl)
 
-.PHONY: switch-over reset-x utilization switch-over-bad reset-x-bad utilization-bad own-checks-bad
+.PHONY: switch-over reset-x copy-inputs utilization switch-over-bad reset-x-bad copy-inputs-bad utilization-bad \
+	own-checks-bad
 
 switch-over:
 	$(PYTHON) scripts/switch_over.py --out $(OWN)/switch_over/$(OWN_SUBJECT) $(if $(NETLIST),--netlist $(NETLIST))
 
 reset-x:
 	PYTHON=$(PYTHON) bash scripts/reset_x.sh $(OWN)/reset_x/$(OWN_SUBJECT) $(if $(NETLIST),--netlist $(NETLIST))
+
+copy-inputs:
+	$(PYTHON) scripts/copy_inputs.py $(OWN)/copy_inputs
 
 utilization: $(DB)
 	mkdir -p $(OWN)/utilization
@@ -48,6 +52,17 @@ reset-x-bad:
 	    cat $(OWN_BAD)/reset_x.log; echo "reset-x check passed a result port without reset"; exit 1; fi
 	grep "^FAIL control_outputs: .*: res_valid$$" $(OWN_BAD)/reset_x.log
 
+# The bank and commit pending on the asynchronous ring reset again must fail the copy's inputs.
+copy-inputs-bad:
+	mkdir -p $(OWN_BAD)
+	sed '/^  always_ff @(posedge clk) begin$$/{N;s/(posedge clk) begin\n    if (!ring_pin_seen_n)/(posedge clk or negedge rst_n) begin\n    if (!rst_n)/}' \
+	    rtl/dcr_ring.sv > $(OWN_BAD)/dcr_ring_async_bank.sv
+	test $$(grep -c 'negedge rst_n) begin' $(OWN_BAD)/dcr_ring_async_bank.sv) -eq 3
+	if $(PYTHON) scripts/copy_inputs.py $(OWN_BAD)/copy_inputs --ring $(OWN_BAD)/dcr_ring_async_bank.sv \
+	    > $(OWN_BAD)/copy_inputs.log 2>&1; then \
+	    cat $(OWN_BAD)/copy_inputs.log; echo "copy-inputs check passed a bank on the asynchronous reset"; exit 1; fi
+	grep "^FAIL copy_inputs: flops with an asynchronous reset feed the commit copy: bank_.*commit_pending" $(OWN_BAD)/copy_inputs.log
+
 # A copy of the database with the die 1.3 times as wide must break the outline.
 utilization-bad: $(DB)
 	mkdir -p $(OWN_BAD)
@@ -61,5 +76,5 @@ utilization-bad: $(DB)
 	    cat $(OWN_BAD)/utilization.log; echo "utilization check passed a die 1.3 times as wide"; exit 1; fi
 	grep "^FAIL outline" $(OWN_BAD)/utilization.log
 
-own-checks-bad: switch-over-bad reset-x-bad utilization-bad
+own-checks-bad: switch-over-bad reset-x-bad copy-inputs-bad utilization-bad
 	@echo "PASS own-checks-bad: each own check failed on its bad input"
