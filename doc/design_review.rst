@@ -145,10 +145,18 @@ Model cases carry a _t12, _t16 or _t24 suffix for the filter length. Bench runs,
        commit can hand the commit copy a mix of bank bits and defaults, because the bank clears
        asynchronously while the copy samples it on that edge
      - minor
-     - open: sample the ring reset once and clear the bank and the commit request on a ring_clk
-       edge, with the interface's reset timing restated (a first attempt moved the lost-or-kept
-       boundary by one ring cycle against the bench)
-     - not covered; a zero-delay bench cannot show it
+     - the bank and commit pending no longer take the asynchronous ring reset. They clear two
+       ring_clk edges after the first edge that samples ring_rst_n low, through the pin's own
+       synchroniser in the ring, so a copy on the clearing edge takes the whole old bank and none
+       follows. The lost-or-kept boundary moves one ring cycle earlier, from the copy edge to the
+       COMMIT execute edge, and the interface gives the outcome for every ring edge of a commit.
+       Still open: a ring reset inside the setup window of a write's execute edge can leave that
+       register partly written for two or three edges, and a waiting commit copied then takes it
+     - bench run reset_ring_in_commit (a reset first seen at each ring edge from -40 to 7 of a
+       commit and one against a waiting commit, bench-2), model tests of the outcome per ring edge
+       and of a waiting commit, own script copy_inputs (no flop with an asynchronous reset feeds
+       the commit copy). The setup window itself is not simulated, because the bench has no
+       delays.
    * - P2
      - with the column ending at x = 1,858 um, the read registers of the northeast macro sit
        3,616 um (x plus y) from the clock pins, past the 3.1 mm that the insertion budget allows

@@ -170,3 +170,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - 84,000 cells at synthesis
      - taps-12.rst
+   * - bench-2
+     - RTL bench, 12 runs, ring bank cleared on a ring_clk edge (review P1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-2.rst

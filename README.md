@@ -29,13 +29,16 @@ failing test. At freeze the scan-inserted netlist has 85,220 cells and 0.807 mm2
 counted at the area of its scan twin, with 2.276 mm2 of SRAM. At 45% utilization that gives a core
 of 3,206.2 x 2,137.9 um (1.5:1, wider than tall) and a die of 3,226.4 x 2,159.7 um.
 
-Two RTL changes have been made since the freeze. The top's FILTER_TAPS default is 12, the plan's
+Three RTL changes have been made since the freeze. The top's FILTER_TAPS default is 12, the plan's
 sizing rule applied to the first cell count (60,744 cells at 12 taps against 61,477 at 16,
 synth-1), and the bench replays the 12-tap cases. The freeze figures above are those of the
 16-tap build. The interpolator writes its 18-bit chunks by fixed
 slices instead of an indexed part-select, with the same function (Yosys proves the two forms
 equivalent). Yosys writes the indexed form as a select at a negative offset, which Verilator
-evaluates wrongly, so the mutants check's control run failed on it (run mutants-2).
+evaluates wrongly, so the mutants check's control run failed on it (run mutants-2). The ring's
+register bank and commit request clear two ring_clk edges after the first edge that sees
+ring_rst_n low, instead of with the asynchronous ring reset, so a commit copy on the clearing edge
+takes the whole old bank (design review P1, run bench-2).
 
 ## Targets
 
@@ -43,7 +46,7 @@ evaluates wrongly, so the mutants check's control run failed on it (run mutants-
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
 | switch-over | within 83.3 ns, no pulse narrower than 5.555 ns | 70.7 ns A to B, 66.6 ns B to A, narrowest pulse 5.555 ns, RTL and zero-delay netlist | own switch-over report |
-| bench runs | twelve, under 40 s | 12 pass, 45.5 s with the machine loaded by a routing run (27 to 37 s before case phase_fine) | CI rehearsal, commit 0df7dec |
+| bench runs | twelve, under 40 s | 12 pass, 52 s at two runs at a time on a loaded machine (27 to 37 s before case phase_fine) | bench-2 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot reach a port in legal operation (tb/README.rst) | mutants-2 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
 | cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 85,220 | synth-2, route-2 |
