@@ -435,14 +435,13 @@ any longer reset.
    * - 7 and later
      - after the handshake
      - the commit is kept
-   * - any
+   * - 1 and later
      - a commit that waits for a transfer in flight and is copied at edge c
      - kept when c is at most k + 2, since the copy on the clearing edge takes the old bank,
        else lost and the core keeps the earlier copy
 
 A reset asserted inside the setup window of edge 0 gives either outcome, and in either case the
-core receives a whole set. Compared with a reset that clears the bank asynchronously, the boundary
-between lost and kept lies one ring cycle earlier, at the execute edge instead of the copy edge.
+core receives a whole set.
 
 
 Result port
