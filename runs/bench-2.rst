@@ -74,6 +74,12 @@ Other checks
   reset. On the RTL before the fix it fails on the 13 bank registers and commit pending, which
   ``make copy-inputs-bad`` repeats on a copy of the RTL.
 - ``make model-test``: 26 passed, 0 failed.
+- Mutants and coverage as in CI (``signoff run signoff/dcr.toml --only
+  lock,design,bench,mutants,coverage -j 2``, 25 min 48 s): coverage passes, with only the two
+  known dcr_framer branches of P_MAX missed. Mutants catch 29 of 30 over all modules and 18 of 20
+  in control logic, and the survivors are the three described in the bench notes. Four mutants
+  of the draw fell in dcr_ring, two of them on the new clear of the bank, and ring_errors caught
+  both.
 
 Not checked
 -----------
