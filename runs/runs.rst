@@ -188,3 +188,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - n/a
      - insertion 5.80 ns, spread 1.05 ns (extracted, maximum rules); 4.54 ns before was timed without wires
      - clock-3.rst
+   * - bench-2
+     - RTL bench, 12 runs, ring bank cleared on a ring_clk edge (review P1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-2.rst
