@@ -13,7 +13,10 @@ set core [$block getCoreArea]
 set ::dbu [$block getDbUnitsPerMicron]
 set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
-set ::node_pitch [expr {800 * $::dbu}]
+# Measured on a straight line of clkbuf_16 at ss with the platform's met3 wire, the delay per mm
+# falls with the pitch (0.63 ns/mm at 800 um, 0.55 at 1,200 um, 0.52 at 1,500 um), since the
+# buffer's own delay dominates. At 1,200 um the node inputs see 0.41 ns of slew.
+set ::node_pitch [expr {1200 * $::dbu}]
 set ::spine_reach [expr {300 * $::dbu}]
 set ::tile [expr {400 * $::dbu}]
 set halo [expr {10 * $::dbu}]
@@ -41,7 +44,8 @@ proc add_buffer {master name x y input_net} {
 
 # MACROS AND FREE STRIPS
 # A trunk line may run at any height that crosses no macro. Where a row of macros blocks the way,
-# it runs along the nearest strip between macro rows instead.
+# it runs along the nearest strip between macro rows instead. The strips at the core's south and
+# north edges count from 20 um, since a trunk there needs only a row of buffers beside the halo.
 set ::clock_macros {}
 set macro_rows {}
 foreach inst [$block getInsts] {
@@ -57,13 +61,18 @@ set strip_bottom [$core yMin]
 set ::clock_strips {}
 foreach row $macro_rows {
     lassign $row bottom top
-    if {$bottom - $strip_bottom >= 40 * $::dbu} {
-        lappend ::clock_strips [expr {($strip_bottom + $bottom) / 2}]
+    set least [expr {($strip_bottom == [$core yMin] ? 20 : 40) * $::dbu}]
+    if {$bottom - $strip_bottom >= $least} {
+        set middle [expr {($strip_bottom + $bottom) / 2}]
+        if {$strip_bottom == [$core yMin]} {
+            set middle [expr {min($middle, $bottom - $halo - 5 * $::dbu)}]
+        }
+        lappend ::clock_strips $middle
     }
     set strip_bottom [expr {max($strip_bottom, $top)}]
 }
-if {[$core yMax] - $strip_bottom >= 40 * $::dbu} {
-    lappend ::clock_strips [expr {($strip_bottom + [$core yMax]) / 2}]
+if {[$core yMax] - $strip_bottom >= 20 * $::dbu} {
+    lappend ::clock_strips [expr {max(($strip_bottom + [$core yMax]) / 2, $strip_bottom + $halo + 5 * $::dbu)}]
 }
 utl::report "Clock strips at y = [lmap y $::clock_strips { microns $y }] um."
 
@@ -244,6 +253,53 @@ proc build_spine {name root root_x root_y north south stops} {
     return $nodes
 }
 
+# A trunk that serves one line only runs from its root straight to the line and then along it,
+# with a node every pitch of wire on the way, so the turn costs no stage of its own. The last hop
+# is stretched to 1.3 pitches where that reaches the end.
+proc build_line_trunk {name root line_y branches} {
+    lassign [iterm_location [$root getFirstOutput]] root_x root_y
+    set reach $root_x
+    foreach branch $branches {
+        set reach [expr {max($reach, [lindex $branch 1])}]
+    }
+    set rise [expr {abs($line_y - $root_y)}]
+    set step [expr {$line_y >= $root_y ? 1 : -1}]
+    set length [expr {$rise + $reach - $root_x}]
+    set nodes [list [list $root_x 0 $root]]
+    set previous $root
+    set travelled 0
+    while {$length - $travelled > $::node_pitch / 2} {
+        set travelled [expr {$length - $travelled <= $::node_pitch * 13 / 10 ? $length : $travelled + $::node_pitch}]
+        if {$travelled < $rise} {
+            set x $root_x
+            set y [expr {$root_y + $step * $travelled}]
+        } else {
+            set x [expr {$root_x + $travelled - $rise}]
+            set y $line_y
+        }
+        set node [add_buffer $::trunk_master ${name}_line_[expr {$line_y / $::dbu}]_[llength $nodes] $x $y \
+            [[$previous getFirstOutput] getNet]]
+        lappend nodes [list $x $travelled $node]
+        set previous $node
+    }
+
+    # A branch takes the furthest node that is not more than a quarter pitch past it.
+    foreach branch $branches {
+        lassign $branch iterm x y
+        set best ""
+        foreach entry $nodes {
+            lassign $entry node_x position node
+            if {$node_x - $x > $::node_pitch / 4} continue
+            if {$best eq "" || $position > $best_position} {
+                set best $node
+                set best_position $position
+            }
+        }
+        $iterm connect [[$best getFirstOutput] getNet]
+    }
+    utl::report "Clock trunk $name: [expr {[llength $nodes] - 1}] buffers along [microns $length] um, [llength $branches] branches."
+}
+
 # Branches within spine_reach of the root hang on the spine, the rest on their line.
 proc build_trunk {name root branches} {
     lassign [iterm_location [$root getFirstOutput]] root_x root_y
@@ -265,6 +321,10 @@ proc build_trunk {name root branches} {
         lappend attachments [list $iterm $x $y $line]
     }
     set line_ys [dict keys $line_reach]
+    if {$tap_north == $root_y && $tap_south == $root_y && [llength $line_ys] == 1 && $root_x <= [dict get $line_reach $line_ys]} {
+        build_line_trunk $name $root [lindex $line_ys 0] [lmap attachment $attachments { lrange $attachment 0 2 }]
+        return
+    }
     set north [tcl::mathfunc::max $tap_north {*}$line_ys]
     set south [tcl::mathfunc::min $tap_south {*}$line_ys]
     set spine_nodes [build_spine ${name}_spine $root $root_x $root_y $north $south $line_ys]
@@ -347,7 +407,7 @@ foreach port {smp_a smp_b} {
 set scan_pin [[$block findInst {u_clock_mux\/u_scan_invert}] findITerm A]
 set scan_net [$scan_pin getNet]
 lassign [iterm_location [$scan_net getFirstOutput]] scan_x scan_y
-set repeats [expr {abs($scan_y - $pins_y) / $::node_pitch}]
+set repeats [expr {abs($scan_y - $pins_y) / (800 * $::dbu)}]
 $scan_pin disconnect
 for {set index 1} {$index <= $repeats} {incr index} {
     set y [expr {$scan_y + ($pins_y - $scan_y) * $index / ($repeats + 1)}]
@@ -429,21 +489,39 @@ dict for {key members} $groups {
     }
 }
 
-# The mux2i is too weak for the trunk roots, so buffers beside it drive them, each a column of up to
-# column_size roots.
-set column_size 20
+# ROOT AND COLUMNS
+# The mux2i drives a single clkbuf_16 beside it. With three root buffers on its output its rising
+# edge took 0.43 ns at a 0.5 ns slew, and the slew added 0.08 ns to each root. The root drives the
+# column buffers, and each column buffer up to column_size trunk roots.
+set root [add_buffer $::trunk_master clock_root $root_x $root_y $mux_net]
+set column_size 8
 set index 0
 foreach members $runs {
     set column [expr {$index / $column_size}]
-    set x [expr {$root_x + 12 * $column * $::dbu}]
+    set x [expr {$root_x + 12 * ($column + 1) * $::dbu}]
     if {$index % $column_size == 0} {
-        set root [add_buffer $::trunk_master clock_root_$column $x $root_y $mux_net]
-        set root_net [[$root findITerm X] getNet]
+        set column_buffer [add_buffer $::trunk_master clock_column_$column $x $root_y [[$root findITerm X] getNet]]
+        set root_net [[$column_buffer findITerm X] getNet]
     }
     set y [expr {$root_y + (10 + 6 * ($index % $column_size)) * $::dbu}]
     set name clock_trunk_[incr index]
     build_trunk $name [add_buffer $::trunk_master ${name}_root $x $y $root_net] $members
 }
+
+# TRUNK WIRES
+# The trunk nets get twice the width and spacing on met3 and met4, which carry their long runs.
+# The tree below the taps keeps the default rule (see below).
+create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[string match clock_trunk_* [$net getName]] || [string match clock_column_* [$net getName]] \
+        || [$net getName] eq "clock_root_clk"} {
+        $net setNonDefaultRule $trunk_rule
+        incr trunk_nets
+    }
+}
+utl::report "Clock trunk rule on $trunk_nets nets."
 
 # TREE BELOW THE TAPS
 # Only the nets below the trunk get a tree: the taps' nets and every other net that reaches a
