@@ -15,8 +15,10 @@ set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::tap_master [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 # Measured on a straight line of clkbuf_16 at ss with the platform's met3 wire, the delay per mm
 # falls with the pitch (0.63 ns/mm at 800 um, 0.55 at 1,200 um, 0.52 at 1,500 um), since the
-# buffer's own delay dominates. At 1,200 um the node inputs see 0.41 ns of slew.
-set ::node_pitch [expr {1200 * $::dbu}]
+# buffer's own delay dominates. The pitch is held to 1,400 um and a stretched last hop to 1.2
+# pitches, so that no node input sees more than about 0.57 ns of slew at ss.
+set ::node_pitch [expr {1400 * $::dbu}]
+set ::node_stretch 1.2
 set ::spine_reach [expr {300 * $::dbu}]
 set ::tile [expr {400 * $::dbu}]
 set halo [expr {10 * $::dbu}]
@@ -227,15 +229,16 @@ proc feeding_node {nodes origin position} {
 }
 
 # A spine runs north and south of the root. Its nodes stop at every line in reach, and a hop is
-# stretched to 1.3 pitches where that reaches a line or the end, since a short hop costs a stage. A
-# line just south of the root still gets a node of its own, which keeps its load off the root.
+# stretched to node_stretch pitches where that reaches a line or the end, since a short hop costs a
+# stage. A line just south of the root still gets a node of its own, which keeps its load off the
+# root.
 proc build_spine {name root root_x root_y north south stops} {
     set nodes [list [list $root_y $root]]
     foreach {direction reach} [list 1 $north -1 $south] {
         set previous $root
         set node_y $root_y
         while {$direction * ($reach - $node_y) > 0} {
-            set limit [expr {$node_y + $direction * $::node_pitch * 13 / 10}]
+            set limit [expr {$node_y + $direction * $::node_pitch * $::node_stretch}]
             set next_y [expr {$direction * ($reach - $limit) <= 0 ? $reach : $node_y + $direction * $::node_pitch}]
             foreach stop [lsort -integer [expr {$direction > 0 ? "-increasing" : "-decreasing"}] $stops] {
                 if {$direction * ($stop - $node_y) > 0 && $direction * ($limit - $stop) >= 0} {
@@ -255,7 +258,7 @@ proc build_spine {name root root_x root_y north south stops} {
 
 # A trunk that serves one line only runs from its root straight to the line and then along it,
 # with a node every pitch of wire on the way, so the turn costs no stage of its own. The last hop
-# is stretched to 1.3 pitches where that reaches the end.
+# is stretched to node_stretch pitches where that reaches the end.
 proc build_line_trunk {name root line_y branches} {
     lassign [iterm_location [$root getFirstOutput]] root_x root_y
     set reach $root_x
@@ -269,7 +272,7 @@ proc build_line_trunk {name root line_y branches} {
     set previous $root
     set travelled 0
     while {$length - $travelled > $::node_pitch / 2} {
-        set travelled [expr {$length - $travelled <= $::node_pitch * 13 / 10 ? $length : $travelled + $::node_pitch}]
+        set travelled [expr {$length - $travelled <= $::node_pitch * $::node_stretch ? $length : $travelled + $::node_pitch}]
         if {$travelled < $rise} {
             set x $root_x
             set y [expr {$root_y + $step * $travelled}]
@@ -336,7 +339,7 @@ proc build_trunk {name root branches} {
         set previous $start
         set node_x $root_x
         while {$node_x + $::node_pitch / 2 < $reach} {
-            set node_x [expr {$reach - $node_x <= $::node_pitch * 13 / 10 ? $reach : $node_x + $::node_pitch}]
+            set node_x [expr {$reach - $node_x <= $::node_pitch * $::node_stretch ? $reach : $node_x + $::node_pitch}]
             set node [add_buffer $::trunk_master ${name}_line_[expr {$line_y / $::dbu}]_[llength $nodes] \
                 $node_x $line_y [[$previous getFirstOutput] getNet]]
             lappend nodes [list $node_x $node]
