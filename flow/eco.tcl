@@ -1,6 +1,6 @@
 # ROUTED DATABASE
-# The stage reads the detailed route, repairs what the routed parasitics show and routes only the nets
-# whose pins changed. It runs between detailed routing and fill.
+# The stage reads the detailed route, repairs what the routed parasitics show, and routes the block
+# again with the repaired netlist. It runs between detailed routing and fill.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 read_spef $::env(RESULTS_DIR)/5_2_drt.spef
 
 proc report_state {label} {
+    puts "ECO $label"
     report_worst_slack -max
     report_tns
     report_worst_slack -min
@@ -20,67 +21,23 @@ proc report_state {label} {
         report_checks -path_delay min -scenes $corner -format slack_only
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
-    puts "ECO $label antenna nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$label.log]"
 }
 
 report_state before
+puts "ECO before: antenna nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log]"
 
-# NET SIGNATURES
-# A net is routed again when any of its pins is new, resized or moved.
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-            [$inst getLocation] [$inst getOrient]]
-    }
-    return [lsort $pins]
-}
-
-proc signal_nets {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
-
-proc net_signatures {block} {
-    set signatures [dict create]
-    foreach net [signal_nets $block] {
-        dict set signatures [$net getName] [net_signature $net]
-    }
-    return $signatures
-}
-
-proc reroute_changed {block before} {
-    set changed 0
-    foreach net [signal_nets $block] {
-        set name [$net getName]
-        if {[dict exists $before $name] && [net_signature $net] eq [dict get $before $name]} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
-    }
-    return $changed
-}
-
-set before [net_signatures $block]
+# REPAIR
+# Slew, capacitance and wire length first, then setup, then hold at both corners with the flow's
+# margin. Cells that were already placed stay where they are, so that only new and resized cells move.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# REPAIR
-# Slew, capacitance and wire length first, then setup, then hold at both corners with the flow's margin.
-# Cells that were already placed stay where they are, so that only new and resized cells move.
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+report_state repaired
 
 set placed {}
 foreach inst [$block getInsts] {
@@ -97,23 +54,36 @@ foreach inst $placed {
 }
 check_placement -verbose
 
-set changed [reroute_changed $block $before]
-puts "ECO nets routed again: $changed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# ROUTE AGAIN
+# An incremental detailed route on the routed database stopped on a pin without access point
+# (DRT-1231) after rerouting most of the block in its first pass, so every signal wire is removed
+# and the block is routed again from a new global route, as the flow's own stages do.
+set removed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+}
+puts "ECO wires removed: $removed"
 
-# DETAILED ROUTE
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Detours of the router can lengthen a net past the ratio. Each round adds diodes and routes their
-# nets, at most three rounds.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas -ratio_margin 10
-    detailed_placement
+# Detours of the router can lengthen a net past the ratio. One round adds diodes where they are
+# still needed and routes their nets, in the same session.
+if {[check_antennas] > 0} {
+    repair_antennas
     detailed_route {*}$route_args
 }
-
 puts "ECO after: antenna nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log]"
 write_db $::env(RESULTS_DIR)/5_2_route.odb
