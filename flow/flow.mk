@@ -149,43 +149,126 @@ $(FLOW_WORK)/routed.png: $(FINAL_ODB) flow/layout_image.tcl flow/layout_image.py
 	klayout -zz -r flow/layout_image.py -rd boxes=$(FLOW_WORK)/routed_boxes.txt -rd image=$@
 
 # HAND-OFF VIEWS
-# GDS and netlist come from the flow, the others from the final database in sessions of their own.
-# The SPEF is extracted with the platform's nominal rules, and every Liberty model reads it.
+# GDS comes from the flow, the others from the final database in sessions of their own. Each corner
+# has its own SPEF, extracted with the kit's max, nominal and min rules for ss, tt and ff.
 HANDOFF := $(abspath $(BUILD))/handoff
+HANDOFF_WORK := $(abspath $(BUILD))/handoff_work
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES := func_90 func_72 scan_shift
+HANDOFF_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+HANDOFF_RC_ss_100C_1v60 := max
+HANDOFF_RC_tt_025C_1v80 := nom
+HANDOFF_RC_ff_n40C_1v95 := min
 HANDOFF_RUN = openroad -no_init -threads $(FLOW_THREADS) -exit flow/handoff.tcl
+HANDOFF_LIBS = $(FLOW_CELL_LIBS)/sky130_fd_sc_hd__$(1).lib $(FLOW_WORK)/views/$(FLOW_SRAM).lib
+HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_LIBERTY := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF)/dcr_$(pair).lib)
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcr_$(corner).spef)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dcr_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF)/dcr.gds $(HANDOFF)/dcr.lef $(HANDOFF)/dcr.v $(HANDOFF)/dcr_power.v $(HANDOFF_SPEF) \
+    $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF)/switch_over.txt
 
-.PHONY: handoff
-handoff: $(HANDOFF)/dcr.gds $(HANDOFF)/dcr.v $(HANDOFF)/dcr.lef $(HANDOFF)/dcr.spef \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcr_$(corner).lib) $(foreach mode,$(FLOW_MODES),$(HANDOFF)/$(mode).sdc)
+.PHONY: handoff handoff-views handoff-check handoff-bad
+handoff: handoff-views handoff-check
+handoff-views: $(HANDOFF_VIEWS)
 
 $(HANDOFF)/dcr.gds: $(FINAL_GDS)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/dcr.v: $(FINAL_ODB)
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.v $@
+$(HANDOFF)/dcr.v $(HANDOFF)/dcr_power.v &: $(FINAL_ODB) flow/handoff.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	HANDOFF_VIEW=netlist HANDOFF_DB=$< HANDOFF_OUT=$(HANDOFF)/dcr.v HANDOFF_POWER_OUT=$(HANDOFF)/dcr_power.v \
+	    $(HANDOFF_RUN) > $(HANDOFF_WORK)/dcr_netlist.log 2>&1
 
 $(HANDOFF)/dcr.lef: $(FINAL_ODB) flow/handoff.tcl
-	mkdir -p $(HANDOFF)
-	HANDOFF_VIEW=abstract HANDOFF_DB=$< HANDOFF_OUT=$@ $(HANDOFF_RUN) > $(HANDOFF)/dcr_lef.log 2>&1
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	HANDOFF_VIEW=abstract HANDOFF_DB=$< HANDOFF_OUT=$@ $(HANDOFF_RUN) > $(HANDOFF_WORK)/dcr_lef.log 2>&1
 
-$(HANDOFF)/dcr.spef: $(FINAL_ODB) flow/handoff.tcl
-	mkdir -p $(HANDOFF)
-	HANDOFF_VIEW=parasitics HANDOFF_DB=$< HANDOFF_OUT=$@ HANDOFF_RC=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
-	    $(HANDOFF_RUN) > $(HANDOFF)/dcr_spef.log 2>&1
+$(HANDOFF)/dcr_%.spef: $(FINAL_ODB) flow/handoff.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	HANDOFF_VIEW=parasitics HANDOFF_DB=$< HANDOFF_OUT=$@ HANDOFF_RC=$(HANDOFF_RULES).$(HANDOFF_RC_$*).calibre \
+	    $(HANDOFF_RUN) > $(HANDOFF_WORK)/dcr_$*_spef.log 2>&1
 
-$(HANDOFF)/dcr_%.lib: $(FINAL_ODB) $(HANDOFF)/dcr.spef flow/handoff.tcl
-	HANDOFF_VIEW=timing HANDOFF_DB=$< HANDOFF_OUT=$@ HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF)/dcr.spef \
-	    HANDOFF_SDC=$(abspath constraints)/dcr_func_90.sdc \
-	    HANDOFF_LIBS="$(FLOW_CELL_LIBS)/sky130_fd_sc_hd__$*.lib $(FLOW_WORK)/views/$(FLOW_SRAM).lib" \
-	    $(HANDOFF_RUN) > $(HANDOFF)/dcr_$*.log 2>&1
-
-$(HANDOFF)/dcr_%.sdc: $(FINAL_ODB) flow/handoff.tcl $(FLOW_SDC)
-	mkdir -p $(HANDOFF)
+$(HANDOFF)/dcr_%.sdc: $(FINAL_ODB) $(HANDOFF)/dcr_ss_100C_1v60.spef flow/handoff.tcl $(FLOW_SDC)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	HANDOFF_VIEW=constraints HANDOFF_DB=$< HANDOFF_OUT=$@ HANDOFF_SDC=$(abspath constraints)/dcr_$*.sdc \
-	    HANDOFF_LIBS="$(FLOW_SLOW_LIBS)" $(HANDOFF_RUN) > $(HANDOFF)/dcr_$*_sdc.log 2>&1
+	    HANDOFF_SPEF=$(HANDOFF)/dcr_ss_100C_1v60.spef HANDOFF_LIBS="$(FLOW_SLOW_LIBS)" \
+	    $(HANDOFF_RUN) > $(HANDOFF_WORK)/dcr_$*_sdc.log 2>&1
+
+# One rule per mode and corner, since the stem alone cannot tell where the mode ends.
+define handoff_liberty
+$(HANDOFF)/dcr_$(1)_$(2).lib: $(FINAL_ODB) $(HANDOFF)/dcr_$(2).spef $(HANDOFF)/dcr_$(1).sdc flow/handoff.tcl
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	HANDOFF_VIEW=timing HANDOFF_DB=$(FINAL_ODB) HANDOFF_OUT=$$@ HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$(HANDOFF)/dcr_$(2).spef \
+	    HANDOFF_SDC=$(HANDOFF)/dcr_$(1).sdc HANDOFF_LIBS="$(call HANDOFF_LIBS,$(2))" \
+	    $(HANDOFF_RUN) > $(HANDOFF_WORK)/dcr_$(1)_$(2).log 2>&1
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(mode),$(corner)))))
+
+# The switch-over report is the own check's, run on the final netlist.
+HANDOFF_SWITCH_OVER := $(BUILD)/own/switch_over/netlist/report.txt
+
+$(HANDOFF_SWITCH_OVER): $(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory switch-over NETLIST=$<
+
+$(HANDOFF)/switch_over.txt: $(HANDOFF_SWITCH_OVER)
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# HAND-OFF READ-BACK
+# Each view is read back by the tool an integrator would use. OpenSTA reads the netlists, the SDCs
+# on the netlist, and times the netlist with each corner's SPEF against each Liberty model port by
+# port. KLayout reads the GDS and the LEF and compares outline and pins. A view that fails to read
+# back fails the target.
+HANDOFF_TOLERANCE_NS := 0.020
+HANDOFF_PASSES := $(HANDOFF_WORK)/layout.pass $(HANDOFF_WORK)/power_netlist.pass \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/constraints_$(mode).pass) \
+    $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/timing_$(pair).pass)
+HANDOFF_REPORT = grep -h "^PASS\|^FAIL\|^SKIP" $(1); test $$status -eq 0
+
+handoff-check: $(HANDOFF_PASSES)
+	@echo "PASS handoff: $(words $(HANDOFF_PASSES)) read-back checks of the views in $(HANDOFF)"
+
+$(HANDOFF_WORK)/layout.pass: $(HANDOFF)/dcr.gds $(HANDOFF)/dcr.lef $(HANDOFF)/dcr.v scripts/handoff_layout.py
+	rm -f $@
+	$(PYTHON_EXE) scripts/handoff_layout.py --gds $(HANDOFF)/dcr.gds --lef $(HANDOFF)/dcr.lef --netlist $(HANDOFF)/dcr.v \
+	    > $(HANDOFF_WORK)/layout.log 2>&1; status=$$?; $(call HANDOFF_REPORT,$(HANDOFF_WORK)/layout.log)
+	touch $@
+
+$(HANDOFF_WORK)/power_netlist.pass: $(HANDOFF)/dcr.v $(HANDOFF)/dcr_power.v scripts/handoff_power_netlist.tcl
+	rm -f $@
+	CHECK_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    $(FLOW_WORK)/views/$(FLOW_SRAM).lef" CHECK_NETLIST=$(HANDOFF)/dcr.v CHECK_POWER_NETLIST=$(HANDOFF)/dcr_power.v \
+	    openroad -no_init -threads $(FLOW_THREADS) -exit scripts/handoff_power_netlist.tcl > $(HANDOFF_WORK)/power_netlist.log 2>&1; \
+	    status=$$?; $(call HANDOFF_REPORT,$(HANDOFF_WORK)/power_netlist.log)
+	touch $@
+
+$(HANDOFF_WORK)/constraints_%.pass: $(HANDOFF)/dcr.v $(HANDOFF)/dcr_%.sdc scripts/handoff_constraints.tcl
+	rm -f $@
+	CHECK_LIBS="$(FLOW_SLOW_LIBS)" CHECK_NETLIST=$(HANDOFF)/dcr.v CHECK_SDC=$(HANDOFF)/dcr_$*.sdc \
+	    sta -no_init -no_splash -exit scripts/handoff_constraints.tcl > $(HANDOFF_WORK)/constraints_$*.log 2>&1; \
+	    status=$$?; $(call HANDOFF_REPORT,$(HANDOFF_WORK)/constraints_$*.log)
+	touch $@
+
+# The netlist side writes its port figures, and the model side times the Liberty model alone and
+# compares them.
+define handoff_timing
+$(HANDOFF_WORK)/timing_$(1)_$(2).pass: $(HANDOFF)/dcr.v $(HANDOFF)/dcr_$(2).spef $(HANDOFF)/dcr_$(1).sdc \
+    $(HANDOFF)/dcr_$(1)_$(2).lib scripts/handoff_timing.tcl
+	rm -f $$@
+	CHECK_SIDE=netlist CHECK_LABEL=$(1)/$(2) CHECK_FIGURES=$(HANDOFF_WORK)/timing_$(1)_$(2).figures \
+	    CHECK_LIBS="$(call HANDOFF_LIBS,$(2))" CHECK_NETLIST=$(HANDOFF)/dcr.v CHECK_SPEF=$(HANDOFF)/dcr_$(2).spef \
+	    CHECK_SDC=$(HANDOFF)/dcr_$(1).sdc sta -no_init -no_splash -exit scripts/handoff_timing.tcl \
+	    > $(HANDOFF_WORK)/timing_$(1)_$(2)_netlist.log 2>&1; \
+	    status=$$$$?; $$(call HANDOFF_REPORT,$(HANDOFF_WORK)/timing_$(1)_$(2)_netlist.log)
+	CHECK_SIDE=model CHECK_LABEL=$(1)/$(2) CHECK_FIGURES=$(HANDOFF_WORK)/timing_$(1)_$(2).figures \
+	    CHECK_MODEL=$(HANDOFF)/dcr_$(1)_$(2).lib CHECK_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
+	    sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2)_model.log 2>&1; \
+	    status=$$$$?; $$(call HANDOFF_REPORT,$(HANDOFF_WORK)/timing_$(1)_$(2)_model.log)
+	touch $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
 
 # CLOCK TREE REPORT
 # core_clk insertion from the pin and its spread over every sink, at the slow corner without derates,
