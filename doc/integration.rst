@@ -2,133 +2,355 @@
 Ferberite-DCR integration notes
 ===============================
 
-``dcr`` is one flat sky130hd hard block of about 3,042 x 2,028 um core, with eight SRAM macros in a
-column west of its middle. The converter pins are at the south end of the west edge, the result
-port at the south end of the east edge, and the ring and test pins in the west half of the north
-edge. Port budgets and register behaviour are in "Ferberite-DCR interface", and the derivations
-behind them in "Ferberite-DCR specification". These notes say what the chip has to provide.
+``dcr`` is one flat sky130hd hard block with eight SRAM macros in a column west of its middle. The
+route-6 layout, a 16-tap build, is 3,226.9 x 2,159.68 um. The converter pins are at the south end of
+the west edge, the result port at the south end of the east edge, and the ring and test pins in the
+west half of the north edge. Register behaviour is in "Ferberite-DCR interface", and the derivations
+behind the budgets in "Ferberite-DCR specification". These notes say what the chip has to provide.
+
+Figures marked route-6 come from the route-6 database (FILTER_TAPS 16) and its sign-off run. The
+build now uses 12 taps, so they will change with the first routed 12-tap layout.
+
+
+Pins
+====
+
+Every signal pin is on met2 (north edge) or met3 (west and east edges). VDD and VSS are met5 straps.
+Budgets count from the rising edge of the clock named. "At the pin" is the clock at our pin, "at the
+registers" the mean core_clk arrival at the result port's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 5 5 10 16 50
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - budget and what it assumes
+   * - smp_a, smp_b
+     - in
+     - 1
+     - west
+     - 90 MHz, 72 MHz
+     - free-running sample clocks, driven like a clkbuf_8
+   * - rate_sel
+     - in
+     - 1
+     - west
+     - asynchronous
+     - none at the pin, held as under Head select
+   * - rst_n
+     - in
+     - 1
+     - west
+     - asynchronous
+     - none at the pin, lengths under Resets
+   * - adc_ref, adc_meas
+     - in
+     - 12 each
+     - west
+     - selected sample clock
+     - valid from 4.5 ns to 1.5 ns before the next edge at the pin, so the converter's clock-to-out
+       plus board and chip wiring must lie between 1.5 ns and 4.5 ns
+   * - res_valid, res_data
+     - out
+     - 1, 64
+     - east
+     - core_clk at the registers
+     - the receiver may take up to 5.5 ns of setup and 0 ns of hold, against 50 fF
+   * - res_ready
+     - in
+     - 1
+     - east
+     - core_clk at the registers
+     - valid 0 ns after the edge and at most 5.5 ns after it
+   * - core_clk_out
+     - out
+     - 1
+     - east
+     - core_clk
+     - forwarded clock for the result receiver, 50 fF
+   * - ring_clk
+     - in
+     - 1
+     - north
+     - 20 MHz
+     - clock, driven like a clkbuf_8
+   * - ring_rst_n
+     - in
+     - 1
+     - north
+     - asynchronous
+     - none at the pin, lengths under Resets
+   * - ring_din, ring_frame
+     - in
+     - 1 each
+     - north
+     - ring_clk at the pin
+     - 0 ns minimum, 22.5 ns maximum after the edge
+   * - ring_dout
+     - out
+     - 1
+     - north
+     - ring_clk at the pin
+     - the next block may take 22.5 ns of setup and 0 ns of hold, against 50 fF
+   * - scan_clk
+     - in
+     - 1
+     - north
+     - 25 MHz
+     - test only
+   * - test_mode, scan_en
+     - in
+     - 1 each
+     - north
+     - static
+     - both 0 in function, both 1 in shift
+   * - scan_in
+     - in
+     - 16
+     - north
+     - scan_clk at the pin
+     - 0 ns minimum, 16 ns maximum after the edge
+   * - scan_out
+     - out
+     - 16
+     - north
+     - scan_clk at the pin
+     - the tester may take 16 ns of setup and 0 ns of hold, against 50 fF
+
+The asynchronous inputs may change at any time. Inside the block they reach their synchronisers and
+clears within 5 ns. Every data input is assumed to be driven like a buf_4. In function the scan ports keep 10% of the
+core period against core_clk, which only matters for a chip that reuses them.
 
 
 Clocks
 ======
 
-- smp_a (90 MHz) and smp_b (72 MHz) come from the two comb heads' converters and must both run at
-  all times, including during reset. The block is timed with a clkbuf_8 driving each clock pin.
-- ring_clk (20 MHz) must run whenever the ring is used and during the power-up reset, because the
-  commit copy is cleared by a synchronous clear in ring_clk.
-- scan_clk (25 MHz) is needed only in test.
-- core_clk is made inside the block. The chip does not supply it, and it leaves the block again on
-  core_clk_out for the result receiver.
+smp_a (90 MHz) and smp_b (72 MHz) come from the two comb heads' converters and must both run at all
+times, including during reset. core_clk is made inside the block by a glitch-free mux of the two and
+leaves the block again on core_clk_out. ring_clk (20 MHz) must run whenever the ring is used and
+during the power-up reset. scan_clk (25 MHz) is needed only in test.
 
-The insertion delay from smp_a or smp_b at our pin to the core registers is about 3.75 ns at ss,
-which the chip's converter and receiver timing must take into account. The measured insertion and
-skew are in runs/.
+The result port is timed against core_clk at its registers. The receiver must clock res_valid,
+res_data and res_ready with core_clk_out, not with smp_a or smp_b. core_clk_out follows the
+selected head, stops low during rst_n and during a switch, and restarts with a whole high phase.
 
+The Liberty models of route-6 give these delays from the rising sample clock at our pin with 50 fF,
+without derates:
 
-Reset sequence
-==============
+.. list-table::
+   :header-rows: 1
 
-At power-up:
+   * - corner
+     - to core_clk_out rising (ns)
+     - to res_data[0] (ns)
+     - to res_valid (ns)
+   * - ss_100C_1v60
+     - 4.61
+     - 6.08 to 6.17
+     - 6.58 to 6.63
+   * - tt_025C_1v80
+     - 2.59
+     - 3.36 to 3.39
+     - 3.62 to 3.63
+   * - ff_n40C_1v95
+     - 1.67
+     - 2.18 to 2.20
+     - 2.34 to 2.35
 
-1. Hold rst_n and ring_rst_n low together for at least the specification's both-low time, with
-   ring_clk, smp_a and smp_b running and rate_sel settled.
-2. Release ring_rst_n. The ring takes frames from the third ring_clk edge after the release.
-3. Release rst_n, in either order with ring_rst_n. The core starts on the default commit copy with
-   measuring disabled.
-4. Write the registers and CONTROL.enable = 1 over the ring, then COMMIT, and poll COMMIT until it
-   reads 0.
-
-Later, either reset may be used alone at its minimum length. A ring reset alone leaves the core
-measuring on its last committed set. A core reset alone brings the core back on the last committed
-set without any ring access. Only both together return to the defaults.
+So at the receiver the result bits change between about 0.5 ns (ff) and 2.0 ns (ss) after
+core_clk_out rises, plus the chip wiring on each side. FUNC_72 gives the same figures within 30 ps.
 
 
 Head select
 ===========
 
 rate_sel comes from the instrument's head sequencer and is synchronised inside the block. It must
-follow the specification's select rule, in particular staying stable for six smp_b periods after
-each change and around the release of rst_n. The sequencer should switch between measurements. A
-switch during an average abandons that average, and the first result on the new head comes after
-one whole average on it. The converter must switch its data to the new head together with rate_sel.
+stay stable for at least 83.3 ns (six smp_b periods) after each change, and from at least 100 ns
+before rst_n rises until core_clk runs. A switch completes within 70.8 ns, and core_clk stops low
+for at most 36.1 ns during it. A switch during an average abandons that average, and the first result
+on the new head comes after one whole average on it. The converter must switch its data to the new
+head together with rate_sel.
 
 
 Converter
 =========
 
-adc_ref and adc_meas are timed against the selected sample clock at our pins, as given in the port
-table. The budgets are fixed at every corner, so the board and chip routing between the converter
-and our pins must keep the converter's clock-to-out within that window as seen at the pins. Each
-adc bit carries about 2.5 ns of delay cells inside the block for hold at ss. The measured hold and
-setup slack are in runs/.
+adc_ref and adc_meas are launched by the sample clock that rate_sel selects and are timed against
+that clock at our pins. The window is fixed at every corner. Each adc bit carries hold delay cells
+inside the block, which is what lets the minimum be 1.5 ns. A converter whose
+data can change sooner than 1.5 ns after its clock at our pin breaks hold, so board and chip
+routing must keep the data path at least as long as the clock path plus that margin.
 
 
-Result port
-===========
+Resets
+======
 
-The receiver must clock res_valid, res_data and res_ready with core_clk_out, not with smp_a or
-smp_b. core_clk_out follows the selected head, stops low during rst_n and during a switch, and
-restarts with a whole high phase. The receiver must therefore accept a stopped clock and a change of
-period. The output and input budgets count from core_clk at the port registers. The delay from
-there to core_clk_out at its pin is measured in runs/ and belongs in the receiver's timing.
+Both resets assert asynchronously and are released through two-flop synchronisers.
 
-A receiver that keeps res_ready at 1 never loses a word. A word it leaves waiting for a whole
-average is dropped and counted in STATUS.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low
+     - clocks that must run
+     - effect
+   * - rst_n alone
+     - 100 ns
+     - smp_a, smp_b
+     - core and clock mux cleared, core returns on the last committed set
+   * - ring_rst_n alone
+     - 100 ns
+     - ring_clk
+     - ring cleared except the commit copy, core keeps measuring
+   * - both together
+     - 300 ns
+     - smp_a, smp_b, ring_clk
+     - also the commit copy and its handshake, back to the defaults
+
+At power-up both must be low together for 300 ns. The release order is free. After ring_rst_n rises
+the third ring_clk edge is the first that shifts or executes. After rst_n rises the first core_clk
+pulse comes within 55.6 ns (FUNC_90) or 69.4 ns (FUNC_72). ring_rst_n should be asserted in step
+with ring_clk, because an assertion inside the setup window of a commit-copy edge can leave the copy
+with a mix of old and new bits.
+
+Power-up then continues with a write of the registers and CONTROL.enable = 1 over the ring, a COMMIT
+write, and polling of COMMIT until it reads 0.
 
 
 Register ring
 =============
 
 Blocks on one ring share ring_clk and ring_frame, and each ring_dout feeds the next ring_din. Every
-``dcr`` adds 40 bits to the chain. The frame format and timing are in the interface, section
-Register ring.
-
-The ring budgets are the block's limits, 45% of the period each way. A direct hop from one block's
-ring_dout to another's ring_din only closes if the measured clock-to-output, plus the wire and the
-ring_clk skew between the two blocks, stays within the receiving block's 22.5 ns input budget. For
-hold, the ring_clk skew between neighbours must stay below the measured minimum clock-to-output. The
-clock-to-output figures are in runs/.
-
-ring_rst_n asserts asynchronously. The chip should nevertheless assert it in step with ring_clk,
-like ring_frame. An assertion that lands within the setup window of the one edge that copies a
-commit into the commit copy can leave that copy partly written, because the bank and the pending
-commit clear at once while the copy takes them.
+``dcr`` adds 40 bits to the chain. A direct hop from one block's ring_dout to another's ring_din
+closes if the clock-to-output plus the wire and the ring_clk skew between the two blocks stays
+within 22.5 ns. For hold the skew must stay below the minimum clock-to-output. In the route-6
+models ring_dout leaves 5.4 ns (ss) after ring_clk at our pin.
 
 
-Test mode and scan
-==================
+Scan
+====
 
-- test_mode is static. It must be 0 in function and should only change while rst_n and ring_rst_n
-  are low, because it switches the core and ring trees.
-- scan_en is 1 during shift and 0 in function. It also opens every clock gate of the block.
-- In test, scan_clk drives both trees. Only shift (SCAN_SHIFT) is timed, at 25 MHz.
-- There are 16 chains, scan_in[i] to scan_out[i], stitched after placement. Their lengths are in
-  the hand-off scan report in runs/. The clock mux flops and the reset synchronisers are not
-  scanned.
+- test_mode selects scan_clk for both the core tree and the ring tree. It must be 0 in function
+  and should change only while rst_n and ring_rst_n are low.
+- scan_en = 1 shifts and opens every clock gate. It is static within each mode.
+- There are 16 chains, scan_in[i] to scan_out[i], stitched after placement with core flops first
+  and ring flops last. The clock mux flops and the reset synchronisers are not scanned. The chain
+  lengths were not measured on route-6, because the scan shift check was not run on the routed
+  database.
+- Only shift (SCAN_SHIFT) is timed, at 25 MHz.
+
+A capture mode would need more than a constraint file. In SCAN_SHIFT the ring tree reaches its flops
+about 3 ns before the core tree, so every capture path from a ring flop into a core flop would miss
+hold by about that much. Such a mode needs either the two trees balanced in test or a capture clock
+that pulses the two domains separately, and hold repair across the crossings. Route-6 shift hold
+also misses by 2.655 ns at ss on 538 endpoints, the worst from the ring's handshake toggle into the
+configuration's synchroniser, which is a miss of the block and not of the chip.
 
 
 Power
 =====
 
-The supply nets are VDD and VSS, with block pins on met5. The block's grid uses met4 and met5 and
-its signals met1 to met4, so the chip routes around the block and connects only to the met5 pins.
+The supply nets are VDD and VSS. The block's grid uses met4 and met5 and its signals met1 to met4,
+so the chip connects only to the met5 straps, which are the VDD and VSS pins in the LEF, and must
+route no signals over the block on met4 or below.
 
-Static IR drop inside the block is held to 3% per rail from its own pins, with each SRAM counted
-at 5 mW at 90 MHz. Drops along a hierarchy add, so the chip's grid from the pads to our met5 pins
-must fit within the chip's own share on top of ours. The block's power from the sustained
-workload, and its drop, are in runs/.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - power over the bench's sustained workload
+     - 136.2 mW (60.1 mW SRAMs, 35.8 mW clock network)
+     - route-6 sign-off run
+   * - static IR drop inside the block
+     - 0.04% (0.67 mV), with every met5 pin shape as a source
+     - route-6 sign-off run
+   * - limit on the block's own drop
+     - 3% per rail (54 mV at 1.80 V)
+     - specification
+
+The IR figure counts each SRAM at 5 mW, as the requirement states, and not at the 60.1 mW that the
+power run puts on the eight macros together. The drop from the pads to our met5 pins is the chip's
+own share and adds to ours.
 
 
-Hand-off
-========
+Hand-off views
+==============
 
-The Makefile builds these views from the routed database:
+``make handoff`` writes the views to build/handoff from the final database, each in an OpenROAD
+session of its own, and then reads every view back. A view that does not read back fails the target.
+``make handoff-bad`` shows each read-back failing on a broken copy (a LEF with res_data[0] moved by
+10 um, an SDC naming an unknown port, a Liberty model without the adc_ref[0] setup arc, and a
+truncated model).
 
-- GDS and LEF of the block,
-- Liberty timing models, one per corner (ss_100C_1v60 and ff_n40C_1v95),
-- the final netlist and its SPEF,
-- the constraints for FUNC_90, FUNC_72 and SCAN_SHIFT,
-- the switch-over report from RTL and zero-delay netlist simulation.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-The Liberty models are written one corner per session, so each carries its own corner's
-clock-to-output. The README gives the sign-off state of the views handed over.
+   * - view
+     - contents
+     - read back by
+   * - dcr.gds
+     - the flow's GDS with the SRAM and cell layouts merged
+     - KLayout: top cell dcr, extent equal to the LEF outline, the eight SRAM instances with their
+       diffusion, no empty cell, every LEF pin shape on its metal's pin layer and every label inside
+       its pin
+   * - dcr.lef
+     - abstract with pins and obstructions
+     - KLayout, as above
+   * - dcr.v, dcr_power.v
+     - netlist without and with supplies (the latter with fill, tap and decap cells)
+     - OpenSTA links dcr.v without warnings. OpenROAD links dcr_power.v against the LEFs with every
+       cell's supply pins connected and the same logic cells
+   * - dcr_ss_100C_1v60.spef, dcr_tt_025C_1v80.spef, dcr_ff_n40C_1v95.spef
+     - OpenRCX with the kit's max, nominal and min rules
+     - OpenSTA, every net with loads annotated
+   * - dcr_func_90.sdc, dcr_func_72.sdc, dcr_scan_shift.sdc
+     - the mode constraints as written by the tool, with the result port's reference register
+       restored
+     - OpenSTA on dcr.v, no warning
+   * - dcr_MODE_CORNER.lib, nine models
+     - one per mode and corner, each written with one corner loaded
+     - OpenSTA, port by port against dcr.v with the corner's SPEF
+   * - switch_over.txt
+     - switch-over report of the final netlist
+     - copied from the own switch-over check
+
+The port comparison sets every data input 0 ns after one clock and requires every output 0 ns after
+it, with the clocks asynchronous to each other, then compares the worst setup and hold slack of each
+port between the netlist and the model. The tolerance is 20 ps. That is what the output tables'
+interpolation at 50 fF can cost, and it is small against the 50 ps hold uncertainty. Output hold is
+compared to 100 ps instead, because the model has a single clock-to-output table, the late one, and
+its early delay is therefore up to 62 ps late (route-6, FUNC_90 at ss). Ports held by case analysis
+or named in a path exception (test_mode, scan_en, rate_sel, rst_n, ring_rst_n, and in SCAN_SHIFT the
+idle converter, result and ring ports) are listed and not compared, because a model carries no
+exceptions. core_clk_out is not compared either, because it is a clock output.
+
+How the models are written:
+
+- core_clk and core_clk_out are removed for the model, so every arc refers to the sample clock pin
+  (or scan_clk) and includes the tree insertion.
+- The SDC's driving cells are left out, so the integrator's own drivers are not counted twice.
+- The models carry no derates and no uncertainty. Our SDC derates cells and nets by 5% and the SRAM
+  by 10%, which at ss moves the converter's setup requirement by about 0.5 ns. The chip must derate
+  the model's arcs itself.
+- The model's clock tree path groups are dropped, because OpenSTA added them to the capture clock
+  a second time.
+- In FUNC_90 the netlist also reaches the result port from smp_b through the stopped side of the
+  clock mux. The model has no such arc, and the comparison lists it.
+
+
+Estimated or not characterised
+==============================
+
+- The SRAM has a typical view only (TT, 1.8 V, 25 C), used at every corner with a 10% derate in our
+  SDC.
+- No model carries OCV derates, and none has an early clock-to-output table.
+- The IR figure assumes 5 mW per SRAM.
+- Route-6 still fails its sign-off (setup -0.209 ns in FUNC_90 at ss, hold at tt, ff and in shift,
+  router shorts, antennas, DRC), so the views are for integration trials and not for tape-out.

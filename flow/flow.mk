@@ -222,6 +222,7 @@ $(HANDOFF)/switch_over.txt: $(HANDOFF_SWITCH_OVER)
 # port. KLayout reads the GDS and the LEF and compares outline and pins. A view that fails to read
 # back fails the target.
 HANDOFF_TOLERANCE_NS := 0.020
+HANDOFF_OUTPUT_HOLD_TOLERANCE_NS := 0.100
 HANDOFF_PASSES := $(HANDOFF_WORK)/layout.pass $(HANDOFF_WORK)/power_netlist.pass \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/constraints_$(mode).pass) \
     $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_WORK)/timing_$(pair).pass)
@@ -264,11 +265,55 @@ $(HANDOFF_WORK)/timing_$(1)_$(2).pass: $(HANDOFF)/dcr.v $(HANDOFF)/dcr_$(2).spef
 	    status=$$$$?; $$(call HANDOFF_REPORT,$(HANDOFF_WORK)/timing_$(1)_$(2)_netlist.log)
 	CHECK_SIDE=model CHECK_LABEL=$(1)/$(2) CHECK_FIGURES=$(HANDOFF_WORK)/timing_$(1)_$(2).figures \
 	    CHECK_MODEL=$(HANDOFF)/dcr_$(1)_$(2).lib CHECK_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
+	    CHECK_OUTPUT_HOLD_TOLERANCE_NS=$(HANDOFF_OUTPUT_HOLD_TOLERANCE_NS) \
 	    sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$(1)_$(2)_model.log 2>&1; \
 	    status=$$$$?; $$(call HANDOFF_REPORT,$(HANDOFF_WORK)/timing_$(1)_$(2)_model.log)
 	touch $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+
+# HAND-OFF READ-BACK ON BAD INPUTS
+# Each read-back must fail on a broken copy of its view, for the expected reason.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+HANDOFF_BAD_PAIR := func_90_ss_100C_1v60
+
+handoff-bad: $(HANDOFF_WORK)/layout.pass $(HANDOFF_WORK)/constraints_func_90.pass $(HANDOFF_WORK)/timing_$(HANDOFF_BAD_PAIR).pass
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^  PIN res_data\[0\]$$/ { pin = 1 } pin && /RECT/ { $$3 += 10; $$5 += 10 } /^  END res_data\[0\]$$/ { pin = 0 } { print }' \
+	    $(HANDOFF)/dcr.lef > $(HANDOFF_BAD)/pin_moved.lef
+	test "$$(diff $(HANDOFF)/dcr.lef $(HANDOFF_BAD)/pin_moved.lef | grep -c '^>')" -ge 1
+	if $(PYTHON_EXE) scripts/handoff_layout.py --gds $(HANDOFF)/dcr.gds --lef $(HANDOFF_BAD)/pin_moved.lef \
+	    --netlist $(HANDOFF)/dcr.v > $(HANDOFF_BAD)/layout.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/layout.log; echo "layout read-back passed a LEF with res_data[0] moved"; exit 1; fi
+	grep "^FAIL pin_positions: 1 pins differ: res_data\[0\]" $(HANDOFF_BAD)/layout.log
+
+	sed 's/get_ports {res_ready}/get_ports {res_ready_n}/' $(HANDOFF)/dcr_func_90.sdc > $(HANDOFF_BAD)/unmatched.sdc
+	test "$$(grep -c res_ready_n $(HANDOFF_BAD)/unmatched.sdc)" -ge 1
+	if CHECK_LIBS="$(FLOW_SLOW_LIBS)" CHECK_NETLIST=$(HANDOFF)/dcr.v CHECK_SDC=$(HANDOFF_BAD)/unmatched.sdc \
+	    sta -no_init -no_splash -exit scripts/handoff_constraints.tcl > $(HANDOFF_BAD)/constraints.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/constraints.log; echo "SDC read-back passed an SDC with an unknown port"; exit 1; fi
+	grep "^FAIL sdc_read: .*res_ready_n" $(HANDOFF_BAD)/constraints.log
+
+	awk '/pin\("adc_ref\[0\]"\)/ { pin = 1 } \
+	    pin && /^      timing\(\) \{$$/ { group = $$0; inside = 1; next } \
+	    inside { group = group "\n" $$0; if ($$0 == "      }") { inside = 0; if (group ~ /setup_rising/) removed++; else print group } next } \
+	    pin && /^    }$$/ { pin = 0 } { print } END { exit removed != 1 }' \
+	    $(HANDOFF)/dcr_$(HANDOFF_BAD_PAIR).lib > $(HANDOFF_BAD)/arc_removed.lib
+	if CHECK_SIDE=model CHECK_LABEL=bad CHECK_FIGURES=$(HANDOFF_WORK)/timing_$(HANDOFF_BAD_PAIR).figures \
+	    CHECK_MODEL=$(HANDOFF_BAD)/arc_removed.lib CHECK_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
+	    CHECK_OUTPUT_HOLD_TOLERANCE_NS=$(HANDOFF_OUTPUT_HOLD_TOLERANCE_NS) \
+	    sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_BAD)/timing.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/timing.log; echo "timing read-back passed a model without the adc_ref[0] setup arc"; exit 1; fi
+	grep "^FAIL port_timing: bad setup smp_a/adc_ref, .*adc_ref\[0\] has no arc in the model" $(HANDOFF_BAD)/timing.log
+
+	head -c 20000 $(HANDOFF)/dcr_$(HANDOFF_BAD_PAIR).lib > $(HANDOFF_BAD)/truncated.lib
+	if CHECK_SIDE=model CHECK_LABEL=bad CHECK_FIGURES=$(HANDOFF_WORK)/timing_$(HANDOFF_BAD_PAIR).figures \
+	    CHECK_MODEL=$(HANDOFF_BAD)/truncated.lib CHECK_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
+	    CHECK_OUTPUT_HOLD_TOLERANCE_NS=$(HANDOFF_OUTPUT_HOLD_TOLERANCE_NS) \
+	    sta -no_init -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_BAD)/liberty.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/liberty.log; echo "Liberty read-back passed a truncated model"; exit 1; fi
+	grep "^FAIL liberty_read" $(HANDOFF_BAD)/liberty.log
+	@echo "PASS handoff-bad: each read-back failed on its bad input"
 
 # CLOCK TREE REPORT
 # core_clk insertion from the pin and its spread over every sink, at the slow corner without derates,

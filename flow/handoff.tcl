@@ -85,6 +85,34 @@ switch $view {
         delete_generated_clock [get_clocks {core_clk core_clk_out}]
         set_propagated_clock [all_clocks]
         write_timing_model -library_name [file rootname [file tail $output]] $output
+
+        # OpenSTA adds the model's clock tree paths to the capture clock once more, on top of the
+        # insertion already in every setup and hold value, so those groups are dropped.
+        set channel [open $output]
+        set lines [split [read $channel] \n]
+        close $channel
+        set kept {}
+        set group {}
+        set dropped 0
+        foreach line $lines {
+            if {$group eq "" && [string trim $line] ne "timing() \{"} {
+                lappend kept $line
+                continue
+            }
+            lappend group $line
+            if {$line eq "      \}"} {
+                if {[string match *_clock_tree_path* [join $group]]} {
+                    incr dropped
+                } else {
+                    lappend kept {*}$group
+                }
+                set group {}
+            }
+        }
+        set channel [open $output w]
+        puts -nonewline $channel [join $kept \n]
+        close $channel
+        puts "handoff: $dropped clock tree path groups dropped"
     }
     default {
         puts "FAIL handoff: unknown view $view"
