@@ -324,7 +324,8 @@ truncated model).
 The port comparison sets every data input 0 ns after one clock and requires every output 0 ns after
 it, with the clocks asynchronous to each other, then compares the worst setup and hold slack of each
 port between the netlist and the model. The tolerance is 20 ps. That is what the output tables'
-interpolation at 50 fF can cost, and it is small against the 50 ps hold uncertainty. Output hold is
+interpolation at 50 fF can cost, and it is small against the 50 ps hold uncertainty. On route-6 the
+largest setup difference was 17 ps (res_data at ss) and the inputs' hold agreed exactly. Output hold is
 compared to 100 ps instead, because the model has a single clock-to-output table, the late one, and
 its early delay is therefore up to 62 ps late (route-6, FUNC_90 at ss). Ports held by case analysis
 or named in a path exception (test_mode, scan_en, rate_sel, rst_n, ring_rst_n, and in SCAN_SHIFT the
@@ -341,8 +342,9 @@ How the models are written:
   the model's arcs itself.
 - The model's clock tree path groups are dropped, because OpenSTA added them to the capture clock
   a second time.
-- In FUNC_90 the netlist also reaches the result port from smp_b through the stopped side of the
-  clock mux. The model has no such arc, and the comparison lists it.
+- In each functional mode the netlist also reaches the result port and some scan_out bits from the
+  deselected sample clock through the stopped side of the clock mux. The model has no such arc, and
+  the comparison lists it without failing.
 
 
 Estimated or not characterised

@@ -278,8 +278,8 @@ switch $side {
                 [expr {$worst_netlist eq "" ? "none" : [format %.3f $worst_netlist]}] \
                 [expr {$worst_model eq "" ? "none" : [format %.3f $worst_model]}] $largest]
             # A clock that reaches a whole bus in the netlist but none of it in the model is listed,
-            # not failed. In FUNC_90 smp_b reaches the result port through the stopped side of the
-            # clock mux, a path the model writer does not follow.
+            # not failed. The deselected sample clock reaches the result port through the stopped side
+            # of the clock mux, a path the model writer does not follow.
             set model_ports [lmap port $ports {expr {[dict exists $measured [list $kind $clock_name $port]] ? $port : [continue]}}]
             if {[llength $model_ports] == 0 && [llength $problems] == [llength $ports]
                 && ![string match "*only in the model" [lindex $problems 0]]} {

@@ -98,4 +98,6 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the sky130A PDK with it
     make place       # synthesis, floorplan, global placement and scan stitching under build/flow
     make cts         # detailed placement and the clock tree; make grt, route, final and gds go on
     make signoff     # the flow to GDS, the hand-off views, the sign-off command and every own script
-    make handoff     # GDS, netlist, LEF, Liberty by corner, SPEF and SDC by mode under build/handoff
+    make handoff     # GDS, LEF, netlists, SPEF by corner, SDC by mode and Liberty by mode and corner under
+                     # build/handoff, each read back by OpenSTA, OpenROAD or KLayout
+    make handoff-bad # each hand-off read-back fails on a broken copy of its view
