@@ -317,7 +317,7 @@ truncated model).
    * - dcr_MODE_CORNER.lib, nine models
      - one per mode and corner, each written with one corner loaded
      - OpenSTA, port by port against dcr.v with the corner's SPEF
-   * - switch_over.txt
+   * - switch_over.rst
      - switch-over report of the final netlist
      - copied from the own switch-over check
 

@@ -192,7 +192,7 @@ HANDOFF_LIBERTY := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF)/dcr_$(pair).lib)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/dcr_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/dcr_$(mode).sdc)
 HANDOFF_VIEWS := $(HANDOFF)/dcr.gds $(HANDOFF)/dcr.lef $(HANDOFF)/dcr.v $(HANDOFF)/dcr_power.v $(HANDOFF_SPEF) \
-    $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF)/switch_over.txt
+    $(HANDOFF_SDC) $(HANDOFF_LIBERTY) $(HANDOFF)/switch_over.rst
 
 .PHONY: handoff handoff-views handoff-check handoff-bad
 handoff: handoff-views handoff-check
@@ -233,12 +233,12 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(mode),$(corner)))))
 
 # The switch-over report is the own check's, run on the final netlist.
-HANDOFF_SWITCH_OVER := $(BUILD)/own/switch_over/netlist/report.txt
+HANDOFF_SWITCH_OVER := $(BUILD)/own/switch_over/netlist/report.rst
 
 $(HANDOFF_SWITCH_OVER): $(FLOW_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory switch-over NETLIST=$<
 
-$(HANDOFF)/switch_over.txt: $(HANDOFF_SWITCH_OVER)
+$(HANDOFF)/switch_over.rst: $(HANDOFF_SWITCH_OVER)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
