@@ -950,16 +950,19 @@ taps. The macros' clock pins hang on the register tree. Skew and insertion are m
 script on the routed database in both FUNC modes.
 
 The trunk script (flow/clock_trunk.tcl) moves the mux cells beside the clock pins. The mux drives
-three clkbuf_16 root buffers, each with a column of up to 20 trunk roots. The flops are gathered
+one clkbuf_16 beside it, which drives columns of up to eight trunk roots. The flops are gathered
 into taps of one 400 um tile each, and a tile with more than 80 sinks is split into quarters, down
 to an eighth of a tile. Each clock gate stands among its registers. They are split by tile, and
 every tile past the first gets a copy of the gate on the same enable and test-enable nets, so a
 gate drives only a short local subtree. Taps are grouped by the part of the trunk that reaches
-them, at most six to a group, and each group gets a trunk of its own from the root, so that a
-trunk node drives only its wire and the next node. Trunks run as a spine through the west logic
-and lines along the channels, and along the south strip where it is at least 40 um high, with a
-clkbuf_16 every 800 um. A narrower strip is not used, and the lines to the southeast logic then
-run through the band 0 channel. The tree builder
+them, and each group gets a trunk of its own from the root, so that a trunk node drives only its
+wire and the next node. A trunk that serves one line runs straight from its root to the line and
+along it. Lines run along the channels and along the south and north edge strips, which count from
+20 um of height. Trunk nodes are clkbuf_16 every 1,400 um, and the last hop may stretch to 1.2
+pitches. On a straight line at ss with the platform's met3 wire, the delay per mm fell from
+0.634 ns at an 800 um pitch to 0.547 ns at 1,200 um and 0.515 ns at 1,500 um, and slew limits the
+pitch beyond that (run clock-4). The trunk nets carry a rule of double width and spacing on met3
+and met4. The tree builder
 works below the taps only. After it, each SRAM's clock pin joins the leaf net of its read
 registers, and clock delay cells pad the early taps and leaf groups to just under the latest
 branch's arrival (flow/clock_balance.tcl). The insertion that this reaches, and its miss, are
@@ -987,7 +990,7 @@ and balance scripts create. A segment is a cell with the wire it drives.
      - 0.63 ns per mm of the wire it drives
    * - trunk node
      - clock_trunk_N_spine_M, clock_trunk_N_line_Y_M
-     - 0.63 ns per mm of the wire it drives, 0.50 ns for an 800 um hop
+     - 0.63 ns per mm of the wire it drives
    * - branch clock gate or tap
      - the gate itself, its copies clock_gate_N, or a buffer tap clock_tap_N
      - 0.40 ns

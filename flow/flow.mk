@@ -352,7 +352,7 @@ CLOCK_RUN = CLOCK_SDC=$(abspath constraints)/dcr_$$sdc.sdc CLOCK_MODE=$$mode CLO
     openroad -no_init -threads $(FLOW_THREADS) -exit scripts/clock_report.tcl
 
 .PHONY: clock-report clock-report-bad
-clock-report: $(CLOCK_DB) scripts/clock_report.tcl
+clock-report: scripts/clock_report.tcl | $(CLOCK_DB)
 	mkdir -p $(BUILD)/own
 	status=0; for mode in FUNC_90 FUNC_72 SCAN_SHIFT; do \
 	    sdc=$$(echo $$mode | tr A-Z a-z); \

@@ -197,3 +197,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - n/a
      - n/a
      - bench-2.rst
+   * - clock-4
+     - taps-12 placement, clock tree step only: edge strips, line trunks, one mux root with columns, 1,400 um node pitch, trunk wire rule
+     - 0.000 after the tree
+     - 0
+     - met with 0.1 ns margin, 331 hold buffers
+     - not run
+     - not run
+     - insertion 4.35 ns, spread 0.27 ns (placement parasitics), 5.06 and 0.30 ns before
+     - clock-4.rst
