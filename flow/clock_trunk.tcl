@@ -512,19 +512,9 @@ foreach members $runs {
 }
 
 # TRUNK WIRES
-# The trunk nets get twice the width and spacing on met3 and met4, which carry their long runs.
-# The tree below the taps keeps the default rule (see below).
-create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[string match clock_trunk_* [$net getName]] || [string match clock_column_* [$net getName]] \
-        || [$net getName] eq "clock_root_clk"} {
-        $net setNonDefaultRule $trunk_rule
-        incr trunk_nets
-    }
-}
-utl::report "Clock trunk rule on $trunk_nets nets."
+# The trunk nets keep the default rule. With twice the width and spacing on met3 and met4 for 620
+# clock nets, global routing overflowed at the west mouth of the band 0 channel, where met3 is
+# nearly full (run-9: about 750 overflows after 50 extra iterations, none in route-8 without it).
 
 # TREE BELOW THE TAPS
 # Only the nets below the trunk get a tree: the taps' nets and every other net that reaches a
