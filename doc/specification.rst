@@ -961,8 +961,9 @@ along it. Lines run along the channels and along the south and north edge strips
 20 um of height. Trunk nodes are clkbuf_16 every 1,400 um, and the last hop may stretch to 1.2
 pitches. On a straight line at ss with the platform's met3 wire, the delay per mm fell from
 0.634 ns at an 800 um pitch to 0.547 ns at 1,200 um and 0.515 ns at 1,500 um, and slew limits the
-pitch beyond that (run clock-4). The trunk nets carry a rule of double width and spacing on met3
-and met4. The tree builder
+pitch beyond that (run clock-4). The trunk nets keep the default wire rule. A rule of double width
+and spacing on met3 and met4 made global routing overflow at the west mouth of the band 0 channel
+(run-9). The tree builder
 works below the taps only. After it, each SRAM's clock pin joins the leaf net of its read
 registers, and clock delay cells pad the early taps and leaf groups to just under the latest
 branch's arrival (flow/clock_balance.tcl). The insertion that this reaches, and its miss, are

@@ -211,3 +211,11 @@ What failed or was not checked
   as scripts/clock_report.tcl.
 - The specification's description of the trunk (three root buffers, a node every 800 um) now
   differs from the flow.
+
+Later
+-----
+
+The double width and spacing rule on the trunk nets was taken out again. In the first full run with
+the new trunk (run-9) it applied to 620 clock nets, and global routing still had about 750
+overflows at the west mouth of the band 0 channel after 50 extra iterations, where route-8, without
+the rule, had none after 36. The rest of the trunk stays as above.
