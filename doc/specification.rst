@@ -1110,6 +1110,19 @@ the core tree, so a hop from a ring flop to a core flop would miss hold by about
 the core part first, only core-to-ring hops occur, and those gain hold margin. The stitch script
 reports the number of ring-to-core hops, which must be zero.
 
+The functional paths between the two trees do not follow that order. A ring register feeds the
+configuration's synchroniser and shadow registers, and under scan_clk that path misses hold by
+about 2.7 ns at ss, although nothing at those D pins is captured while scan_en is 1. The kit's
+scan flops select SCD when SCE is 1 and carry no timing check that depends on SCE, so the
+SCAN_SHIFT constraints remove the hold checks of the D pins of every scan flop and keep their
+setup bound. Two checks stand behind this exception. The scan check proves that the SCE pin of
+every scan flop is on scan_en, through buffers only (item scan_enable), and the shift simulation of
+the netlist drives every functional data input at random in each shift cycle and still shifts every
+chain bit for bit. Every shift path (scan_in to the first flop, Q to SCD, the last flop to scan_out)
+keeps its hold check at ss, tt and ff. scan_in is timed from scan_clk at the pin, while the first
+flop of a chain sees the whole core tree, so the flow repairs these paths after the tree in the
+SCAN_SHIFT constraints (flow/scan_hold.tcl).
+
 The ring domain holds about 970 flops at 12 taps (40 frame bits, 458 bank bits, 458 commit copy
 bits and the handshake, status and reset synchronisers), 1,100 at 16 or 1,360 at 24 taps. Each chain therefore
 ends in about 70 ring flops. The core count, and so the chain length of about one sixteenth of all
