@@ -1,0 +1,112 @@
+=======
+route-8
+=======
+
+Route-8 is the first routed build at FILTER_TAPS 12. It takes the taps-12 tree (commit 95c8c8a:
+route-7's placement settings, the flow before this round's changes) through global routing,
+detailed routing, fill, the final database and GDS at 10 threads, and then through a whole
+sign-off run with the constraints of commit f5ee571. The RTL is that of the freeze, before the
+ring's synchronous clear.
+
+Detailed routing
+----------------
+
+Global routing ended with no overflow in 12.5 minutes, with WNS +0.010 ns and hold met with the
+0.1 ns margin after its repair. Its antenna repair added 6,584 diodes and left 7 nets over the
+ratio; after detailed routing 229 nets were over it.
+Detailed routing reached zero violations after 12 iterations, in 62 minutes at 10 threads, pin
+access included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - route-6 (16 taps, 12 threads)
+     - route-8 (12 taps, 10 threads)
+   * - 0
+     - 147,217 (11 min)
+     - 90,850 (21 min)
+   * - 1 / 2 / 3
+     - 109,442 / 103,663 / 33,722
+     - 55,091 / 50,526 / 9,531 (10 min each)
+   * - 4 / 5 / 6 / 7
+     - 14,765 / 9,413 / 7,099 / 5,530
+     - 1,391 / 322 / 117 / 96 (3, 1, 1 and 1 min)
+   * - 8 to 12
+     - 4,388 to 828
+     - 43, 43, 11, 11, 0
+   * - end
+     - 45 after 30 iterations, 4 h 24 min
+     - 0 after 12 iterations, 62 min
+
+The change from route-6 is route-7's placement (routability-driven global placement, met1 at 0.7
+of its tracks for the global router, the registers moved out of the northeast keep-out) and the
+smaller extractors. The first iteration left 38% fewer violations, and the router no longer met
+the stubborn cluster in the band 0 channel that held route-6 for 20 iterations. This meets the
+90-minute bar for detailed routing.
+
+Sign-off
+--------
+
+``signoff run signoff/dcr.toml`` (8 jobs, 48 minutes, without --record) ended SIGNOFF FAIL.
+
+- Pass: lock, design, size, structure, equiv, bench, crossings (13 of 13), placement, grid,
+  coverage, gatesim, power (132.9 mW), macros, rtl, parasitics, constrained, sdc, exceptions, ir,
+  mutants (the same three survivors), goals (die 6,932,700 um2 against 6,970,000).
+- routing, drc and lvs failed only on their pending rows, which still held route-6's faults. The
+  router's checker, KLayout's DRC and LVS found nothing on route-8. Density was not checked.
+- record failed because it compares with route-6's figures in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-6 (16 taps)
+     - route-8 (12 taps)
+   * - FUNC_90 setup at ss
+     - -0.209 ns, 12 endpoints
+     - -0.912 ns, 98 endpoints
+   * - FUNC hold at ss / tt / ff
+     - +0.007 / -0.099 / -0.069 ns
+     - -0.064 / -0.131 / -0.109 ns (1, 11 and 16 endpoints)
+   * - SCAN_SHIFT hold at ss / tt / ff
+     - -2.655 / -1.569 / -1.066 ns, about 540 endpoints
+     - -1.769 / -1.223 / -0.824 ns, 17, 26 and 30 endpoints, all from scan_in
+   * - antenna nets
+     - 327
+     - 229
+   * - pins over the slew limit at ss
+     - 1,790
+     - 1,361
+   * - ring_clk slew at tt
+     - 224.9 ps
+     - 304.7 ps, 926 pins over 150 ps
+   * - router violations, DRC, LVS
+     - 40, 8 m1.2, 15 shorts
+     - 0, 0, clean
+   * - power
+     - 136.2 mW
+     - 132.9 mW
+
+The setup miss is one kind of path. The worst runs from u_framer/loaded through a buf_2
+(u_framer/place16701) that drives 358 fF with a slew of 2.7 ns, a wire that the global router's
+estimate gave far less load. The same weak drivers on long routed wires make most of the slew and
+capacitance misses, and the worst slews sit at antenna diodes on such nets. The capacitance misses
+include the SRAM outputs (dout0[24] of u_avg_b0_ref_i with 106.7 fF at tt against 27.56 fF), whose
+read registers were not placed beside the pins. The SCAN_SHIFT misses are the scan_in paths, which
+the flow never timed in shift. The ring_clk slew comes from leaf nets that span up to 700 um of
+the band 0 channel, where global placement scattered the ring's registers.
+
+What followed
+-------------
+
+- The SCAN_SHIFT hold of scan_in is repaired after the tree in the shift constraints
+  (flow/scan_hold.tcl).
+- A routed ECO stage repairs slew, capacitance, setup and hold on parasitics extracted from the
+  routed wires, then routes the block again (flow/eco.tcl). Its first form, an incremental detailed
+  route, rerouted most of the block in its first pass on route-6 and stopped on a pin without
+  access point (DRT-1231). The stage now removes every signal wire and routes again from a new
+  global route.
+
+Not run on route-8: the own checks (clock report, utilization, scan shift and scan check,
+floorplan check, reset and switch-over simulations of the final netlist) and the hand-off views.
