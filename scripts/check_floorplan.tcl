@@ -87,6 +87,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master isFiller] || [regexp {__(fill|decap)_} [$master getName]]} {
+        continue
     } else {
         lappend cells $inst
         set cell_area [expr {$cell_area + $area}]

@@ -22,7 +22,7 @@ proc plain_name {object} {
 }
 
 proc is_buffer {inst} {
-    regexp {__(clk)?buf_|__dlygate|__clkdlybuf|__dlymetal} [[$inst getMaster] getName]
+    regexp {__(clk)?buf_|__bufbuf_|__dlygate|__clkdlybuf|__dlymetal} [[$inst getMaster] getName]
 }
 
 # INPUTS
@@ -52,7 +52,7 @@ if {$block eq "NULL"} {
 set chain_count 16
 
 # CLOCK DOMAINS
-# Each scan flop's clock is traced back through buffers, inverters and clock gates to the core_clk
+# Each scan flop's clock is traced back through buffers, delay cells, inverters and clock gates to the core_clk
 # multiplexer (the source of core_clk in the constraints) or to the cell that ring_clk enters.
 proc clock_root {iterm} {
     set net [$iterm getNet]
@@ -65,7 +65,7 @@ proc clock_root {iterm} {
         set master [[$inst getMaster] getName]
         if {[regexp {__s?dlclkp_} $master]} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {__(clk)?(buf|inv|invlp)_} $master]} {
+        } elseif {[regexp {__(clk)?(buf|inv|invlp)_|__bufbuf_|__dlygate|__clkdlybuf|__dlymetal} $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             return $inst
