@@ -5,7 +5,7 @@ route-8
 Route-8 is the first routed build at FILTER_TAPS 12. It takes the taps-12 tree (commit 95c8c8a:
 route-7's placement settings, the flow before this round's changes) through global routing,
 detailed routing, fill, the final database and GDS at 10 threads, and then through a whole
-sign-off run with the constraints of commit f5ee571. The RTL is that of the freeze, before the
+sign-off run with the constraints of this round (commit 99339ae). The RTL is that of the freeze, before the
 ring's synchronous clear.
 
 Detailed routing
@@ -110,3 +110,86 @@ What followed
 
 Not run on route-8: the own checks (clock report, utilization, scan shift and scan check,
 floorplan check, reset and switch-over simulations of the final netlist) and the hand-off views.
+
+Routed ECO
+----------
+
+The stage then ran on route-8's detailed route at 6 threads, beside other runs, in 1 h 47 min:
+extraction in its own session, repair on those parasitics with the flow's SDC, every signal wire
+removed, a new global route with antenna repair (0 overflow), detailed routing to zero violations
+in 13 iterations, one antenna round with detailed routing (zero violations again), then fill, the
+final database and GDS.
+
+::
+
+   ECO before    worst slack max -0.76   tns max -3.81   worst slack min -0.13   antenna nets 229
+   RSZ-0034 Found 119 slew violations.  RSZ-0036 Found 22 capacitance violations.
+   RSZ-0038 Inserted 40 buffers in 144 nets.  RSZ-0032 Inserted 186 hold buffers.
+   ECO repaired  worst slack max 0.02    tns max 0.00    worst slack min 0.10
+   ECO after: antenna nets 24
+
+``signoff run signoff/dcr.toml --record`` on the result (8 jobs, 40 minutes, from a checkout of
+commit f5ee571, the RTL that route-8 was built from, with the pending list cut to the items still open) ended SIGNOFF OPEN: 25 checks passed, and antenna,
+slack, clocks and electrical are open. runs/signoff.csv is its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - route-8
+     - route-8 after the ECO
+   * - FUNC_90 setup at ss
+     - -0.912 ns, 98 endpoints
+     - -2.934 ns, 8 endpoints (FUNC_72 -0.240 ns, 1)
+   * - FUNC hold at ss / tt / ff
+     - -0.064 / -0.131 / -0.109 ns
+     - -0.138 / -0.162 / -0.139 ns (8, 26 and 32 endpoints)
+   * - SCAN_SHIFT hold at ss
+     - -1.769 ns (scan_in)
+     - -1.871 ns (scan_in)
+   * - antenna nets
+     - 229
+     - 24
+   * - pins over the slew limit at ss, over capacitance
+     - 1,361, 21
+     - 1,166, 35
+   * - router, DRC, LVS
+     - clean
+     - clean (drc, lvs and routing pass)
+   * - ring_clk slew at tt
+     - 304.7 ps
+     - 312.2 ps
+   * - power, IR drop
+     - 132.9 mW
+     - 132.9 mW, 0.037% (0.67 mV)
+
+The repair met setup and hold on the first route's parasitics, but the new global route gave the
+repaired nets other paths. The worst setup path now runs through a repeater that repair_design
+added (u_corr1/wire27761, rated for 81.5 fF) whose net the second route made 263 fF long, with a
+slew of 4.8 ns. A route that keeps the old guides for every net the repair did not touch should
+keep the parasitics that the repair saw, and is the next change to the stage.
+
+Own checks on the ECO database
+------------------------------
+
+- Clock report (ss, maximum rules, no derates): core_clk insertion 5.765 ns in FUNC_90 and
+  5.766 ns in FUNC_72, spread 1.035 ns. The slowest branch (to u_framer/stage4_offset[12]) spends
+  0.886 ns in the pin, mux and test multiplexer (budget 0.7), 3.378 ns in the root buffer and trunk
+  (budget 1.695 ns for its wire), 0.485 ns below the trunk and 1.016 ns in balance cells. ring_clk:
+  3.997 ns, spread 0.384 ns. This is the trunk before clock-4.
+- Clock gating: every mode and corner, four checks each, none negative.
+- Utilization report: 46.7% of the core in standard cells and macros, die 3,218.2 x 2,154.2 um.
+- Scan check: after the fix to its buffer list, all items pass (16 chains of 597 or 598 flops,
+  9,554 of 9,554 SCE pins on scan_en, no ring-to-core hop). Before the fix it counted 6,353 flops
+  on neither tree and 1,504 SCE pins off scan_en, because it did not follow the tree's delay cells
+  and repair's bufbuf_16.
+- Scan shift of the routed netlist with a unit flop delay and the functional inputs at random: 16
+  of 16 chains pass (119 s).
+- Switch-over on the final netlist: all six directions pass, the same figures as on the RTL.
+- Four-state reset on the final netlist: fails, scan_out[0], [2], [3], [5] and [15] stay X, because
+  those chains end on datapath flops without reset. The control state inside passes.
+- Floorplan check on the routed database: utilization 47.1% (against 44% to 47%), column height
+  (route-8 has the old shares) and clock reach (3,443 um, u_corr1/lag_im[40] beside the result
+  pins) fail.
+
+The hand-off views were not built from route-8.

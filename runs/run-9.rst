@@ -59,6 +59,11 @@ macro rows 13.6 um further north with a band 1 channel 7 um lower, repair buffer
 SRAM inputs to 0.15 ns, 246 shift hold buffers on the scan_in nets, which run from the north pins,
 and the ring's synchronous clear.
 
+A copy of run-9 with the old floorplan shares (0.06, 0.46, 0.09, 0.33) was placed and given its
+tree, and its global routing stopped at once on GRT-0029: the output pin of a hold buffer,
+u_framer/hold28384, had no shape below met4. So the shares were not judged, and the cause of that
+error is not known yet.
+
 What was not run
 ----------------
 

@@ -206,3 +206,30 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - insertion 4.35 ns, spread 0.27 ns (placement parasitics), 5.06 and 0.30 ns before
      - clock-4.rst
+   * - route-8
+     - GDS and a whole sign-off run, FILTER_TAPS 12, route-7 placement; detailed routing to 0 violations in 62 min
+     - -0.912
+     - -14.74
+     - -0.131 at tt, SCAN_SHIFT -1.769 (scan_in)
+     - 0 after 36 iterations
+     - 0 (DRC, LVS and routing clean)
+     - 83,992 cells at synthesis, die 6.933 mm2
+     - route-8.rst
+   * - route-8 ECO
+     - routed ECO (repair on extracted parasitics, route again), GDS, sign-off run with --record: SIGNOFF OPEN, 25 passed
+     - -2.934
+     - -5.99
+     - -0.162 at tt, SCAN_SHIFT -1.871 (scan_in)
+     - 0
+     - 0 (DRC, LVS and routing clean), 24 antenna nets
+     - 0.934 mm2 of cells, 132.9 mW, IR drop 0.037%
+     - route-8.rst
+   * - run-9
+     - global routing, this round's RTL, constraints, floorplan shares and trunk: GRT-0116
+     - n/a
+     - n/a
+     - met after the tree, shift hold repaired (-6.975 to +0.043 ns)
+     - 457 at the end
+     - not run
+     - 149,175 instances after the tree
+     - run-9.rst

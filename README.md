@@ -8,18 +8,18 @@ solves for distance and refractive index. A 64-bit result leaves on a valid/read
 flat sky130hd block, `dcr`, closed at 90 MHz at ss 1.60 V 100 C in the modes FUNC_90, FUNC_72 and
 SCAN_SHIFT.
 
-![layout after global routing (route-5): macro column, band channels, west and southeast logic, clock keep-out in the northeast](runs/layout_route5.png)
-
 ## Status
 
-The design is **not signed off**. The RTL is frozen (below), and the flow runs through synthesis,
-scan stitching, placement, our own clock tree and a clean global route. Detailed routing of the
-route-5 placement ends with 45 violations after 30 iterations (route-6, a 16-tap build), and the
-flow goes on to the final database and GDS. Its whole sign-off run in all three modes ends SIGNOFF FAIL,
-with setup missed by 0.209 ns at ss, hold misses, 327 antenna nets, 15 shorts and 8 DRC breaks
-still open (runs/route-6.rst). Route-7's placement, judged at global route, keeps the core
-clock's registers inside the clock reach and takes a sixth of the wire off met1. `signoff/pending`
-lists every open item with its figure.
+The design is **not signed off**. The 12-tap build has been taken to GDS (route-8): detailed
+routing ends at zero violations in 62 minutes, and after the routed ECO stage the whole sign-off
+run ends SIGNOFF OPEN with 25 checks passed. DRC, LVS and the router's check are clean, IR drop is
+0.037% and power 132.9 mW. Open are antennas (24 nets), slack (FUNC_90 setup -2.934 ns at ss on 8
+endpoints, hold -0.162 ns at tt, SCAN_SHIFT hold on scan_in), the ring_clk slew and the slew and
+capacitance limits (runs/route-8.rst). core_clk insertion is 5.77 ns against 4.0 ns. The first
+build of the current commit (run-9) failed global routing, so no routed database of it exists
+(runs/run-9.rst). `signoff/pending` lists every open item with its figure.
+
+![placement of route-8, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_route8.png)
 
 ### RTL freeze
 
@@ -45,8 +45,8 @@ takes the whole old bank (design review P1, run bench-2).
 | target | specification | measured | run |
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
-| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | 70.7 ns A to B, 66.6 ns B to A, 67.0 ns with a reversal within the switch, 59.4 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost; RTL and zero-delay route-6 netlist | switch-over-route6 |
-| clock mux gating checks | pass in all three modes | both gate enables timed in every mode and corner, setup at least 8.824 ns (ss), hold at least 0.482 ns (ff) | clock-gating-route6 |
+| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | 70.7 ns A to B, 66.6 ns B to A, 67.0 ns with a reversal within the switch, 59.4 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost; RTL and zero-delay netlists of route-6 and of route-8 after the ECO | switch-over-route6, route-8 |
+| clock mux gating checks | pass in all three modes | both gate enables timed in every mode and corner, none negative on route-8 after the ECO; setup at least 8.824 ns (ss), hold at least 0.482 ns (ff) on route-6 | clock-gating-route6, route-8 |
 | bench runs | twelve, under 40 s | 12 pass, 52 s at two runs at a time on a loaded machine (27 to 37 s before case phase_fine) | bench-2 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot reach a port in legal operation (tb/README.rst) | mutants-2 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
@@ -54,20 +54,20 @@ takes the whole old bank (design review P1, run bench-2).
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
 | setup WNS FUNC_90 ss after the tree | met | -0.076 ns, TNS -1.35 ns, placement parasitics; +0.014 ns after repair at global route | route-5, commit 7bcc4b0 |
 | hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
-| utilization | 45% of scan-inserted cells and SRAMs at the outline | 45.7% at global placement, 46.7% on the final database (47.7% with taps) | route-6 |
-| outline | 1.5:1, wider than tall | die 3,226.4 x 2,159.7 um (1.494) | route-2 |
-| scan chains | 16, lengths within 10% | 16 of 613 or 614 flops, no ring-to-core hop, shift simulation passes | scan check and shift (CI) |
-| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 5.80 ns in FUNC_90, 5.78 ns in FUNC_72 on the routed database, the latest pin an SRAM clock pin behind 1.30 ns of balance cells (miss) | clock-3 |
-| core_clk skew | at most 0.6 ns | 1.05 ns spread, the earliest pin a correlator register at 4.75 ns (miss) | clock-3 |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.98 mm after detailed placement (the northeast SRAM's clock pin), which the floorplan check now reads; route-6's detailed placement, made before registers were moved out of the keep-out, gives 4.48 mm | route-7 |
-| global route | no overflow | 0 after 36 iterations, met1 at 0.3 | route-7 |
-| detailed route | no violations | 45 from the router after 30 iterations; the routing check counts 40, 15 of them shorts (miss) | route-6 |
-| setup and hold after routing | met | FUNC_90 setup -0.209 ns at ss (12 endpoints); hold -0.099 ns at tt, -0.069 ns at ff, SCAN_SHIFT -2.655 ns at ss (misses) | route-6 sign-off run |
-| IR drop | at most 3% | 0.04% (0.67 mV) | route-6 sign-off run |
-| antennas, LVS | none | 327 nets over the ratio, 15 shorts (misses) | route-6 sign-off run |
-| DRC | none | 8 breaks of m1.2 (met1 spacing) in the band 0 channel (miss) | route-6 sign-off run |
-| power | no limit | 136.2 mW over the workload, 60.1 mW of it in the eight SRAMs | route-6 sign-off run |
-| routed clock report | as the specification | run with the segments of the slowest and the fastest branch; figures in the two rows above, ring_clk 4.01 ns with 0.31 ns spread | clock-3 |
+| utilization | 45% of scan-inserted cells and SRAMs at the outline | 45.7% at global placement (CI, current commit), 46.7% on route-8 after the ECO by the utilization report; the floorplan check reads 47.1% there (miss of its 44% to 47% band) | route-8 |
+| outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,218.2 x 2,154.2 um (1.494), 6,932,700 um2 | route-8 |
+| scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes with the functional inputs at random | route-8 |
+| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 5.765 ns in FUNC_90, 5.766 ns in FUNC_72 on route-8 after the ECO; the rebuilt trunk reads 4.353 ns at placement parasitics and has not been routed (miss) | route-8, clock-4 |
+| core_clk skew | at most 0.6 ns | 1.035 ns spread on route-8 after the ECO, 0.270 ns for the rebuilt trunk at placement parasitics (miss) | route-8, clock-4 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.97 mm at detailed placement of the current commit (CI, the northeast SRAM's clock pin); 3.44 mm on route-8, whose placement put a correlator register beside the result pins (miss) | CI, route-8 |
+| global route | no overflow | 0 after 36 iterations (route-8); 457 at the end for the current commit (miss) | route-8, run-9 |
+| detailed route | no violations, about 90 minutes | 0 after 12 iterations in 62 minutes at 10 threads | route-8 |
+| setup and hold after routing | met | after the ECO: FUNC_90 setup -2.934 ns at ss (8 endpoints), FUNC_72 -0.240 ns; hold -0.138, -0.162 and -0.139 ns at ss, tt and ff; SCAN_SHIFT hold -1.871 ns at ss on scan_in (misses) | route-8 |
+| IR drop | at most 3% | 0.037% (0.67 mV) | route-8 |
+| antennas, LVS | none | 24 nets over the ratio (miss), LVS clean | route-8 |
+| DRC | none | clean (density not checked) | route-8 |
+| power | no limit | 132.9 mW over the workload, 60.1 mW of it in the eight SRAMs | route-8 |
+| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.00 ns with 0.38 ns spread; ring_clk slew 312 ps at tt against 150 ps (miss) | route-8 |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
