@@ -170,9 +170,8 @@ $(FLOW_WORK)/placed.png: $(PLACED_ODB) flow/layout_image.tcl flow/layout_image.p
 	LAYOUT_DB=$(PLACED_ODB) LAYOUT_BOXES=$(FLOW_WORK)/placed_boxes.txt openroad -no_init -exit flow/layout_image.tcl
 	klayout -zz -r flow/layout_image.py -rd boxes=$(FLOW_WORK)/placed_boxes.txt -rd image=$@
 
-$(FLOW_WORK)/routed.png: $(FINAL_ODB) flow/layout_image.tcl flow/layout_image.py
-	LAYOUT_DB=$(FINAL_ODB) LAYOUT_BOXES=$(FLOW_WORK)/routed_boxes.txt openroad -no_init -exit flow/layout_image.tcl
-	klayout -zz -r flow/layout_image.py -rd boxes=$(FLOW_WORK)/routed_boxes.txt -rd image=$@
+$(FLOW_WORK)/routed.png: $(FINAL_GDS) flow/routed_image.py
+	klayout -zz -r flow/routed_image.py -rd gds=$(FINAL_GDS) -rd image=$@
 
 # HAND-OFF VIEWS
 # GDS comes from the flow, the others from the final database in sessions of their own. Each corner
