@@ -193,3 +193,7 @@ Own checks on the ECO database
   pins) fail.
 
 The hand-off views were not built from route-8.
+
+Pictures: runs/layout_placed_route8.png is route-8's detailed placement with the cells coloured by
+unit (``make placed-image``), and runs/layout_route8.png the routed layout after the ECO, met1 to
+met4 from the final GDS (``make routed-image``).
