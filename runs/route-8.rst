@@ -192,7 +192,11 @@ Own checks on the ECO database
   (route-8 has the old shares) and clock reach (3,443 um, u_corr1/lag_im[40] beside the result
   pins) fail.
 
-The hand-off views were not built from route-8.
+``make handoff`` on the ECO database wrote every view. The layout read-back (outline, 137 pins,
+eight SRAMs merged), the power netlist, the SPEF annotation and the three SDCs passed, but the port
+timing comparison of the netlist with its SPEF against the Liberty models stopped OpenSTA on an
+assertion (stl_vector operator[]) right after the SPEF was annotated, in FUNC_90 at ss and at tt.
+On route-6 the same comparison passed.
 
 Pictures: runs/layout_placed_route8.png is route-8's detailed placement with the cells coloured by
 unit (``make placed-image``), and runs/layout_route8.png the routed layout after the ECO, met1 to
