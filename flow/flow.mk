@@ -55,7 +55,8 @@ $(eval $(call flow_stamp,sdc,,$(sort $(FLOW_SDC)) flow/check_constraints.tcl))
 $(eval $(call flow_stamp,floorplan,FLOORPLAN,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supplies.tcl))
 $(eval $(call flow_stamp,place,PLACE,flow/pins.tcl $(wildcard flow/scan_stitch.tcl)))
 $(eval $(call flow_stamp,detail_place,,flow/pre_detail_place.tcl))
-$(eval $(call flow_stamp,cts,CLOCK TREE AND REPAIR,flow/post_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/scan_hold.tcl constraints/dcr_scan_shift.sdc))
+$(eval $(call flow_stamp,cts,CLOCK TREE AND REPAIR,flow/post_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl))
+$(eval $(call flow_stamp,scan_hold,CLOCK TREE AND REPAIR,flow/scan_hold.tcl constraints/dcr_scan_shift.sdc))
 $(eval $(call flow_stamp,grt,GLOBAL ROUTE,flow/pre_global_route.tcl flow/post_global_route.tcl))
 $(eval $(call flow_stamp,route,DETAILED ROUTE,))
 $(eval $(call flow_stamp,eco,ROUTED ECO,flow/eco_extract.tcl flow/eco.tcl))
@@ -103,10 +104,13 @@ $(FLOW_RESULTS)/3_place.odb: $(PLACED_ODB) $(FLOW_STAMPS)/detail_place.sha
 
 # CLOCK TREE AND SHIFT HOLD
 # The tree step's database is 4_1_cts.odb, and the shift hold repair writes the 4_cts.odb that
-# global routing reads. The flow's run target pipes the tool through tee, so the result is judged by
+# global routing reads. Each has a stamp of its own, so a change to the shift hold repair does not
+# build the tree again. The flow's run target pipes the tool through tee, so the result is judged by
 # its database.
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
 	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_STAMPS)/scan_hold.sha
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scan_hold.tcl) RUN_LOG_NAME_STEM=4_2_scan_hold
 	test -s $@
