@@ -25,8 +25,11 @@ source [file join [file dirname [info script]] dcr_common.sdc]
 # SCAN
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {scan_in[*]}]
 set_load 0.050 [get_ports {scan_out[*]}]
-set_input_delay -clock scan_clk -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 0.0 [get_ports {scan_in[*]}]
+# The tester changes scan_in on the falling edge of scan_clk. The first flop of each chain sees the
+# core tree, some 7 ns after the pin, and a rising-edge launch needed about 15 delay cells on each
+# scan_in net (run x10), which the functional modes then timed as setup misses on SCD.
+set_input_delay -clock scan_clk -clock_fall -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -clock_fall -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock scan_clk -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay -clock scan_clk -min 0.0 [get_ports {scan_out[*]}]
 

@@ -112,8 +112,8 @@ registers" the mean core_clk arrival at the result port's registers.
      - in
      - 16
      - north
-     - scan_clk at the pin
-     - 0 ns minimum, 16 ns maximum after the edge
+     - scan_clk at the pin, falling edge
+     - 0 ns minimum, 16 ns maximum after the falling edge
    * - scan_out
      - out
      - 16

@@ -138,7 +138,7 @@ means the signal may change right after the edge.
      - in
      - 16
      - scan_clk
-     - 0 ns min, 16 ns max (40% of 40 ns) after scan_clk at the pin
+     - 0 ns min, 16 ns max (40% of 40 ns) after the falling edge of scan_clk at the pin
      - north, west half
    * - scan_out
      - out
@@ -147,7 +147,8 @@ means the signal may change right after the edge.
      - valid 16 ns before the next edge, at the pin
      - north, west half
 
-Every data port is sampled or launched on the rising edge of its clock. The sign-off assumes a buf_4
+Every data port is sampled or launched on the rising edge of its clock, except scan_in, which the
+tester changes on the falling edge of scan_clk. The sign-off assumes a buf_4
 driving each data input, a clkbuf_8 driving each clock input and 50 fF on each output.
 
 

@@ -827,8 +827,8 @@ leaves 472 um.
      - share of the spare height
      - height at RTL freeze
    * - south strip (clock trunk, the few nets between west and east)
-     - 0.09
-     - about 43 um, at least the 40 um from which the trunk runs lines in a strip
+     - 0.06
+     - about 29 um, at least the 20 um from which the trunk runs lines along an edge strip
    * - band 0 channel, between rows 1 (MX) and 2 (R0)
      - 0.46
      - about 218 um
@@ -836,7 +836,7 @@ leaves 472 um.
      - 0.09
      - about 46 um, which the grid needs to cross between the halos
    * - band 1 channel, between rows 3 (MX) and 4 (R0)
-     - 0.32
+     - 0.33
      - about 149 um
    * - north strip
      - the rest
@@ -847,11 +847,11 @@ reaches the macro pins. The band channels get most of the height because each ho
 and four averagers (about 12,000 cells, 0.12 mm2 at synthesis) and all of their horizontal wires,
 since met1 to met3 have no track over an SRAM. The first split (0.25, 0.30, 0.09, 0.30) gave the
 south strip 119 um, which only about ten nets between west and east used. At 0.06 (route-4 to
-route-7) the south strip was 29 um, too low for the trunk, which then ran the lines to the
-southeast logic through the band 0 channel (15 trunks and 41 line buffers of route-6). At 0.09 the
-trunk takes the strip again, and the band 1 channel and the north strip give up one 6.9 um step
-each. The band 0 channel
-gets the larger share, because the placer also puts the ring, configuration and framer there
+route-7) the south strip was 29 um, too low for the trunk of that time, which took a strip only
+from 40 um and then ran the lines to the southeast logic through the band 0 channel (15 trunks and
+41 line buffers of route-6). The present trunk takes an edge strip from 20 um. Run-9 tried 0.09,
+which moved the rows 14 um north, and global routing overflowed in the band 0 channel (457), while
+the same build at 0.06 (run x10) routed without overflow. The band 0 channel gets the larger share, because the placer also puts the ring, configuration and framer there
 (route-4), while the east half of the band 1 channel lies beyond the clock reach and holds no
 logic.
 
@@ -1119,9 +1119,14 @@ setup bound. Two checks stand behind this exception. The scan check proves that 
 every scan flop is on scan_en, through buffers only (item scan_enable), and the shift simulation of
 the netlist drives every functional data input at random in each shift cycle and still shifts every
 chain bit for bit. Every shift path (scan_in to the first flop, Q to SCD, the last flop to scan_out)
-keeps its hold check at ss, tt and ff. scan_in is timed from scan_clk at the pin, while the first
-flop of a chain sees the whole core tree, so the flow repairs these paths after the tree in the
-SCAN_SHIFT constraints (flow/scan_hold.tcl).
+keeps its hold check at ss, tt and ff, and the flow repairs them after the tree in the SCAN_SHIFT
+constraints (flow/scan_hold.tcl).
+
+The tester changes scan_in on the falling edge of scan_clk. The first flop of a chain sees the
+whole core tree, about 7 ns after the pin at ss, so a rising-edge launch needed about 15 delay cells
+on each scan_in net (247 on run x10). Those cells then lay on the SCD paths that the functional
+modes time from the core clock, and missed setup there by up to 8 ns. With the falling-edge launch
+the first flop holds its bit for about 13 ns and needs no delay cell.
 
 The ring domain holds about 970 flops at 12 taps (40 frame bits, 458 bank bits, 458 commit copy
 bits and the handshake, status and reset synchronisers), 1,100 at 16 or 1,360 at 24 taps. Each chain therefore

@@ -46,11 +46,11 @@ set column_x [list [expr {$core_x + $west_width}] [expr {$core_x + $west_width +
 # band 1 channel, and a strip along the north edge. The band channels get most of it, because each
 # holds its correlator and four averagers and every one of their horizontal wires. The band 0
 # channel gets the larger share, because the ring, configuration and framer are placed there too
-# and detailed routing could not clear it at 0.38 (route-4). The south strip takes 0.09, which puts
-# it above the 40 um from which the trunk runs its lines there. At 0.06 it was 29 um, and the lines
-# to the southeast logic crowded the band 0 channel.
+# and detailed routing could not clear it at 0.38 (route-4). The south strip takes 0.06 (29 um),
+# which is above the 20 um from which the trunk runs its lines along an edge strip. At 0.09, with the
+# macro rows 14 um further north, global routing overflowed in the band 0 channel (run-9).
 set spare [expr {$core_height - 4 * $macro_height}]
-set shares {0.09 0.46 0.09 0.32}
+set shares {0.06 0.46 0.09 0.33}
 set orientations {MX R0 MX R0}
 
 # Each top edge is put 0.8 um above a multiple of 6.9 um, where the router reaches the macro pins

@@ -176,16 +176,16 @@ set column_east [tcl::mathfunc::max {*}$east_edges]
 result column_position [expr {$column_west - $core_x >= 0.10 * $core_width && ($column_west + $column_east) / 2 < $core_x + $core_width / 2}] \
     [format "column from x %.0f to %.0f um in a core %.0f um wide, west of the middle" $column_west $column_east $core_width]
 
-# The south strip must be 40 um high because flow/clock_trunk.tcl takes a strip for its lines only
-# from that height, and below it the lines to the southeast logic run through the band 0 channel.
+# The south strip must be 20 um high because flow/clock_trunk.tcl takes an edge strip for its lines
+# only from that height, and below it the lines to the southeast logic run through the band 0 channel.
 # Tracks are not the limit: about 15 trunk lines and 30 signal nets cross under the column there
-# (route-6), fewer than the 43 met3 tracks of even a 29 um strip.
+# (route-6), fewer than the 43 met3 tracks of a 29 um strip.
 set south [expr {[lindex $row_bottoms 0] - $core_y}]
 set band0 [expr {[lindex $row_bottoms 1] - [lindex $row_tops 0]}]
 set back [expr {[lindex $row_bottoms 2] - [lindex $row_tops 1]}]
 set band1 [expr {[lindex $row_bottoms 3] - [lindex $row_tops 2]}]
 set north [expr {$core_y + $core_height - [lindex $row_tops 3]}]
-result column_height [expr {$south >= 40.0 && $band0 >= 60.0 && $band1 >= 60.0 && $back >= 0.0 && ($north >= 14.0 || $north < 0.01)}] \
+result column_height [expr {$south >= 20.0 && $band0 >= 60.0 && $band1 >= 60.0 && $back >= 0.0 && ($north >= 14.0 || $north < 0.01)}] \
     [format "core %.0f um: south strip %.1f, band 0 channel %.1f, back-to-back %.1f, band 1 channel %.1f, north strip %.1f um" \
     $core_height $south $band0 $back $band1 $north]
 
