@@ -82,9 +82,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # Shift paths get their hold repair in the SCAN_SHIFT constraints after the tree (flow/scan_hold.tcl).
-# The margin covers the wire that routing adds to scan_in, which runs from the north pins.
 export SCAN_SDC = $(DESIGN_ROOT)/constraints/dcr_scan_shift.sdc
-export SCAN_HOLD_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 
 # GLOBAL ROUTE
@@ -107,5 +105,8 @@ export SKIP_REPORT_METRICS = 1
 
 # ROUTED ECO
 # flow/eco.tcl repairs slew, capacitance, setup and hold with parasitics extracted from the routed
-# wires, routes again only the nets whose pins changed, and adds diodes where the router's detours
-# broke an antenna rule. It uses HOLD_SLACK_MARGIN and DETAILED_ROUTE_END_ITERATION from above.
+# wires, routes the block again on the old guides with new ones for the changed nets, and adds diodes
+# where the router's detours broke an antenna rule. It uses HOLD_SLACK_MARGIN and
+# DETAILED_ROUTE_END_ITERATION from above. The setup margin covers the difference between the
+# flow's estimate for the repaired nets and their routed wires.
+export ECO_SETUP_MARGIN = 0.05

@@ -3,6 +3,9 @@
 # again with the repaired netlist. It runs between detailed routing and fill.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
+# The platform's unusable cells stay out of repair: among them the probe cells, whose output pin has
+# shapes on met4 and met5 only (run x10 stopped in global routing on one, GRT-0029).
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -28,14 +31,17 @@ puts "ECO before: antenna nets [check_antennas -report_file $::env(REPORTS_DIR)/
 
 # REPAIR
 # Slew, capacitance and wire length first, then setup, then hold at both corners with the flow's
-# margin. Cells that were already placed stay where they are, so that only new and resized cells move.
+# margin. The global router follows the edits, so that nets the repair leaves alone keep their guides.
+# Cells that were already placed stay where they are, so that only new and resized cells move.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 report_state repaired
 
@@ -53,11 +59,16 @@ foreach inst $placed {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 
 # ROUTE AGAIN
 # An incremental detailed route on the routed database stopped on a pin without access point
-# (DRT-1231) after rerouting most of the block in its first pass, so every signal wire is removed
-# and the block is routed again from a new global route, as the flow's own stages do.
+# (DRT-1231) after rerouting most of the block in its first pass. So every signal wire is removed and
+# the router starts again on the guides, which are new only for the nets that the repair changed.
+# Route-8's ECO had taken a new global route as well, and repeaters then drove up to three times the
+# load that repair had seen (setup -0.76 ns before, -2.934 ns after).
 set removed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -68,20 +79,17 @@ foreach net [$block getNets] {
 }
 puts "ECO wires removed: $removed"
 
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Detours of the router can lengthen a net past the ratio. One round adds diodes where they are
-# still needed and routes their nets, in the same session.
-if {[check_antennas] > 0} {
+# Detours of the router can lengthen a net past the ratio. Up to three rounds add diodes where they
+# are still needed and route their nets again, in the same session.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "ECO antenna round $round: $violations nets"
+    if {$violations == 0} break
     repair_antennas
     detailed_route {*}$route_args
 }
