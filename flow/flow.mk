@@ -278,16 +278,21 @@ $(HANDOFF_WORK)/constraints_%.pass: $(HANDOFF)/dcr.v $(HANDOFF)/dcr_%.sdc script
 	touch $@
 
 # The netlist side writes its port figures, and the model side times the Liberty model alone and
-# compares them.
+# compares them. The figures are a target of their own, so that handoff-bad can compare its broken
+# model even when the comparison of the good one fails.
 define handoff_timing
-$(HANDOFF_WORK)/timing_$(1)_$(2).pass: $(HANDOFF)/dcr.v $(HANDOFF)/dcr_$(2).spef $(HANDOFF)/dcr_$(1).sdc \
-    $(HANDOFF)/dcr_$(1)_$(2).lib scripts/handoff_timing.tcl
+$(HANDOFF_WORK)/timing_$(1)_$(2).figures: $(HANDOFF)/dcr.v $(HANDOFF)/dcr_$(2).spef $(HANDOFF)/dcr_$(1).sdc \
+    scripts/handoff_timing.tcl
 	rm -f $$@
-	CHECK_SIDE=netlist CHECK_LABEL=$(1)/$(2) CHECK_FIGURES=$(HANDOFF_WORK)/timing_$(1)_$(2).figures \
+	CHECK_SIDE=netlist CHECK_LABEL=$(1)/$(2) CHECK_FIGURES=$$@ \
 	    CHECK_LIBS="$(call HANDOFF_LIBS,$(2))" CHECK_NETLIST=$(HANDOFF)/dcr.v CHECK_SPEF=$(HANDOFF)/dcr_$(2).spef \
 	    CHECK_SDC=$(HANDOFF)/dcr_$(1).sdc sta -no_init -no_splash -exit scripts/handoff_timing.tcl \
 	    > $(HANDOFF_WORK)/timing_$(1)_$(2)_netlist.log 2>&1; \
-	    status=$$$$?; $$(call HANDOFF_REPORT,$(HANDOFF_WORK)/timing_$(1)_$(2)_netlist.log)
+	    status=$$$$?; test $$$$status -eq 0 || rm -f $$@; $$(call HANDOFF_REPORT,$(HANDOFF_WORK)/timing_$(1)_$(2)_netlist.log)
+
+$(HANDOFF_WORK)/timing_$(1)_$(2).pass: $(HANDOFF_WORK)/timing_$(1)_$(2).figures $(HANDOFF)/dcr_$(1)_$(2).lib \
+    scripts/handoff_timing.tcl
+	rm -f $$@
 	CHECK_SIDE=model CHECK_LABEL=$(1)/$(2) CHECK_FIGURES=$(HANDOFF_WORK)/timing_$(1)_$(2).figures \
 	    CHECK_MODEL=$(HANDOFF)/dcr_$(1)_$(2).lib CHECK_TOLERANCE_NS=$(HANDOFF_TOLERANCE_NS) \
 	    CHECK_OUTPUT_HOLD_TOLERANCE_NS=$(HANDOFF_OUTPUT_HOLD_TOLERANCE_NS) \
@@ -302,7 +307,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 HANDOFF_BAD_PAIR := func_90_ss_100C_1v60
 
-handoff-bad: $(HANDOFF_WORK)/layout.pass $(HANDOFF_WORK)/constraints_func_90.pass $(HANDOFF_WORK)/timing_$(HANDOFF_BAD_PAIR).pass
+handoff-bad: $(HANDOFF_WORK)/layout.pass $(HANDOFF_WORK)/constraints_func_90.pass $(HANDOFF_WORK)/timing_$(HANDOFF_BAD_PAIR).figures
 	mkdir -p $(HANDOFF_BAD)
 	awk '/^  PIN res_data\[0\]$$/ { pin = 1 } pin && /RECT/ { $$3 += 10; $$5 += 10 } /^  END res_data\[0\]$$/ { pin = 0 } { print }' \
 	    $(HANDOFF)/dcr.lef > $(HANDOFF_BAD)/pin_moved.lef

@@ -198,6 +198,57 @@ timing comparison of the netlist with its SPEF against the Liberty models stoppe
 assertion (stl_vector operator[]) right after the SPEF was annotated, in FUNC_90 at ss and at tt.
 On route-6 the same comparison passed.
 
+The assertion came from the result and scan ports, whose delays in the hand-off SDC count from a
+core_clk register pin (-reference_pin). The comparison deletes core_clk, and OpenSTA 3.1.0 then
+fails in the next timing update. Removing those delays with unset_input_delay, with or without
+deleting the clock, ends in a segmentation fault instead. The comparison sets every port's delay
+itself, so its copy of the SDC now leaves the port delays out, and it runs in every mode and corner
+on route-8's views. The 24 ring_clk figures of FUNC_90 at ss, ring_dout among them, are the same in
+a run that keeps core_clk and the SDC's port delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - before
+     - after
+     - ring_dout setup / hold
+     - other ports, largest setup / output hold
+   * - FUNC_90
+     - ss / tt / ff
+     - assertion at ss and tt, ff not reached
+     - fail at every corner, ring_dout only
+     - 115 / 121, 89 / 93, 68 / 72 ps
+     - 18 / 61, 13 / 22, 10 / 10 ps
+   * - FUNC_72
+     - ss / tt / ff
+     - not reached
+     - fail at every corner, ring_dout only
+     - 115 / 121, 89 / 93, 68 / 72 ps
+     - 18 / 61, 13 / 22, 10 / 10 ps
+   * - SCAN_SHIFT
+     - ss / tt / ff
+     - not reached
+     - pass
+     - not compared
+     - 1 / 58, 1 / 20, 1 / 9 ps
+
+The limits are 20 ps, and 100 ps for output hold. Input hold agrees exactly everywhere.
+
+::
+
+    FAIL port_timing: func_90/ss_100C_1v60 setup ring_clk/ring_dout, 1 ports, worst slack at 0 ns
+        netlist 44.118 model 44.234, largest difference 0.115 ns, 1 off: ring_dout netlist 44.118 model 44.234
+    FAIL port_timing: func_90/ss_100C_1v60 hold ring_clk/ring_dout, 1 ports, worst slack at 0 ns
+        netlist 5.65 model 5.528, largest difference 0.121 ns, 1 off: ring_dout netlist 5.650 model 5.528
+
+The model's clock-to-output for ring_dout is about 0.12 ns shorter than the netlist's at ss, early
+and late. In the netlist ring_dout is driven by place24832 (buf_12) through 0.32 pF of wire, with
+0.845 ns of wire delay and a 1.73 ns slew at the pin at ss. We have not found why the model differs
+on this net, and the comparison stays a listed miss. make handoff-bad fails each broken copy as
+before, because it now needs only the figures of FUNC_90 at ss and not their passing comparison.
+
 Pictures: runs/layout_placed_route8.png is route-8's detailed placement with the cells coloured by
 unit (``make placed-image``), and runs/layout_route8.png the routed layout after the ECO, met1 to
 met4 from the final GDS (``make routed-image``).

@@ -134,7 +134,11 @@ switch $side {
         close $channel
         set model_sdc [file rootname $figures_file].sdc
         set channel [open $model_sdc w]
-        puts $channel [regsub -all -line {^set_driving_cell .*$} $constraints {}]
+        # Port delays are left out too, since every port gets its own below. The result and scan
+        # ports count from a core_clk register pin (-reference_pin), and OpenSTA 3.1.0 fails an
+        # assertion in the next timing update once core_clk is deleted under such a delay.
+        puts $channel [regsub -all -line {^(set_driving_cell|set_input_delay|set_output_delay) .*$} \
+            [regsub -all {\\\n} $constraints { }] {}]
         close $channel
         read_sdc $model_sdc
         delete_generated_clock [get_clocks {core_clk core_clk_out}]
@@ -151,7 +155,6 @@ switch $side {
         set skipped [excepted_ports $constraints]
         set inputs [compared_ports [all_inputs -no_clocks] $skipped]
         set outputs [compared_ports [all_outputs] $skipped]
-        clear_port_delays [concat $inputs $outputs]
         set clocks {}
         set figures {}
         foreach clock [all_clocks] {
