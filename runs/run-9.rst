@@ -61,8 +61,10 @@ and the ring's synchronous clear.
 
 A copy of run-9 with the old floorplan shares (0.06, 0.46, 0.09, 0.33) was placed and given its
 tree, and its global routing stopped at once on GRT-0029: the output pin of a hold buffer,
-u_framer/hold28384, had no shape below met4. So the shares were not judged, and the cause of that
-error is not known yet.
+u_framer/hold28384, had no shape below met4. The shift hold repair had placed a
+sky130_fd_sc_hd__probe_p_8 there, whose output has shapes on met4 and met5 only, because that step
+runs outside the flow's scripts and had not read the platform's dont_use list. With the list the
+copy routed without overflow (run-10).
 
 What was not run
 ----------------
