@@ -110,3 +110,10 @@ export SKIP_REPORT_METRICS = 1
 # DETAILED_ROUTE_END_ITERATION from above. The setup margin covers the difference between the
 # flow's estimate for the repaired nets and their routed wires.
 export ECO_SETUP_MARGIN = 0.05
+# The ring tree's nets are split where their sinks span more than these lengths (um) or number more
+# than these counts, and ring_clk gets a clock buffer every RING_PORT_PITCH um from its pin.
+export RING_LEAF_SPAN = 120
+export RING_LEAF_FANOUT = 20
+export RING_BRANCH_SPAN = 400
+export RING_BRANCH_FANOUT = 8
+export RING_PORT_PITCH = 700

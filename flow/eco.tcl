@@ -30,8 +30,9 @@ report_state before
 puts "ECO before: antenna nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_before.log]"
 
 # REPAIR
-# Slew, capacitance and wire length first, then setup, then hold at both corners with the flow's
-# margin. The global router follows the edits, so that nets the repair leaves alone keep their guides.
+# The ring tree and its port net first (flow/ring_clock.tcl), then slew, capacitance and wire
+# length, then setup, then hold at both corners with the flow's margin. The global router follows
+# the edits, so that nets the repair leaves alone keep their guides.
 # Cells that were already placed stay where they are, so that only new and resized cells move.
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+source [file join [file dirname [info script]] ring_clock.tcl]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100

@@ -59,7 +59,7 @@ $(eval $(call flow_stamp,cts,CLOCK TREE AND REPAIR,flow/post_cts.tcl flow/clock_
 $(eval $(call flow_stamp,scan_hold,CLOCK TREE AND REPAIR,flow/scan_hold.tcl constraints/dcr_scan_shift.sdc))
 $(eval $(call flow_stamp,grt,GLOBAL ROUTE,flow/pre_global_route.tcl flow/post_global_route.tcl))
 $(eval $(call flow_stamp,route,DETAILED ROUTE,))
-$(eval $(call flow_stamp,eco,ROUTED ECO,flow/eco_extract.tcl flow/eco.tcl))
+$(eval $(call flow_stamp,eco,ROUTED ECO,flow/eco_extract.tcl flow/eco.tcl flow/ring_clock.tcl))
 
 # MACRO VIEWS
 $(FLOW_VIEWS) &: $(FLOW_STAMPS)/views.sha
