@@ -110,6 +110,13 @@ export SKIP_REPORT_METRICS = 1
 # DETAILED_ROUTE_END_ITERATION from above. The setup margin covers the difference between the
 # flow's estimate for the repaired nets and their routed wires.
 export ECO_SETUP_MARGIN = 0.05
+# Without a wire length limit repair left nets of up to 3 mm on one driver. Antenna repair then hung
+# up to 77 diodes on such a net, and route-8 ended with 1,166 pins over the slew limit at ss, nearly
+# all of them diodes. Nets are cut at 1 mm, and slew and capacitance keep a margin for the diodes
+# that the antenna rounds still add.
+export ECO_MAX_WIRE_LENGTH = 1000
+export ECO_SLEW_MARGIN = 30
+export ECO_CAP_MARGIN = 20
 # The ring tree's nets are split where their sinks span more than these lengths (um) or number more
 # than these counts, and ring_clk gets a clock buffer every RING_PORT_PITCH um from its pin.
 export RING_LEAF_SPAN = 120

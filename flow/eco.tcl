@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 source [file join [file dirname [info script]] ring_clock.tcl]
-repair_design
+repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 report_state repaired
