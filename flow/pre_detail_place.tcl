@@ -28,6 +28,42 @@ foreach cell [all_registers -clock core_clk -cells] {
 }
 utl::report "Registers moved out of the clock keep-out: $moved"
 
+# CLOCK REACH
+# South of 500 um the keep-out is soft, and timing-driven placement can pull a result register
+# there, beside the result pins: run-10 placed u_result/res_data[2] 3,477 um (x plus y) from the
+# clock pins against the 3.1 mm reach. Every core_clk register beyond the reach is moved west at its
+# own height to 3.0 mm from the nearer sample clock pin.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {3100 * $dbu}]
+set target [expr {3000 * $dbu}]
+set clock_pins {}
+foreach clock {smp_a smp_b} {
+    set box [[$block findBTerm $clock] getBBox]
+    lappend clock_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set pulled 0
+foreach cell [all_registers -clock core_clk -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isFixed]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach pin $clock_pins {
+        lassign $pin px py
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $px $py]
+        }
+    }
+    lassign $nearest distance px py
+    if {$distance <= $reach || $x <= $px} continue
+    set west [expr {max($px, $x - ($distance - $target))}]
+    $inst setLocation [expr {$west - [$box getDX] / 2}] [$box yMin]
+    incr pulled
+}
+utl::report "Registers moved back into the clock reach: $pulled"
+
 # The hard blockages of the keep-out only steer global placement away from the northeast.
 # Repair puts repeaters next to the northeast SRAM's pins inside it, so from here on the keep-out
 # becomes soft, which lets the legaliser place buffers there.
