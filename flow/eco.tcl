@@ -61,9 +61,6 @@ foreach inst $placed {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
 
 # ROUTE AGAIN
 # An incremental detailed route on the routed database stopped on a pin without access point
@@ -80,6 +77,13 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO wires removed: $removed"
+
+# Antenna repair reads the detailed wires while they exist, and those of the nets that the repair
+# changed still point at removed cells (it stopped on signal 11 in run-10), so it runs after the
+# wires are gone, on the global route.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -verbose 1 -drc_report_iter_step 5]
