@@ -1014,6 +1014,20 @@ them. The report prints every segment of the slowest and the fastest branch with
 delay and its arrival, sums the classes against these budgets and names each segment over budget.
 Only insertion and skew are limits, and the segment budgets show where a miss comes from.
 
+Ring tree
+---------
+
+ring_clk enters on the north edge, and its test mux stands among the ring's registers, which the
+placer spreads over the band 0 channel and the east logic. The ring's port budgets count from
+ring_clk at the pin and its port registers may spread by 1.5 ns, so the ring tree has no insertion
+limit, only the clock slew limit of 150 ps at tt. The tree builder's leaf clusters of 40 sinks
+spanned up to 690 um there, and route-8 reached 312 ps. The routed ECO therefore splits each net of
+the ring tree below its root among copies of its driver on the same input net, where the sinks span
+more than 120 um or number more than 20 at the leaves, and more than 400 um or 8 sinks (4 at the
+first level) above them (flow/ring_clock.tcl). It also removes the antenna diodes from the ring_clk
+port net and buffers that net every 700 um from the pin to the test mux. The root buffer stays single,
+since copies of it made the mux drive 0.5 pF.
+
 Insertion and the mean arrival
 ------------------------------
 
