@@ -61,6 +61,7 @@ foreach inst $placed {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ROUTE AGAIN
 # An incremental detailed route on the routed database stopped on a pin without access point
@@ -78,10 +79,10 @@ foreach net [$block getNets] {
 }
 puts "ECO wires removed: $removed"
 
-# Antenna repair reads the detailed wires while they exist, and those of the nets that the repair
-# changed still point at removed cells (it stopped on signal 11 in run-10), so it runs after the
-# wires are gone, on the global route.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The global route ends before the wires go, since each removed wire would mark its net for a new
+# route (run-10 spent 16 minutes in it). Antenna repair reads the detailed wires while they exist,
+# and those of the nets that the repair changed still point at removed cells (it stopped on signal
+# 11 in run-10), so it runs after the wires are gone, on the global route.
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
