@@ -39,6 +39,19 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The antenna diodes on ring_clk go before the global router starts to follow the edits, since its
+# antenna repair later stopped on signal 11 at the removed cells (run-10). Antenna repair had hung up
+# to 76 of them on that net (route-8), and the ring clock step buffers it instead.
+set removed_diodes 0
+foreach iterm [[$block findNet ring_clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        odb::dbInst_destroy $inst
+        incr removed_diodes
+    }
+}
+puts "ECO ring_clk antenna diodes removed: $removed_diodes"
+
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 source [file join [file dirname [info script]] ring_clock.tcl]

@@ -108,18 +108,10 @@ foreach {pattern span_limit sink_limit} [list clknet_leaf_*_ring_tree_clk $::env
 
 # PORT NET
 # ring_clk runs from its north pin down the west strip and along the band 0 channel to its
-# multiplexer, about 2.9 mm, and antenna repair hung up to 76 diodes on it (route-8), which gave the
-# multiplexer input over 1 ns of slew. The diodes go, and clock buffers stand along the path at the
-# pitch below, from the multiplexer back to the pin.
+# multiplexer, about 2.9 mm, which gave the multiplexer input over 1 ns of slew on route-8. Clock
+# buffers stand along the path at the pitch below, from the multiplexer back to the pin. The
+# antenna diodes that the net carried are removed by flow/eco.tcl before this step.
 set port_net [$block findNet ring_clk]
-set removed_diodes 0
-foreach iterm [$port_net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-        odb::dbInst_destroy $inst
-        incr removed_diodes
-    }
-}
 set pin_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
@@ -151,4 +143,4 @@ for {set distance 10.0} {$distance < $path_length - $pitch / 2} {set distance [e
     set load [$buffer findITerm A]
     $load connect $port_net
 }
-utl::report "Ring clock port: $removed_diodes antenna diodes removed, $port_buffers buffers over [format %.0f $path_length] um"
+utl::report "Ring clock port: $port_buffers buffers over [format %.0f $path_length] um"
