@@ -39,9 +39,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The antenna diodes on ring_clk go before the global router starts to follow the edits, since its
-# antenna repair later stopped on signal 11 at the removed cells (run-10). Antenna repair had hung up
-# to 76 of them on that net (route-8), and the ring clock step buffers it instead.
+# The antenna diodes on ring_clk go, before the global router starts to follow the edits. Antenna
+# repair had hung up to 76 of them on that net (route-8), and the ring clock step buffers it instead.
 set removed_diodes 0
 foreach iterm [[$block findNet ring_clk] getITerms] {
     set inst [$iterm getInst]
@@ -93,25 +92,8 @@ foreach net [$block getNets] {
 puts "ECO wires removed: $removed"
 
 # The global route ends before the wires go, since each removed wire would mark its net for a new
-# route (run-10 spent 16 minutes in it). Antenna repair reads the detailed wires while they exist,
-# and those of the nets that the repair changed still point at removed cells (it stopped on signal
-# 11 in run-10), so it runs after the wires are gone, on the global route.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
-
-# ANTENNAS
-# Detours of the router can lengthen a net past the ratio. Up to three rounds add diodes where they
-# are still needed and route their nets again, in the same session.
-for {set round 1} {$round <= 3} {incr round} {
-    set violations [check_antennas]
-    puts "ECO antenna round $round: $violations nets"
-    if {$violations == 0} break
-    repair_antennas
-    detailed_route {*}$route_args
-}
-puts "ECO after: antenna nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log]"
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+# route (run-10 spent 16 minutes in it). The router's antenna repair stopped on signal 11 in this
+# session three times in run-10, on the detailed wires and on the global route alike, so the
+# detailed route and the antenna rounds run in a session of their own (flow/eco_route.tcl), which
+# reads the guides from this database.
+write_db $::env(RESULTS_DIR)/5_2_eco.odb

@@ -1,0 +1,20 @@
+# ROUTE AGAIN
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_eco.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Up to three rounds add diodes where a net still breaks the ratio and route their nets again.
+for {set round 1} {$round <= 3} {incr round} {
+    set violations [check_antennas]
+    puts "ECO antenna round $round: $violations nets"
+    if {$violations == 0} break
+    repair_antennas
+    detailed_route {*}$route_args
+}
+puts "ECO after: antenna nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log]"
+write_db $::env(RESULTS_DIR)/5_2_route.odb
