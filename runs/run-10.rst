@@ -75,7 +75,7 @@ Detailed routing
 ----------------
 
 Detailed routing went from 89,966 violations after the first iteration to 0 after the twelfth, in
-about 47 minutes at 10 threads with the CI rehearsal beside it (route-8: 90,850, 0 after twelve, 62
+48 minutes at 10 threads (the step, pin access included), with the CI rehearsal beside it (route-8: 90,850, 0 after twelve, 62
 minutes).
 
 ::
