@@ -98,3 +98,19 @@ own placement has the same register there. Detailed placement now moves every co
 beyond 3.1 mm back west to 3.0 mm (4 registers on run-10's resized placement), and the rehearsal
 passes. Run-10 was placed before that step, so its routed database keeps the 4 registers beyond the
 reach; its stamps were brought up to date by hand so that routing went on.
+
+Routed ECO and the machine stop
+-------------------------------
+
+The ECO's repair session on run-10's detailed route (flow/eco.tcl, 10 threads) found 1,726 slew
+misses on the extracted wires, inserted 484 buffers for them and 110 hold buffers, and ended with
+FUNC_90 setup +0.07 ns and hold +0.10 ns in the flow's own timing. Its detailed route of the
+changed design (flow/eco_route.tcl) went from 95,655 violations after the first iteration to 59,811
+after the second; then the machine stopped, and every build folder under the cache was lost with it,
+run-10's databases and the pre-ECO sign-off run that had reached lvs among them. Run-10 has no routed
+database, GDS or sign-off result. Its placement, tree, global and detailed routing figures above
+stand as measured. The next build is the release run from a clean checkout, which rebuilds every
+stage from the committed files (run-11).
+
+Not checked on run-10: the ECO's result, antennas and slack after the ECO, DRC, LVS, IR drop, power,
+the own checks and the hand-off views.

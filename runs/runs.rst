@@ -233,3 +233,21 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run
      - 149,175 instances after the tree
      - run-9.rst
+   * - x10
+     - global routing, run-9 with the route-8 floorplan shares; GRT-0029 on a probe_p_8 that the shift hold repair placed
+     - n/a
+     - n/a
+     - shift hold repaired with 247 delay cells on scan_in
+     - 0 after 31 iterations, then GRT-0029
+     - not run
+     - n/a
+     - run-9.rst, run-10.rst
+   * - run-10
+     - detailed routing to 0 violations in 48 min at 10 threads; routed ECO cut off by a machine stop, databases lost
+     - +0.06 (flow's own timing before the ECO)
+     - 0
+     - -0.03 (flow's own timing before the ECO)
+     - 0 after 19 iterations
+     - 0 after 12 iterations (router), 199 antenna nets before the ECO
+     - n/a
+     - run-10.rst
