@@ -101,7 +101,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the sky130A PDK with it
     make bench       # signoff run signoff/dcr.toml --only lock,design,bench
     make place       # synthesis, floorplan, global placement and scan stitching under build/flow
     make cts         # detailed placement and the clock tree; make grt, route, final and gds go on
-    make signoff     # the flow to GDS, the hand-off views, the sign-off command and every own script
+    make signoff     # the flow to GDS, the hand-off views, the sign-off command (--record, into
+                     # runs/signoff.csv) and every own script
     make handoff     # GDS, LEF, netlists, SPEF by corner, SDC by mode and Liberty by mode and corner under
                      # build/handoff, each read back by OpenSTA, OpenROAD or KLayout
     make handoff-bad # each hand-off read-back fails on a broken copy of its view
