@@ -7,6 +7,10 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_i
     -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
+# The routed result is kept before the antenna rounds: on run-11 the router's antenna repair stopped
+# on signal 11 (dbInst::getBBox in setDiodeLoc) after a clean detailed route, and the route was lost.
+write_db $::env(RESULTS_DIR)/5_2_eco_drt.odb
+
 # ANTENNAS
 # Up to three rounds add diodes where a net still breaks the ratio and route their nets again.
 for {set round 1} {$round <= 3} {incr round} {
