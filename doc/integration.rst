@@ -266,11 +266,11 @@ route no signals over the block on met4 or below.
      - value
      - source
    * - power over the bench's sustained workload
-     - 136.2 mW (60.1 mW SRAMs, 35.8 mW clock network)
-     - route-6 sign-off run
+     - 131.4 mW (60.1 mW SRAMs, 31.4 mW clock network)
+     - run-11 sign-off run (database without the ECO)
    * - static IR drop inside the block
      - 0.04% (0.67 mV), with every met5 pin shape as a source
-     - route-6 sign-off run
+     - run-11 sign-off run (database without the ECO)
    * - limit on the block's own drop
      - 3% per rail (54 mV at 1.80 V)
      - specification

@@ -251,3 +251,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 0 after 12 iterations (router), 199 antenna nets before the ECO
      - n/a
      - run-10.rst
+   * - run-11
+     - release run, make signoff from a clean checkout: detailed routing to 0 in 89.6 min at 10 threads, the ECO's route to 0, then signal 11 in the ECO's antenna repair; the route without the ECO carried to GDS and sign-off by hand: SIGNOFF OPEN, 25 passed
+     - -0.244
+     - -3.21
+     - +0.053 at ff, every mode
+     - 0 after 19 iterations
+     - 0 (DRC, LVS and routing clean), 204 antenna nets
+     - 97,792 cells, 0.926 mm2 of cells, 131.4 mW, IR drop 0.037%
+     - run-11.rst

@@ -10,16 +10,19 @@ SCAN_SHIFT.
 
 ## Status
 
-The design is **not signed off**. The 12-tap build has been taken to GDS (route-8): detailed
-routing ends at zero violations in 62 minutes, and after the routed ECO stage the whole sign-off
-run ends SIGNOFF OPEN with 25 checks passed. DRC, LVS and the router's check are clean, IR drop is
-0.037% and power 132.9 mW. Open are antennas (24 nets), slack (FUNC_90 setup -2.934 ns at ss on 8
-endpoints, hold -0.162 ns at tt, SCAN_SHIFT hold on scan_in), the ring_clk slew and the slew and
-capacitance limits (runs/route-8.rst). core_clk insertion is 5.77 ns against 4.0 ns. The first
-build of the current commit (run-9) failed global routing, so no routed database of it exists
-(runs/run-9.rst). `signoff/pending` lists every open item with its figure.
+The design is **not signed off**. Release 1.0 is not signed off either (see Release 1.0 below).
+The release run, run-11 (`make signoff THREADS=10` in a clean clone of commit 6e5e5ed), rebuilt every
+stage from the committed files: global routing with no overflow, detailed routing to zero
+violations in 89.6 minutes at 10 threads, and the routed ECO's own route to zero violations. The
+ECO's antenna repair then stopped on signal 11 inside the router, and `make signoff` ended there
+after 4 h 28 min, before GDS. Its detailed route without the ECO was carried to GDS by hand
+(runs/run-11.rst), and on that database the sign-off command passes every check but four: antennas
+(204 nets), slack (FUNC_90 setup -0.244 ns at ss on 50 endpoints; hold met everywhere, SCAN_SHIFT
+included), the ring_clk slew (252.9 ps at tt) and the slew and capacitance limits (1,926 pins at
+ss). Those four are what the ECO repairs. core_clk insertion is 4.650 ns against 4.0 ns.
+`signoff/pending` lists every open item with its figure.
 
-![placement of route-8, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_route8.png)
+![placement of run-11 without the ECO, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run11.png)
 
 ### RTL freeze
 
@@ -45,8 +48,8 @@ takes the whole old bank (design review P1, run bench-2).
 | target | specification | measured | run |
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
-| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | 70.7 ns A to B, 66.6 ns B to A, 67.0 ns with a reversal within the switch, 59.4 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost; RTL and zero-delay netlists of route-6 and of route-8 after the ECO | switch-over-route6, route-8 |
-| clock mux gating checks | pass in all three modes | both gate enables timed in every mode and corner, none negative on route-8 after the ECO; setup at least 8.824 ns (ss), hold at least 0.482 ns (ff) on route-6 | clock-gating-route6, route-8 |
+| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | 70.7 ns A to B, 66.6 ns B to A, 67.0 ns with a reversal within the switch, 59.4 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost; RTL and zero-delay final netlist | run-11 (commit 6e5e5ed) |
+| clock mux gating checks | pass in all three modes | 4 checks in every mode and corner, none negative: setup at least 8.750 ns (ss), hold at least 0.499 ns (ff) | run-11 without the ECO |
 | bench runs | twelve, under 40 s | 12 pass, 52 s at two runs at a time on a loaded machine (27 to 37 s before case phase_fine) | bench-2 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot reach a port in legal operation (tb/README.rst) | mutants-2 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
@@ -54,23 +57,35 @@ takes the whole old bank (design review P1, run bench-2).
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
 | setup WNS FUNC_90 ss after the tree | met | -0.076 ns, TNS -1.35 ns, placement parasitics; +0.014 ns after repair at global route | route-5, commit 7bcc4b0 |
 | hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
-| utilization | 45% of scan-inserted cells and SRAMs at the outline | 45.7% at global placement (CI, current commit), 46.7% on route-8 after the ECO by the utilization report; the floorplan check reads 47.1% there (miss of its 44% to 47% band) | route-8 |
-| outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,218.2 x 2,154.2 um (1.494), 6,932,700 um2 | route-8 |
-| scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes with the functional inputs at random | route-8 |
-| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 5.765 ns in FUNC_90, 5.766 ns in FUNC_72 on route-8 after the ECO; the rebuilt trunk reads 4.353 ns at placement parasitics and has not been routed (miss) | route-8, clock-4 |
-| core_clk skew | at most 0.6 ns | 1.035 ns spread on route-8 after the ECO, 0.270 ns for the rebuilt trunk at placement parasitics (miss) | route-8, clock-4 |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 2.97 mm at detailed placement of the current commit (CI, the northeast SRAM's clock pin); 3.44 mm on route-8, whose placement put a correlator register beside the result pins (miss) | CI, route-8 |
-| global route | no overflow | 0 after 36 iterations (route-8); 457 at the end for the current commit (miss) | route-8, run-9 |
-| detailed route | no violations, about 90 minutes | 0 after 12 iterations in 62 minutes at 10 threads | route-8 |
-| setup and hold after routing | met | after the ECO: FUNC_90 setup -2.934 ns at ss (8 endpoints), FUNC_72 -0.240 ns; hold -0.138, -0.162 and -0.139 ns at ss, tt and ff; SCAN_SHIFT hold -1.871 ns at ss on scan_in (misses) | route-8 |
-| IR drop | at most 3% | 0.037% (0.67 mV) | route-8 |
-| antennas, LVS | none | 24 nets over the ratio (miss), LVS clean | route-8 |
-| DRC | none | clean (density not checked) | route-8 |
-| power | no limit | 132.9 mW over the workload, 60.1 mW of it in the eight SRAMs | route-8 |
-| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.00 ns with 0.38 ns spread; ring_clk slew 312 ps at tt against 150 ps (miss) | route-8 |
+| utilization | 45% of scan-inserted cells and SRAMs at the outline | 46.7% of the core on the final database by the utilization report (45% +- 2.1 points); the floorplan check on the routed database passes | run-11 without the ECO |
+| outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,219.5 x 2,154.2 um (1.495), 6,935,660 um2 | run-11 |
+| scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes | run-11 without the ECO |
+| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.650 ns in FUNC_90, 4.625 ns in FUNC_72 (miss; route-8: 5.765 ns); the slowest branch is over its trunk budget by 0.422 ns and carries 0.768 ns of balance cells | run-11 without the ECO |
+| core_clk skew | at most 0.6 ns | 0.669 ns spread in both FUNC modes (miss; route-8: 1.035 ns) | run-11 without the ECO |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | the floorplan check on the routed database passes its clock reach | run-11 without the ECO |
+| global route | no overflow | 0 after 19 extra iterations, 3 min 6 s of routing | run-11 |
+| detailed route | no violations, about 90 minutes | 0 after 16 iterations in 89 min 35 s at 10 threads on this machine; the ECO's route 0 after 19 iterations in about 115 min | run-11 |
+| setup and hold after routing | met | FUNC_90 setup -0.244 ns at ss on 50 endpoints (miss), TNS -3.209 ns; FUNC_72 setup met; hold met in every mode at every corner, SCAN_SHIFT included | run-11 without the ECO |
+| IR drop | at most 3% | 0.04% (0.67 mV) | run-11 without the ECO |
+| antennas, LVS | none | 204 nets over the ratio (miss); LVS clean (10 of 10 items) | run-11 without the ECO |
+| DRC | none | clean, 0 violations (3 of 3 items) | run-11 without the ECO |
+| power | no limit | 131.4 mW over the workload, 60.1 mW of it in the eight SRAMs and 31.4 mW in the clock network | run-11 without the ECO |
+| hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read; port timing against the models fails on ring_dout alone in FUNC_90 and FUNC_72 (50 ps off at ss, 20 ps allowed) | run-11 without the ECO |
+| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 3.904 ns with 0.499 ns spread; ring_clk slew 252.9 ps at tt against 150 ps (miss) | run-11 without the ECO |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
+
+## Release 1.0
+
+Release 1.0 is commit 6e5e5ed, whose figures are those of run-11 in the table above: the RTL at
+FILTER_TAPS 12, its constraints for FUNC_90, FUNC_72 and SCAN_SHIFT, the flow to GDS with the routed
+ECO, the hand-off views (`make handoff`) and the integration notes (doc/integration.rst). It is
+**not signed off**. `signoff run signoff/dcr.toml --release` on run-11's database without the ECO
+was running when this was written; its verdict is in runs/run-11.rst. Open at release: the four sign-off checks in `signoff/pending` (antennas,
+slack, clocks, electrical), core_clk insertion and skew, scan_out unknown after reset in the final
+netlist, the ring_dout timing model, design review P1's bank write case, and a `make signoff` from a
+clean checkout that ends: run-11's stopped at the ECO's antenna repair.
 
 ## Layout of the repository
 
