@@ -24,6 +24,8 @@ ss). Those four are what the ECO repairs. core_clk insertion is 4.650 ns against
 
 ![placement of run-11 without the ECO, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run11.png)
 
+![routed layout of run-11 without the ECO, from the GDS: the eight SRAMs in two columns, the band 0 and band 1 channels between them, the west strip and the southeast logic](runs/layout_run11.png)
+
 ### RTL freeze
 
 The RTL is frozen at the commit that pipelined the mixers, the decimator products and the
