@@ -193,5 +193,7 @@ Core clock, slowest branch in FUNC_90 (own clock report)::
    SEGMENT branch gate or tap   clock_gate_23             sdlclkp_4    0.279    4.650  budget 0.4
    CLASS FUNC_90 slowest total     3.882 ns, budget  3.750 ns, over by 0.132 ns, arrival 4.650 ns with the balance cells
 
-Not checked on this database: the ECO's repairs, which are not in it. The --release run on it was
-started beside the --record run (4 jobs); its verdict follows below when it ends.
+Not checked on this database: the ECO's repairs, which are not in it. The --release run on it (4 jobs, beside the --record run and the
+own checks, 2 h 4 min) ended::
+
+   SIGNOFF FAIL dcr (not signed off): 26 passed; failed: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults

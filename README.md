@@ -84,7 +84,7 @@ Release 1.0 is commit 6e5e5ed, whose figures are those of run-11 in the table ab
 FILTER_TAPS 12, its constraints for FUNC_90, FUNC_72 and SCAN_SHIFT, the flow to GDS with the routed
 ECO, the hand-off views (`make handoff`) and the integration notes (doc/integration.rst). It is
 **not signed off**. `signoff run signoff/dcr.toml --release` on run-11's database without the ECO
-was running when this was written; its verdict is in runs/run-11.rst. Open at release: the four sign-off checks in `signoff/pending` (antennas,
+ended SIGNOFF FAIL: 26 checks passed, and antenna, slack, clocks and electrical failed, since the release bars let no open item stand (runs/run-11.rst). Open at release: the four sign-off checks in `signoff/pending` (antennas,
 slack, clocks, electrical), core_clk insertion and skew, scan_out unknown after reset in the final
 netlist, the ring_dout timing model, design review P1's bank write case, and a `make signoff` from a
 clean checkout that ends: run-11's stopped at the ECO's antenna repair.
