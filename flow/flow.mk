@@ -59,7 +59,8 @@ $(eval $(call flow_stamp,cts,CLOCK TREE AND REPAIR,flow/post_cts.tcl flow/clock_
 $(eval $(call flow_stamp,scan_hold,CLOCK TREE AND REPAIR,flow/scan_hold.tcl constraints/dcr_scan_shift.sdc))
 $(eval $(call flow_stamp,grt,GLOBAL ROUTE,flow/pre_global_route.tcl flow/post_global_route.tcl))
 $(eval $(call flow_stamp,route,DETAILED ROUTE,))
-$(eval $(call flow_stamp,eco,ROUTED ECO,flow/eco_extract.tcl flow/eco.tcl flow/ring_clock.tcl flow/eco_route.tcl))
+$(eval $(call flow_stamp,eco,ROUTED ECO,flow/eco_extract.tcl flow/eco.tcl flow/ring_clock.tcl))
+$(eval $(call flow_stamp,eco_route,ROUTED ECO,flow/eco_route.tcl))
 
 # MACRO VIEWS
 $(FLOW_VIEWS) &: $(FLOW_STAMPS)/views.sha
@@ -127,12 +128,17 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sh
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
 # ROUTED ECO
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_STAMPS)/eco.sha
-	rm -f $@ $(FLOW_RESULTS)/5_2_drt.spef $(FLOW_RESULTS)/5_2_eco.odb
+# The repair writes 5_2_eco.odb and the route after it 5_2_route.odb, each under a stamp of its own,
+# so that a change to the route or its antenna rounds does not repeat the repair.
+$(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_STAMPS)/eco.sha
+	rm -f $@ $(FLOW_RESULTS)/5_2_drt.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract
 	test -s $(FLOW_RESULTS)/5_2_drt.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
-	test -s $(FLOW_RESULTS)/5_2_eco.odb
+	test -s $@
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_STAMPS)/eco_route.sha
+	rm -f $@ $(FLOW_RESULTS)/5_2_eco_drt.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_eco_route
 	test -s $@
 
