@@ -184,6 +184,11 @@ proc region_path {points} {
 }
 
 # CHAIN ORDER
+proc asynchronous {inst} {
+    set master [$inst getMaster]
+    expr {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"}
+}
+
 # Regions go to the chains in the order of their scan pins from west to east.
 set pins {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -208,13 +213,15 @@ foreach region $regions pin $pins {
     }
     set order [lmap point [concat [region_path $core_points] [region_path $ring_points]] { lindex $point 0 }]
 
-    # A chain must not end on a synchroniser's first stage: the nearest other flop of the same domain
-    # moves to the end.
+    # A chain must not end on a synchroniser's first stage, and it ends on a flop with an asynchronous
+    # reset or set, so that scan_out is known once reset is applied (run-11's netlist left eight
+    # outputs X behind datapath flops). The nearest such flop of the same domain moves to the end.
     set last [lindex $order end]
-    if {[dict exists $first_stages $last]} {
+    if {[dict exists $first_stages $last] || ![asynchronous $last]} {
         for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
             set inst [lindex $order $index]
-            if {![dict exists $first_stages $inst] && [dict get $domain $inst] eq [dict get $domain $last]} {
+            if {![dict exists $first_stages $inst] && [asynchronous $inst]
+                && [dict get $domain $inst] eq [dict get $domain $last]} {
                 set order [concat [lreplace $order $index $index] [list $inst]]
                 break
             }
@@ -305,7 +312,11 @@ dict for {chain order} $chains {
 set hops 0
 set backward 0
 set ending 0
+set unreset 0
 dict for {chain order} $chains {
+    if {![asynchronous [lindex $order end]]} {
+        incr unreset
+    }
     foreach this [lrange $order 0 end-1] next [lrange $order 1 end] {
         if {[dict get $domain $this] ne [dict get $domain $next]} {
             if {[dict get $domain $this] eq "ring"} {
@@ -385,6 +396,7 @@ puts $report "Clock roots: core_clk [lindex $core_root 1], ring tree [lindex $ri
 puts $report "Ring-to-core hops: $backward"
 puts $report "Core-to-ring hops: $hops"
 puts $report "Synchroniser first stages: [dict size $first_stages] ($by_name by name, $by_structure by structure), chains ending on one: $ending"
+puts $report "Chains ending on a flop without asynchronous reset or set: $unreset"
 puts $report [format "Chain wire, x plus y between pins and flops: %.0f um" [expr {double($wire) / [$block getDbUnitsPerMicron]}]]
 puts $report "Tie cells removed from scan_out: $removed_ties"
 puts $report ""
