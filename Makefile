@@ -45,15 +45,16 @@ check-floorplan-bad: $(PLACED_ODB)
 	grep "FAIL routing_layers" $(BUILD)/ci/floorplan_met5.log
 
 # SIGN-OFF
-# The whole flow to GDS and the hand-off views, then the sign-off command and every own check. Each
+# The whole flow to GDS, then the sign-off command, the hand-off views and every own check. Each
 # runs even when an earlier one fails, and the target fails if any of them does. The routed netlist
 # has a clock tree, so the shift simulation gives its flops a unit delay. The sign-off run writes its
 # figures to runs/signoff.csv.
 SIGNOFF_OWN := clock-report clock-gating utilization scan-shift check-scan check-floorplan-routed
 
-signoff: $(FINAL_GDS) handoff
+signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/dcr.toml --out $(BUILD)/signoff/full -j $(THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 handoff || status=1; \
 	$(MAKE) --no-print-directory switch-over NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	for check in $(SIGNOFF_OWN); do \
