@@ -28,7 +28,6 @@ module dcr #(
   logic core_clk;
   logic ring_tree_clk;
   logic core_rst_n;
-  logic ring_logic_rst_n;
   logic rate_sel_core;
 
   dcr_clock_mux u_clock_mux (
@@ -55,12 +54,6 @@ module dcr #(
     .clk        (core_clk),
     .rst_n      (rst_n),
     .rst_sync_n (core_rst_n)
-  );
-
-  dcr_reset_sync u_reset_ring (
-    .clk        (ring_tree_clk),
-    .rst_n      (ring_rst_n),
-    .rst_sync_n (ring_logic_rst_n)
   );
 
   dcr_sync #(
@@ -115,7 +108,6 @@ module dcr #(
     .FILTER_TAPS (FILTER_TAPS)
   ) u_ring (
     .clk                  (ring_tree_clk),
-    .rst_n                (ring_logic_rst_n),
     .ring_rst_pin_n       (ring_rst_n),
     .core_rst_pin_n       (rst_n),
     .ring_din             (ring_din),

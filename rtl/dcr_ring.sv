@@ -3,7 +3,6 @@ module dcr_ring #(
   parameter int FILTER_TAPS = 16
 ) (
   input  logic                      clk,
-  input  logic                      rst_n,              // ring reset, synchronised
   input  logic                      ring_rst_pin_n,
   input  logic                      core_rst_pin_n,
   input  logic                      ring_din,
@@ -123,8 +122,8 @@ module dcr_ring #(
     .q     ({need_seen, ack_seen})
   );
 
-  // The commit copy, the bank it copies and the commit request see the reset pins only as
-  // synchronised levels, so an asynchronous assertion never reaches the copy's inputs.
+  // The ring sees the reset pins only as synchronised levels, so an asynchronous assertion never
+  // reaches the frame, the bank, the commit request or the commit copy.
   dcr_sync #(
     .WIDTH     (2),
     .USE_RESET (1'b0)
@@ -137,11 +136,13 @@ module dcr_ring #(
 
   assign both_low = ~core_pin_seen_n & ~ring_pin_seen_n;
 
+  // No reset, so a STATUS read always shows the core's levels.
   dcr_sync #(
-    .WIDTH (8)
+    .WIDTH     (8),
+    .USE_RESET (1'b0)
   ) u_sync_status (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({status_dropped_gray, status_rate_sel, status_configured, status_core_rst_n, status_locked}),
     .q     (status_seen)
   );
@@ -257,8 +258,10 @@ module dcr_ring #(
   end
 
   // SHIFT AND EXECUTE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Cleared on the same edge as the bank, so a write executed before that edge lands whole and is
+  // then cleared, and one on that edge or later never lands.
+  always_ff @(posedge clk) begin
+    if (!ring_pin_seen_n) begin
       frame <= '0;
     end else if (ring_frame) begin
       frame <= {refused, address, response};
@@ -271,8 +274,7 @@ module dcr_ring #(
 
   // REGISTER BANK
   // Cleared on the edge after ring_pin_seen_n falls, so a copy on that edge takes the whole old
-  // bank. The pin has a second synchroniser in u_reset_ring, and the two may release one edge
-  // apart, but no write reaches the bank until 40 bits have shifted in after the release.
+  // bank.
   always_ff @(posedge clk) begin
     if (!ring_pin_seen_n) begin
       bank_enable        <= DEFAULT_ENABLE;

@@ -112,15 +112,9 @@ reason = "asynchronous assertion, release synchronised in smp_a, smp_b and core_
 
 [[crossing]]
 scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_reset_ring.rst_sync_n", "u_reset_ring.stage1"]
-reason = "asynchronous assertion, release synchronised in ring_clk"
-
-[[crossing]]
-scheme = "reset"
 from = ["ring_rst_n", "rst_n"]
 to = ["u_ring.u_sync_resets.stage1"]
-reason = "both resets are seen in ring_clk, where the commit copy and its handshake clear only when both are low"
+reason = "both resets are seen in ring_clk through one synchroniser, the ring's only view of either pin: the frame, bank and commit pending clear on ring_rst_n seen low, the commit copy and its handshake on both seen low"
 
 [[crossing]]
 scheme = "reset"

@@ -71,7 +71,7 @@ module reset_x_tb;
   // Control outputs are judged, and so is the control state inside, which the netlist keeps as
   // nets of the same names at the top. res_data is a data output and is only reported.
   localparam int OUTPUTS = 19;
-  localparam int INTERNAL = 41;
+  localparam int INTERNAL = 40;
   logic [OUTPUTS-1:0] outputs;
   logic [INTERNAL-1:0] internal;
   string output_names [OUTPUTS];
@@ -88,17 +88,17 @@ module reset_x_tb;
   end
 
 `ifdef NETLIST
-  assign internal[40:35] = {dut.\u_clock_mux/stage1_a , dut.\u_clock_mux/stage2_a , dut.\u_clock_mux/stage1_b ,
+  assign internal[39:34] = {dut.\u_clock_mux/stage1_a , dut.\u_clock_mux/stage2_a , dut.\u_clock_mux/stage1_b ,
                             dut.\u_clock_mux/stage2_b , dut.\u_clock_mux/reset_a_n , dut.\u_clock_mux/reset_b_n };
-  assign internal[34:31] = {dut.\dropped_gray[3] , dut.\dropped_gray[2] , dut.\dropped_gray[1] , dut.\dropped_gray[0] };
-  assign internal[30:29] = {dut.\u_avg_b0_ref_i/write_done , dut.\u_avg_b0_meas_i/write_done };
+  assign internal[33:30] = {dut.\dropped_gray[3] , dut.\dropped_gray[2] , dut.\dropped_gray[1] , dut.\dropped_gray[0] };
+  assign internal[29:28] = {dut.\u_avg_b0_ref_i/write_done , dut.\u_avg_b0_meas_i/write_done };
 `else
-  assign internal[40:35] = {dut.u_clock_mux.stage1_a, dut.u_clock_mux.stage2_a, dut.u_clock_mux.stage1_b,
+  assign internal[39:34] = {dut.u_clock_mux.stage1_a, dut.u_clock_mux.stage2_a, dut.u_clock_mux.stage1_b,
                             dut.u_clock_mux.stage2_b, dut.u_clock_mux.reset_a_n, dut.u_clock_mux.reset_b_n};
-  assign internal[34:31] = dut.dropped_gray;
-  assign internal[30:29] = {dut.write_done_ref, dut.write_done_meas};
+  assign internal[33:30] = dut.dropped_gray;
+  assign internal[29:28] = {dut.write_done_ref, dut.write_done_meas};
 `endif
-  assign internal[28:0] = {dut.core_rst_n, dut.ring_logic_rst_n, dut.rate_sel_core, dut.offer, dut.ack, dut.need,
+  assign internal[27:0] = {dut.core_rst_n, dut.rate_sel_core, dut.offer, dut.ack, dut.need,
                            dut.configured, dut.locked, dut.load_working, dut.work_enable, dut.nco_clear,
                            dut.preroll_start_ref, dut.preroll_start_meas, dut.gate_enable_ref, dut.gate_enable_meas,
                            dut.first_window_ref, dut.first_window_meas,
@@ -112,7 +112,7 @@ module reset_x_tb;
               "u_clock_mux.reset_a_n", "u_clock_mux.reset_b_n",
               "dropped_gray[3]", "dropped_gray[2]", "dropped_gray[1]", "dropped_gray[0]",
               "write_done_ref", "write_done_meas",
-              "core_rst_n", "ring_logic_rst_n", "rate_sel_core", "offer", "ack", "need",
+              "core_rst_n", "rate_sel_core", "offer", "ack", "need",
               "configured", "locked", "load_working", "work_enable", "nco_clear",
               "preroll_start_ref", "preroll_start_meas", "gate_enable_ref", "gate_enable_meas",
               "first_window_ref", "first_window_meas",
