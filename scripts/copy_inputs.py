@@ -9,7 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SYNCHRONOUS = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"}
 ASYNCHRONOUS = {"$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre", "$sr", "$dlatch",
                 "$adlatch", "$dlatchsr"}
-RESET_PORTS = {"rst_n", "ring_rst_pin_n", "core_rst_pin_n"}
+RESET_PORTS = {"ring_rst_pin_n", "core_rst_pin_n"}
 
 
 def stop(text):
@@ -34,52 +34,15 @@ def elaborate(ring, out):
         return json.load(handle)["modules"]["dcr_ring"]
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("out")
-    parser.add_argument("--ring", default=os.path.join(ROOT, "rtl", "dcr_ring.sv"))
-    arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
-    module = elaborate(os.path.abspath(arguments.ring), arguments.out)
-
-    # NAMES AND DRIVERS
-    names = {}
-    for net, info in sorted(module["netnames"].items(), key=lambda item: item[0].startswith("$")):
-        for bit in info["bits"]:
-            names.setdefault(bit, net)
-    drivers = {}
-    for cell in module["cells"].values():
-        for port, bits in cell["connections"].items():
-            if cell["port_directions"].get(port) == "output":
-                for bit in bits:
-                    drivers[bit] = cell
-    inputs = {}
-    for port, info in module["ports"].items():
-        if info["direction"] == "input":
-            for bit in info["bits"]:
-                inputs[bit] = port
-
-    # COMMIT COPY FLOPS
-    copy_flops = []
-    for port, info in module["ports"].items():
-        if info["direction"] == "output" and port.startswith("commit_"):
-            for bit in info["bits"]:
-                cell = drivers.get(bit)
-                if cell is None or cell["type"] not in SYNCHRONOUS | ASYNCHRONOUS:
-                    stop(f"{port} is not driven straight from a flop")
-                if cell not in copy_flops:
-                    copy_flops.append(cell)
-    if not copy_flops:
-        stop("no commit_* output found on dcr_ring")
-
-    # FAN-IN CONE UP TO THE NEXT FLOPS
+def fan_in(cells, names, drivers, inputs):
+    """Flops and reset pins in the combinational cone of the inputs of `cells`."""
     sources = {}
     resets = set()
     seen = set()
     pending = []
-    for cell in copy_flops:
+    for cell in cells:
         if cell["type"] in ASYNCHRONOUS:
-            sources.setdefault(names.get(cell["connections"]["Q"][0], "?"), set()).add(cell["type"])
+            sources.setdefault(names.get(cell["connections"]["Q"][0], "?").split("[")[0], set()).add(cell["type"])
         for port, bits in cell["connections"].items():
             if port != "CLK" and cell["port_directions"].get(port) == "input":
                 pending.extend(bits)
@@ -102,19 +65,76 @@ def main():
         for port, bits in cell["connections"].items():
             if cell["port_directions"].get(port) == "input":
                 pending.extend(bits)
+    return sources, resets
 
-    # JUDGEMENT
-    asynchronous = sorted(net for net, kinds in sources.items() if kinds & ASYNCHRONOUS)
-    listing = ", ".join(f"{net} ({'/'.join(sorted(kinds))})" for net, kinds in sorted(sources.items()))
-    print(f"commit copy: {len(copy_flops)} flop cells; flops in its input cone: {listing}")
-    if resets:
-        print(f"FAIL copy_inputs: reset pins {', '.join(sorted(resets))} reach the commit copy without a flop")
-    if asynchronous:
-        print(f"FAIL copy_inputs: flops with an asynchronous reset feed the commit copy: {', '.join(asynchronous)}")
-    if resets or asynchronous:
-        return 1
-    print(f"PASS copy_inputs: the {len(sources)} flop groups that feed the commit copy have no asynchronous reset")
-    return 0
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("--ring", default=os.path.join(ROOT, "rtl", "dcr_ring.sv"))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    module = elaborate(os.path.abspath(arguments.ring), arguments.out)
+
+    # NAMES AND DRIVERS
+    names = {}
+    # A flop's bits are named after the widest net that holds them, so the frame is not listed
+    # under the fields decoded from it.
+    for net, info in sorted(module["netnames"].items(),
+                            key=lambda item: (item[0].startswith("$"), -len(item[1]["bits"]))):
+        for bit in info["bits"]:
+            names.setdefault(bit, net)
+    drivers = {}
+    for cell in module["cells"].values():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = cell
+    inputs = {}
+    for port, info in module["ports"].items():
+        if info["direction"] == "input":
+            for bit in info["bits"]:
+                inputs[bit] = port
+
+    # CHECKED FLOPS
+    # The commit copy drives the commit_* outputs. The bank and commit pending are found by the
+    # names of their outputs.
+    groups = {"the commit copy": [], "the bank": [], "commit_pending": []}
+    for port, info in module["ports"].items():
+        if info["direction"] == "output" and port.startswith("commit_"):
+            for bit in info["bits"]:
+                cell = drivers.get(bit)
+                if cell is None or cell["type"] not in SYNCHRONOUS | ASYNCHRONOUS:
+                    stop(f"{port} is not driven straight from a flop")
+                if cell not in groups["the commit copy"]:
+                    groups["the commit copy"].append(cell)
+    for cell in module["cells"].values():
+        if cell["type"] not in SYNCHRONOUS | ASYNCHRONOUS:
+            continue
+        net = names.get(cell["connections"]["Q"][0], "").split("[")[0]
+        if net.startswith("bank_"):
+            groups["the bank"].append(cell)
+        elif net == "commit_pending":
+            groups["commit_pending"].append(cell)
+    for group, cells in groups.items():
+        if not cells:
+            stop(f"no flop of {group} found in dcr_ring")
+
+    failed = False
+    for group, cells in groups.items():
+        sources, resets = fan_in(cells, names, drivers, inputs)
+        asynchronous = sorted(net for net, kinds in sources.items() if kinds & ASYNCHRONOUS)
+        listing = ", ".join(f"{net} ({'/'.join(sorted(kinds))})" for net, kinds in sorted(sources.items()))
+        print(f"{group}: {len(cells)} flop cells; flops in the input cone: {listing}")
+        if resets:
+            print(f"FAIL copy_inputs: reset pins {', '.join(sorted(resets))} reach {group} without a flop")
+        if asynchronous:
+            print(f"FAIL copy_inputs: flops with an asynchronous reset feed {group}: {', '.join(asynchronous)}")
+        if resets or asynchronous:
+            failed = True
+        else:
+            print(f"PASS copy_inputs: the {len(sources)} flop groups that feed {group} have no asynchronous reset")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

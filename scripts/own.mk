@@ -90,16 +90,28 @@ reset-x-bad:
 	    cat $(OWN_BAD)/reset_x.log; echo "reset-x check passed a result port without reset"; exit 1; fi
 	grep "^FAIL control_outputs: .*: res_valid$$" $(OWN_BAD)/reset_x.log
 
-# The bank and commit pending on the asynchronous ring reset again must fail the copy's inputs.
+# The bank and commit pending on the asynchronous ring reset pin must fail the commit copy's inputs,
+# and the frame on it must fail the inputs of the bank and of commit_pending.
+COPY_BAD_SYNC := (posedge clk) begin\n    if (!ring_pin_seen_n) begin\n
+COPY_BAD_ASYNC := (posedge clk or negedge ring_rst_pin_n) begin\n    if (!ring_rst_pin_n) begin\n
+
 copy-inputs-bad:
 	mkdir -p $(OWN_BAD)
-	sed '/^  always_ff @(posedge clk) begin$$/{N;s/(posedge clk) begin\n    if (!ring_pin_seen_n)/(posedge clk or negedge rst_n) begin\n    if (!rst_n)/}' \
+	sed '/^  always_ff @(posedge clk) begin$$/{N;N;s/$(COPY_BAD_SYNC)\(      bank_enable \|      commit_pending \)/$(COPY_BAD_ASYNC)\1/}' \
 	    rtl/dcr_ring.sv > $(OWN_BAD)/dcr_ring_async_bank.sv
-	test $$(grep -c 'negedge rst_n) begin' $(OWN_BAD)/dcr_ring_async_bank.sv) -eq 3
+	test $$(grep -c 'negedge ring_rst_pin_n) begin' $(OWN_BAD)/dcr_ring_async_bank.sv) -eq 2
 	if $(PYTHON) scripts/copy_inputs.py $(OWN_BAD)/copy_inputs --ring $(OWN_BAD)/dcr_ring_async_bank.sv \
 	    > $(OWN_BAD)/copy_inputs.log 2>&1; then \
 	    cat $(OWN_BAD)/copy_inputs.log; echo "copy-inputs check passed a bank on the asynchronous reset"; exit 1; fi
 	grep "^FAIL copy_inputs: flops with an asynchronous reset feed the commit copy: bank_.*commit_pending" $(OWN_BAD)/copy_inputs.log
+	sed '/^  always_ff @(posedge clk) begin$$/{N;N;s/$(COPY_BAD_SYNC)\(      frame <= \)/$(COPY_BAD_ASYNC)\1/}' \
+	    rtl/dcr_ring.sv > $(OWN_BAD)/dcr_ring_async_frame.sv
+	test $$(grep -c 'negedge ring_rst_pin_n) begin' $(OWN_BAD)/dcr_ring_async_frame.sv) -eq 1
+	if $(PYTHON) scripts/copy_inputs.py $(OWN_BAD)/copy_inputs_frame --ring $(OWN_BAD)/dcr_ring_async_frame.sv \
+	    > $(OWN_BAD)/copy_inputs_frame.log 2>&1; then \
+	    cat $(OWN_BAD)/copy_inputs_frame.log; echo "copy-inputs check passed a frame on the asynchronous reset"; exit 1; fi
+	grep "^FAIL copy_inputs: flops with an asynchronous reset feed the bank: frame$$" $(OWN_BAD)/copy_inputs_frame.log
+	grep "^FAIL copy_inputs: flops with an asynchronous reset feed commit_pending: frame$$" $(OWN_BAD)/copy_inputs_frame.log
 
 # A copy of the database with the die 1.3 times as wide must break the outline.
 utilization-bad: $(DB)
