@@ -109,29 +109,42 @@ def ring_writes(config, filter_taps):
     return writes
 
 
-# COMMIT UNDER A RING RESET
-# Ring edges count from the COMMIT execute edge (edge 0), whose frame shifts in at edges -40 to
-# -1. A ring reset is named by the first edge that samples ring_rst_n low, and it clears the frame
-# at once. The core answers an offer within one ring period on either head, so ack follows offer
-# by one edge.
+# RING RESET
+# Ring edges count from the execute edge of the frame under test (edge 0), which shifts in at
+# edges -40 to -1. A ring reset is named by the first edge that samples ring_rst_n low. The frame,
+# the bank and commit pending clear together, two edges later, and at every edge while the pin's
+# synchroniser still shows it low. The core answers an offer within one ring period on either head,
+# so ack follows offer by one edge.
 
-RING_CLEAR_EDGES = 2                # edges from the first low sample to the bank clear
+RING_CLEAR_EDGES = 2                # edges from the first low sample to the clear
+
+
+def ring_clear_edges(seen, low_edges, at_pin):
+    """Edges at which a ring reset holds a register clear. at_pin stands for a register on the
+    asynchronous reset, which clears when the pin falls, ahead of the first edge that sees it."""
+    first = seen if at_pin else seen + RING_CLEAR_EDGES
+    return range(first, seen + low_edges + RING_CLEAR_EDGES)
+
+
+def frame_survives(seen, low_edges, at_pin):
+    return not any(-40 <= n <= 0 for n in ring_clear_edges(seen, low_edges, at_pin))
 
 
 def commit_under_ring_reset(seen, low_edges=2, busy_until=0, asynchronous=False, last_edge=16):
     """Outcome of a COMMIT and a ring reset first seen at edge `seen`, edge by edge. An earlier
-    transfer holds ack_sync high before edge `busy_until`. asynchronous stands for a bank and
-    commit request that clear with the reset pin, ahead of the edge that first sees it."""
-    executes = seen >= 1 or seen + low_edges + 2 <= -40
+    transfer holds ack_sync high before edge `busy_until`. asynchronous stands for a frame, bank
+    and commit request that clear with the reset pin."""
+    executes = frame_survives(seen, low_edges, asynchronous)
+    clears = ring_clear_edges(seen, low_edges, asynchronous)
     pending, offer, ack, ack_first, ack_seen = False, False, False, False, False
     bank, copy = "written", "old"
     outcome = {"copy_edge": None, "clear_edge": None, "idle_edge": None}
-    for n in range(-41, last_edge + 1):
-        if asynchronous and seen <= n < seen + low_edges + 2:
+    for n in range(-45, last_edge + 1):
+        if asynchronous and n in clears:
             pending, bank = False, "defaults"
         busy = ack_seen or n < busy_until
         copy_start = pending and not offer and not busy
-        clear = seen <= n - RING_CLEAR_EDGES < seen + low_edges
+        clear = n in clears
         if copy_start:
             copy = bank
             outcome["copy_edge"] = n
@@ -144,6 +157,42 @@ def commit_under_ring_reset(seen, low_edges=2, busy_until=0, asynchronous=False,
         if n >= 0 and outcome["idle_edge"] is None and not (pending or offer or ack or ack_seen):
             outcome["idle_edge"] = n
     outcome["kept"] = copy == "written"
+    return outcome
+
+
+def write_under_ring_reset(seen, copy_edge, low_edges=2, frame_at_pin=False, in_setup=False,
+                           last_edge=12):
+    """Register written at edge 0 and a ring reset first seen at edge `seen`, with a commit that
+    waits for a transfer in flight and can be copied from edge `copy_edge` on. in_setup puts the
+    pin's fall inside the setup window of edge seen - 1. frame_at_pin stands for a frame on the
+    asynchronous reset, which then changes under the write's decode if that edge executes it."""
+    if frame_at_pin and in_setup:
+        frame_clears = ring_clear_edges(seen - 1, low_edges + 1, True)
+    else:
+        frame_clears = ring_clear_edges(seen, low_edges, frame_at_pin)
+    bank_clears = ring_clear_edges(seen, low_edges, False)
+    whole = not any(-40 <= n <= 0 for n in frame_clears)
+    torn = frame_at_pin and in_setup and seen - 1 == 0
+    bank, copy, pending = "old", "earlier", True
+    outcome = {"copy_edge": None, "clear_edge": None, "landed": False, "bank": {}}
+    for n in range(-45, last_edge + 1):
+        copy_start = pending and n >= copy_edge
+        if copy_start:
+            copy = bank
+            outcome["copy_edge"] = n
+            pending = False
+        if n in bank_clears:
+            pending = False
+            bank = "defaults"
+            if outcome["clear_edge"] is None:
+                outcome["clear_edge"] = n
+        elif n == 0 and torn:
+            bank = "mixed"
+        elif n == 0 and whole:
+            bank = "new"
+            outcome["landed"] = True
+        outcome["bank"][n] = bank
+    outcome["copy"] = copy
     return outcome
 
 

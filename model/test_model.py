@@ -266,13 +266,13 @@ def test_commit_case_detects_mixed_configuration():
     assert late_scale != results[0]["word"]
 
 
-# COMMIT UNDER A RING RESET
+# RING RESET
 
 def ring_reset_table_errors(**options):
     errors = []
-    for seen in range(-41, 12):
+    for seen in range(-43, 12):
         outcome = model.commit_under_ring_reset(seen, **options)
-        expected = seen >= 1
+        expected = seen >= -1
         if outcome["kept"] != expected:
             errors.append(f"edge {seen}: {'kept' if outcome['kept'] else 'lost'}, "
                           f"expected {'kept' if expected else 'lost'}")
@@ -288,20 +288,68 @@ def test_ring_reset_in_each_cycle_of_a_commit():
 
 
 def test_ring_reset_table_rejects_an_asynchronous_clear():
-    assert ring_reset_table_errors(asynchronous=True) == [
-        "edge 1: lost, expected kept", "edge 1: copy at None, idle at 1"]
+    errors = [error for error in ring_reset_table_errors(asynchronous=True) if "expected" in error]
+    assert errors == ["edge -1: lost, expected kept", "edge 0: lost, expected kept",
+                      "edge 1: lost, expected kept"]
 
 
 def test_ring_reset_against_a_waiting_commit():
     for busy_until in range(2, 10):
         for seen in range(-2, 12):
             outcome = model.commit_under_ring_reset(seen, busy_until=busy_until)
-            assert outcome["kept"] == (seen >= 1 and busy_until <= seen + 2), (busy_until, seen)
+            assert outcome["kept"] == (seen >= -1 and busy_until <= seen + 2), (busy_until, seen)
 
 
 def test_shortest_ring_reset_clears_once():
     outcome = model.commit_under_ring_reset(-10, low_edges=1)
     assert outcome["clear_edge"] == -8 and not outcome["kept"]
+
+
+def ring_reset_write_errors(**options):
+    """Differences from the interface's table of a ring reset around a write's execute edge (edge
+    0), with a waiting commit that can be copied from edge c on. A pin that falls inside the setup
+    window of the edge before `seen` must give the whole outcome of one of the two edges."""
+    errors = []
+    for seen in range(-6, 7):
+        for copy_edge in range(-3, 10):
+            name = f"edge {seen}, copy from {copy_edge}"
+            outcome = model.write_under_ring_reset(seen, copy_edge, **options)
+            landed = seen >= -1
+            kept = copy_edge <= seen + 2
+            copy = ("new" if landed and copy_edge >= 1 else "old") if kept else "earlier"
+            if outcome["landed"] != landed:
+                errors.append(f"{name}: write {'landed' if outcome['landed'] else 'lost'}")
+            if outcome["copy"] != copy:
+                errors.append(f"{name}: copy {outcome['copy']}, expected {copy}")
+            if outcome["clear_edge"] != seen + 2:
+                errors.append(f"{name}: bank cleared at edge {outcome['clear_edge']}")
+            for n, value in outcome["bank"].items():
+                if n >= seen + 2:
+                    wanted = "defaults"
+                elif n >= 0 and landed:
+                    wanted = "new"
+                else:
+                    wanted = "old"
+                if value != wanted:
+                    errors.append(f"{name}: bank {value} after edge {n}, expected {wanted}")
+
+            torn = model.write_under_ring_reset(seen, copy_edge, in_setup=True, **options)
+            wholes = [model.write_under_ring_reset(edge, copy_edge, **options) for edge in (seen - 1, seen)]
+            if not any(torn["copy"] == whole["copy"] and torn["bank"] == whole["bank"] for whole in wholes):
+                errors.append(f"{name} in setup: copy {torn['copy']}, "
+                              f"bank {'partly written' if 'mixed' in torn['bank'].values() else 'whole'}")
+    return errors
+
+
+def test_ring_reset_around_a_write():
+    assert ring_reset_write_errors() == []
+
+
+def test_ring_reset_around_a_write_rejects_a_frame_on_the_pin():
+    errors = ring_reset_write_errors(frame_at_pin=True)
+    assert "edge 1, copy from 1 in setup: copy mixed, bank partly written" in errors
+    assert "edge 1, copy from 3 in setup: copy mixed, bank partly written" in errors
+    assert "edge -1, copy from 1: copy old, expected new" in errors
 
 
 def test_full_scale_reaches_both_limits():
