@@ -908,7 +908,9 @@ module dcr_tb;
   // RING MODEL
   logic [39:0] frame_value = '0;
   logic [39:0] frame_known = '1;
-  int ring_release = 0;             // rising edges seen since ring_rst_n rose
+  logic ring_seen_first = 1'bx;     // the ring's two-flop view of ring_rst_n
+  logic ring_seen = 1'bx;
+  int ring_clears = 0;              // edges at which the ring cleared
   int shift_count = 40;             // shift edges since the last execute edge
   logic [39:0] response_seen = '0;
   logic [39:0] response_expected = '0;
@@ -985,7 +987,7 @@ module dcr_tb;
     value = '0;
     mask = '1;
     if (!(&frame_known)) begin
-      fail($sformatf("ring frame executed with unknown bits (%h known %h, %0d shifts, release %0d)", frame_value, frame_known, shift_count, ring_release));
+      fail($sformatf("ring frame executed with unknown bits (%h known %h, %0d shifts)", frame_value, frame_known, shift_count));
       return;
     end
     if (address == ADDRESS_COMMIT) begin
@@ -1027,24 +1029,21 @@ module dcr_tb;
     shift_count = 0;
   endfunction
 
-  always @(negedge ring_rst_n) begin
-    frame_value = '0;
-    frame_known = '1;
-    ring_release = 0;
-    response_open = 0;
-    shift_count = 40;
-  end
-
+  // The frame, the bank and commit pending clear at every edge at which the ring's synchroniser
+  // shows ring_rst_n low, from the second edge after the first that samples it low. Until then
+  // the ring shifts and executes.
   always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1) begin
+    if (ring_seen === 1'b0) begin
       frame_value = '0;
       frame_known = '1;
-      ring_release = 0;
       response_open = 0;
       shift_count = 40;
+      ring_clears++;
       bank_defaults();
-    end else if (ring_release < 2) begin
-      ring_release++;
+    end else if (ring_seen !== 1'b1) begin
+      frame_known = '0;
+      response_open = 0;
+      shift_count = 40;
     end else if (ring_frame === 1'b1) begin
       execute_frame();
     end else begin
@@ -1053,6 +1052,8 @@ module dcr_tb;
       if (shift_count < 40)
         shift_count++;
     end
+    ring_seen = ring_seen_first;
+    ring_seen_first = ring_rst_n;
   end
 
   always @(negedge ring_clk) begin
@@ -1223,8 +1224,9 @@ module dcr_tb;
     #20;
     judging = 1;
     `check(res_valid === 1'b0, "res_valid not low in reset");
-    `check(ring_dout === 1'b0, "ring_dout not low in ring reset");
-    #280;
+    #279;
+    `check(ring_dout === 1'b0, "ring_dout not low at the end of the ring reset");
+    #1;
     if (seed % 2 == 0) begin
       ring_rst_n = 1;
       #3.7;
@@ -1652,6 +1654,7 @@ module dcr_tb;
     logic [31:0] value;
     logic [39:0] command;
     int count;
+    int clears;
     load_case(0, case_list("offset_thousands_pos"));
     power_on(0);
     replay(0, 1);
@@ -1662,17 +1665,18 @@ module dcr_tb;
     for (int i = 39; i >= 20; i--)
       ring_cycle(command[i], 0);
     @(negedge ring_clk);
+    clears = ring_clears;
     #5;
     ring_rst_n = 0;
     #1;
-    `check(ring_dout === 1'b0, "ring_dout not 0 right after ring_rst_n fell");
     ring_din = 1;
     ring_frame = 1;
     #99;
     ring_rst_n = 1;
 
-    // first edges after release
+    // first edges after release, the first of them a clearing edge
     @(negedge ring_clk);
+    `check(ring_dout === 1'b0 && ring_clears == clears + 1, "ring_dout not 0 after the ring's clearing edge");
     #1;
     ring_din = 1;
     ring_frame = 0;
@@ -1743,7 +1747,7 @@ module dcr_tb;
   // reset_ring_in_commit
   // Both sets run at N = 1 and give different words, so each result shows the set in the core.
   // Ring edges are counted from the COMMIT execute edge (edge 0), and each reset is asserted in
-  // the cycle before its edge. The commit is lost when that edge is 0 or earlier and kept after.
+  // the cycle before its edge. The commit is lost when that edge is -2 or earlier and kept after.
   task automatic ring_reset_in_commit(int seen, real phase, bit with_result, ref bit target_new);
     real delta;
     bit landed;
@@ -1755,15 +1759,19 @@ module dcr_tb;
     delta = 50.0 * (seen - 1) + phase;
     @(posedge ring_clk);
     fork
-      ring_send(1, ADDRESS_COMMIT, 32'h0);
       begin
-        #(2050.0 + delta);
+        repeat (2)
+          @(posedge ring_clk);
+        ring_send(1, ADDRESS_COMMIT, 32'h0);
+      end
+      begin
+        #(2150.0 + delta);
         ring_reset(100.0);
       end
     join
     ring_din = 0;
     ring_frame = 0;
-    landed = seen >= 1;
+    landed = seen >= -1;
     if (!landed) begin
       cancel_changes();
       restore_copy();
@@ -1785,8 +1793,8 @@ module dcr_tb;
     logic [31:0] value;
     bit target_new;
     int steps;
-    int edges [$] = '{1, 1, 2, 3, 4, 5, 6, 7};
-    real phases [$] = '{1.0, 35.0, 28.4, 2.6, 3.7, 48.0, 16.1, 41.2};
+    int edges [$] = '{-1, 0, 1, 1, 2, 3, 4, 5, 6, 7};
+    real phases [$] = '{49.0, 49.0, 1.0, 35.0, 28.4, 2.6, 3.7, 48.0, 16.1, 41.2};
     load_case(0, case_list("commit_constants"));
     power_on(0);
     write_config(0, 0);
@@ -1800,10 +1808,10 @@ module dcr_tb;
     for (int step = 0; step < edges.size() && step < steps && failures == 0; step++)
       ring_reset_in_commit(edges[step], phases[step], 1, target_new);
 
-    // Edges -40 to 0 in a row, edge 0 1 ns before the execute edge. The bank holds its defaults
-    // from the first reset on, so a commit kept by mistake would stop the results.
-    for (int seen = -40; seen <= 0 && steps > edges.size() && failures == 0; seen++)
-      ring_reset_in_commit(seen, seen == 0 ? 49.0 : 4.1 + 5.3 * ((seen + 40) % 9), 0, target_new);
+    // Edges -42 to -2 in a row, edge -2 1 ns before it. The bank holds its defaults from the
+    // first reset on, so a commit kept by mistake would stop the results.
+    for (int seen = -42; seen <= -2 && steps > edges.size() && failures == 0; seen++)
+      ring_reset_in_commit(seen, seen == -2 ? 49.0 : 4.1 + 5.3 * ((seen + 42) % 9), 0, target_new);
     ring_flush();
     poll_commit_idle();
 
@@ -1835,6 +1843,107 @@ module dcr_tb;
       note("ring reset with a commit waiting behind a transfer, the commit is lost");
     end
     wait_results(results_seen + 2);
+  endtask
+
+  // reset_ring_in_write
+  // Ring edges are counted from the execute edge of a write of AVG_LOG2 = 1 (edge 0), over a bank
+  // of the other set with AVG_LOG2 = 2, whose commit waits behind the offer that the core reset
+  // holds. The core is released so that the waiting commit is copied at edge copy_edge. The copy
+  // takes the bank before the write (N = 4), after it (N = 2), or is lost (the core keeps its set),
+  // and each outcome shows in the next result. A copy that mixed the two AVG_LOG2 values bit by
+  // bit would give N = 1 or N = 8.
+  //
+  // The core acts from its third edge after rst_n rises and sees offer through two flops, so ack
+  // rises at its fifth edge, the ninth smp_a rise after rst_n. The ring clears offer two edges
+  // after the first edge that samples ack, sees ack fall two edges later, and copies on the next
+  // edge, five edges after the first that sampled ack.
+  task automatic ring_reset_in_write(int copy_edge, int seen, real phase, ref bit target_new);
+    logic [31:0] waiting [128];
+    real start;
+    real rise;
+    real period;
+    real ack_rise;
+    bit kept;
+    bit landed;
+    int clears;
+    string outcome;
+    wait_quiet(600);
+    drive_reset(0);
+    #300;
+    save_copy();
+    write_config(0, 2, target_new);
+    ring_write(ADDRESS_COMMIT, 32'h0);
+    restore_copy();
+    for (int a = 0; a < 128; a++)
+      waiting[a] = bank[a];
+
+    @(posedge ring_clk);
+    start = $realtime;
+    clears = ring_clears;
+    fork
+      ring_send(1, ADDRESS_AVG_LOG2, 32'd1);
+      begin
+        @(posedge smp_a);
+        rise = $realtime;
+        @(posedge smp_a);
+        period = $realtime - rise;
+        rise = $realtime;
+        ack_rise = start + 2050.0 + 50.0 * (copy_edge - 5) - 25.0;
+        ack_rise = rise + period * $floor((ack_rise - rise) / period + 0.5);
+        #(ack_rise - 8.5 * period - $realtime);
+        core_release();
+      end
+      begin
+        #(2050.0 + 50.0 * (seen - 1) + phase);
+        ring_reset(100.0);
+      end
+    join
+    ring_din = 0;
+    ring_frame = 0;
+
+    landed = seen >= -1;
+    kept = copy_edge <= seen + 2;
+    if (kept) begin
+      for (int a = 0; a < 128; a++)
+        copy_image[a] = waiting[a];
+      if (landed && copy_edge >= 1)
+        copy_image[ADDRESS_AVG_LOG2] = 32'd1;
+    end
+    propose_all(setting_of(1), 1);
+    outcome = "lost";
+    if (kept)
+      outcome = copy_image[ADDRESS_AVG_LOG2] == 32'd1 ? "copied with the write" : "copied without the write";
+    note($sformatf("ring reset first seen at edge %0d of a write, commit waiting until edge %0d: %s",
+                   seen, copy_edge, outcome));
+    ring_flush();
+    `check(ring_clears > clears, "no clearing edge after the ring reset");
+    poll_commit_idle();
+    settle_all();
+    read_registers(ADDRESS_AVG_LOG2, ADDRESS_AVG_LOG2);
+    wait_results(results_seen + 1);
+    if (kept)
+      target_new = !target_new;
+  endtask
+
+  // Edges -3 to 3 with the copy on the edge after the write, then the copy on the write's edge
+  // and on the clearing edge.
+  task automatic run_reset_ring_in_write();
+    bit target_new;
+    int steps;
+    int copies [$] = '{1, 1, 1, 1, 1, 1, 1, 0, 2};
+    int edges [$] = '{-3, -2, -1, 0, 1, 2, 3, -1, 0};
+    real phases [$] = '{30.0, 45.5, 49.0, 1.0, 35.3, 22.2, 8.6, 49.0, 49.0};
+    load_case(0, case_list("commit_constants"));
+    power_on(0);
+    write_config(0, 0);
+    commit();
+    start_stream(0);
+    wait_results(results_seen + 1);
+    target_new = 1;
+    steps = plus_int("steps", 99);
+    for (int step = 0; step < edges.size() && step < steps && failures == 0; step++)
+      ring_reset_in_write(copies[step], edges[step], phases[step], target_new);
+    wait_results(results_seen + 1);
   endtask
 
   // reset_core_in_frame
@@ -2075,6 +2184,7 @@ module dcr_tb;
       "reset_ring": return 5.0e6;
       "reset_both_min": return 5.0e6;
       "reset_ring_in_commit": return 9.0e6;
+      "reset_ring_in_write": return 1.6e7;
       "reset_core_in_frame": return 8.0e6;
       "commit_mid_average": return 9.0e6;
       "ring_errors": return 5.0e6;
@@ -2095,6 +2205,7 @@ module dcr_tb;
       "reset_ring": run_reset_ring();
       "reset_both_min": run_reset_both_min();
       "reset_ring_in_commit": run_reset_ring_in_commit();
+      "reset_ring_in_write": run_reset_ring_in_write();
       "reset_core_in_frame": run_reset_core_in_frame();
       "commit_mid_average": run_commit_mid_average();
       "ring_errors": run_ring_errors();
