@@ -145,17 +145,23 @@ Model cases carry a _t12, _t16 or _t24 suffix for the filter length. Bench runs,
        commit can hand the commit copy a mix of bank bits and defaults, because the bank clears
        asynchronously while the copy samples it on that edge
      - minor
-     - the bank and commit pending no longer take the asynchronous ring reset. They clear two
-       ring_clk edges after the first edge that samples ring_rst_n low, through the pin's own
-       synchroniser in the ring, so a copy on the clearing edge takes the whole old bank and none
-       follows. The lost-or-kept boundary moves one ring cycle earlier, from the copy edge to the
-       COMMIT execute edge, and the interface gives the outcome for every ring edge of a commit.
-       Still open: a ring reset inside the setup window of a write's execute edge can leave that
-       register partly written for two or three edges, and a waiting commit copied then takes it
-     - bench run reset_ring_in_commit (a reset first seen at each ring edge from -40 to 7 of a
-       commit and one against a waiting commit, bench-2), model tests of the outcome per ring edge
-       and of a waiting commit, own script copy_inputs (no flop with an asynchronous reset feeds
-       the commit copy). The setup window itself is not simulated, because the bench has no
+     - the bank, commit pending and the frame shifter whose decode feeds them no longer take the
+       asynchronous ring reset. All three clear together two ring_clk edges after the first edge
+       that samples ring_rst_n low, through the pin's own synchroniser in the ring, and the status
+       synchroniser has no reset, so no ring flop sees the asynchronous reset. A write executed
+       before the clearing edge lands whole and is then cleared, a copy on the clearing edge takes
+       the whole old bank, and none follows, so every outcome is decided on the one edge at which
+       the synchroniser's first stage samples the pin. A commit is now lost when the reset is
+       first seen two or more edges before its execute edge, and the interface gives the outcome
+       at every ring edge of a commit and of a write.
+     - bench run reset_ring_in_commit (a reset first seen at each ring edge from -42 to 7 of a
+       commit and one against a waiting commit), bench run reset_ring_in_write (a reset first seen
+       at each ring edge from -3 to 3 of a write of AVG_LOG2 from 2 to 1 with a waiting commit
+       copied on the edge after the write, and on the write's edge and the clearing edge; the
+       copy must give N = 4 or N = 2, where a mix of the two values would give N = 1 or N = 8),
+       model tests of the outcome per ring edge of a commit and of a write with a waiting commit,
+       own script copy_inputs (no flop with an asynchronous reset feeds the commit copy, the bank
+       or commit_pending). The setup window itself is not simulated, because the bench has no
        delays.
    * - P2
      - with the column ending at x = 1,858 um, the read registers of the northeast macro sit

@@ -213,10 +213,10 @@ Both resets assert asynchronously and are released through two-flop synchroniser
 
 At power-up both must be low together for 300 ns. The release order is free. After ring_rst_n rises
 the third ring_clk edge is the first that shifts or executes. After rst_n rises the first core_clk
-pulse comes within 55.6 ns (FUNC_90) or 69.4 ns (FUNC_72). The register bank and the commit
-request clear on ring_clk edges, so ring_clk must run during every ring reset. A COMMIT that executed
-before the ring reset was asserted still reaches the core, unless it was waiting behind an earlier
-transfer when the bank cleared.
+pulse comes within 55.6 ns (FUNC_90) or 69.4 ns (FUNC_72). The frame, the register bank and the
+commit request clear on ring_clk edges, two edges after the first that samples ring_rst_n low, so
+ring_clk must run during every ring reset. A COMMIT that executed before that clearing edge still
+reaches the core, unless it was waiting behind an earlier transfer when the bank cleared.
 
 Power-up then continues with a write of the registers and CONTROL.enable = 1 over the ring, a COMMIT
 write, and polling of COMMIT until it reads 0.

@@ -401,16 +401,43 @@ copy again without any ring access, so after a core reset the core returns to th
 set.
 
 
-Ring reset during a commit
-==========================
+Ring reset
+==========
+
+A ring reset acts on ring_clk edges only. It is named by the first edge k that samples ring_rst_n
+low with setup met, so the pin fell in the ring cycle that ends at edge k. The frame register, the
+register bank and commit pending clear together on edge k + 2, through the ring's own synchroniser
+of the pin. STATUS, the commit copy and its handshake are not cleared by a ring reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - ring edge
+     - the ring
+   * - k and k + 1
+     - shifts and executes as usual. A write executed here lands in the bank, a COMMIT sets commit
+       pending, a waiting commit can be copied, and ring_dout shows frame[39].
+   * - k + 2, the clearing edge
+     - clears the frame, the bank and commit pending. A frame that executes on this edge has no
+       effect. A copy on this edge still takes the whole bank as it was before the edge.
+   * - every later edge up to the second after ring_rst_n rises
+     - holds them clear. ring_din and ring_frame are ignored, and ring_dout is 0.
+   * - from the third edge after ring_rst_n rises
+     - shifts and executes. ring_dout stays 0 until the first bit shifted in after the release
+       reaches frame[39].
+
+Every outcome of a ring reset is thus decided on the one edge at which the synchroniser's first
+stage samples the pin. A pin that falls inside the setup window of edge k - 1 is first seen at
+edge k - 1 or at edge k, and gives the whole outcome of one of them. These outcomes hold for the
+minimum length of 100 ns and for any longer reset.
+
+During a commit
+---------------
 
 Ring edges are counted here from the rising edge of ring_clk that executes the COMMIT frame (edge
 0). The frame shifts in at edges -40 to -1. With no transfer in flight the copy is made at edge 1,
-and the handshake is idle again after edge 6, from which COMMIT reads 0. A ring reset is placed by
-the first edge k that samples ring_rst_n low with setup met, so it was asserted in the ring cycle
-that ends at edge k. The frame register clears when the pin falls, and the register bank and
-commit pending clear at edge k + 2. These outcomes hold for the minimum length of 100 ns and for
-any longer reset.
+and the handshake is idle again after edge 6, from which COMMIT reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -419,13 +446,19 @@ any longer reset.
    * - first edge k
      - ring cycle of the assertion
      - outcome
-   * - -40 to -1
-     - while the COMMIT frame shifts in
-     - the frame is lost, so the commit is lost and the core keeps its set. The bank reads its
-       defaults after the reset.
+   * - -42 to -3
+     - while the COMMIT frame shifts in, or up to two cycles before its first bit
+     - the frame clears before it executes, so the commit is lost and the core keeps its set. The
+       bank reads its defaults after the reset.
+   * - -2
+     - two cycles before the execute edge
+     - the frame clears on the execute edge, so the commit is lost and the core keeps its set
+   * - -1
+     - the cycle before the last shift
+     - the commit is kept. The copy at edge 1 takes the whole bank, which clears on the same edge.
    * - 0
      - the last shift cycle, before the execute edge
-     - the commit is lost and the core keeps its set
+     - the commit is kept. The copy at edge 1 takes the whole bank, which clears at edge 2.
    * - 1
      - between the execute edge and the copy
      - the commit is kept. The copy at edge 1 takes the whole bank, the transfer completes, and
@@ -436,13 +469,40 @@ any longer reset.
    * - 7 and later
      - after the handshake
      - the commit is kept
-   * - 1 and later
+   * - -1 and later
      - a commit that waits for a transfer in flight and is copied at edge c
      - kept when c is at most k + 2, since the copy on the clearing edge takes the old bank,
        else lost and the core keeps the earlier copy
 
-A reset asserted inside the setup window of edge 0 gives either outcome, and in either case the
-core receives a whole set.
+A reset whose clearing edges all come before edge -40 is over before the frame starts, and the
+commit then copies the default bank. In every case the core receives a whole set.
+
+Around a write
+--------------
+
+Here edge 0 is the execute edge of a write to a RW register, and a commit that waits for a
+transfer in flight is copied at edge c, where it takes the bank as it was before that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - first edge k
+     - the register
+     - a waiting commit copied at edge c
+   * - -42 to -2
+     - the frame clears at edge k + 2, no later than the execute edge, so the write is lost. The
+       register keeps its old value until edge k + 2 and holds its default after it.
+     - takes the old value when c is at most k + 2, else is lost and the core keeps the earlier
+       copy
+   * - -1 and later
+     - the write lands at edge 0. The register holds the new value from edge 0 until edge k + 2
+       and its default after it.
+     - takes the old value when c is at most 0 and the new value when c is from 1 to k + 2, else
+       is lost and the core keeps the earlier copy
+
+The register and the commit copy therefore hold the old or the new value bit for bit, never a mix
+of the two.
 
 
 Result port
@@ -554,16 +614,17 @@ Where requests meet
      - that result is still posted
    * - a rate_sel change while a word is held
      - the word stays held and core_clk_out stops low during the switch
-   * - ring_rst_n before the COMMIT execute edge
-     - the commit is lost and the core keeps its set, as in section Ring reset during a commit
-   * - ring_rst_n after the COMMIT execute edge
-     - the commit is kept unless its copy waits for a transfer beyond the bank clear, and the
+   * - ring_rst_n first seen two or more edges before the COMMIT execute edge
+     - the commit is lost and the core keeps its set, as in section Ring reset
+   * - ring_rst_n first seen later
+     - the commit is kept unless its copy waits for a transfer beyond the clearing edge, and the
        transfer completes
    * - ring_rst_n during a frame
-     - the frame is lost, the frame register reads 0 and ring_dout is 0 until new bits arrive
-   * - ring_rst_n inside the setup window of a write's execute edge
-     - the register may take part of the write until the bank clears two or three edges later,
-       and a waiting commit copied in that time takes the register as it stands
+     - the frame runs on until the clearing edge, which loses it if it has not executed. From
+       there the frame register reads 0 and ring_dout is 0 until new bits arrive.
+   * - ring_rst_n around a write's execute edge, setup window included
+     - the register and a waiting commit's copy take the old or the new value whole, as in
+       section Ring reset
    * - rst_n during a transfer
      - the transfer repeats after the core leaves reset, and the core gets the same commit copy
    * - rst_n while a word is held

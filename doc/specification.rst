@@ -210,8 +210,9 @@ restarts the framer, as given under Period, lock and offset below.
 Resets
 ======
 
-Both resets assert asynchronously and are released through a two-flop dcr_reset_sync in each
-clock domain that they clear.
+rst_n asserts asynchronously and is released through a two-flop dcr_reset_sync in each clock
+domain that it clears. ring_rst_n has no asynchronous path into the block. The ring sees it only
+through a two-flop dcr_sync and clears on ring_clk edges.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +230,8 @@ clock domain that they clear.
      - the ring reads STATUS with core in reset, not locked and not configured, after its
        synchroniser. A transfer in flight completes or is offered again after the release.
    * - ring_rst_n
-     - the frame register and the status synchroniser at once, the register bank and commit
-       pending on a ring_clk edge (below). Not the commit copy, offer or the ring-side
+     - the frame register, the register bank and commit pending, together on a ring_clk edge
+       (below). Not the status synchroniser, the commit copy, offer or the ring-side
        synchronisers of ack and need.
      - ring_clk
      - 100 ns
@@ -247,22 +248,23 @@ The lengths are derived as follows.
 - rst_n alone clears by its asynchronous assertion, and core_clk stops within half a period. We ask
   for 100 ns, two ring periods, so that the ring's synchroniser samples the reset at least once and
   STATUS shows it.
-- ring_rst_n alone clears the frame register asynchronously. The register bank and commit pending
-  are cleared on a ring_clk edge by the pin's own two-flop synchroniser in the ring, so the 100 ns
-  (two ring periods) must hold the pin low at an edge with setup met, and two periods always
-  contain one. ring_clk must run during this reset.
+- ring_rst_n alone acts through the pin's two-flop synchroniser in the ring, so the 100 ns (two
+  ring periods) must hold the pin low at an edge with setup met, and two periods always contain
+  one. ring_clk must run during this reset.
 - Both low must be seen inside the ring domain. Each reset reaches ring_clk through a two-flop
   synchroniser and is seen low within three ring edges (150 ns). The clear acts at the next edge,
   within 200 ns. The 300 ns leave two ring periods of margin. ring_clk must run during this
   reset.
 
-The register bank and commit pending never see the asynchronous ring reset. The first ring_clk
-edge that samples ring_rst_n low sets the first stage of the pin's synchroniser, and the clear acts
-two edges later. A copy into the commit copy on that edge still samples the old bank and commit
-pending, so it takes the whole old bank, and no copy follows it. The frame register is cleared at
-once, so a COMMIT frame that has not executed when the pin falls is lost. The outcome of a ring
-reset in each ring cycle of a commit is given in "Ferberite-DCR interface", section Ring reset
-during a commit.
+Nothing in the ring sees the asynchronous ring reset. The first ring_clk edge that samples
+ring_rst_n low sets the first stage of the pin's synchroniser, and the frame register, the register
+bank and commit pending clear together two edges later. Until that clearing edge the ring shifts
+and executes as usual, so a write executed before it lands whole and is then cleared, and a COMMIT
+executed before it sets commit pending. A copy into the commit copy on the clearing edge still
+samples the old bank and commit pending, so it takes the whole old bank, and no copy follows it.
+Each outcome is thus decided on one ring_clk edge. The status synchroniser has no reset, so STATUS
+always follows the core. The outcome of a ring reset at each ring edge of a commit and of a write
+is given in "Ferberite-DCR interface", section Ring reset.
 
 A single reset never clears the commit copy. The commit copy has no other reset, so at power-up
 both resets must be low together for 300 ns. No port accepts a transfer while the logic behind it
