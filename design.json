@@ -78,7 +78,6 @@
       "+test=reset_ring",
       "+test=reset_both_min",
       "+test=reset_ring_in_commit",
-      "+test=reset_ring_in_write",
       "+test=reset_core_in_frame",
       "+test=commit_mid_average",
       "+test=ring_errors",

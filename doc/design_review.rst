@@ -155,10 +155,10 @@ Model cases carry a _t12, _t16 or _t24 suffix for the filter length. Bench runs,
        first seen two or more edges before its execute edge, and the interface gives the outcome
        at every ring edge of a commit and of a write.
      - bench run reset_ring_in_commit (a reset first seen at each ring edge from -42 to 7 of a
-       commit and one against a waiting commit), bench run reset_ring_in_write (a reset first seen
-       at each ring edge from -3 to 3 of a write of AVG_LOG2 from 2 to 1 with a waiting commit
-       copied on the edge after the write, and on the write's edge and the clearing edge; the
-       copy must give N = 4 or N = 2, where a mix of the two values would give N = 1 or N = 8),
+       commit, one against a waiting commit, and one first seen at each ring edge from -3 to 3 of
+       a write of AVG_LOG2 from 2 to 1 with a waiting commit copied on the edge after the write,
+       and on the write's edge and the clearing edge; the copy must give N = 4 or N = 2, where a
+       mix of the two values would give N = 1 or N = 8),
        model tests of the outcome per ring edge of a commit and of a write with a waiting commit,
        own script copy_inputs (no flop with an asynchronous reset feeds the commit copy, the bank
        or commit_pending). The setup window itself is not simulated, because the bench has no

@@ -1795,6 +1795,9 @@ module dcr_tb;
     int steps;
     int edges [$] = '{-1, 0, 1, 1, 2, 3, 4, 5, 6, 7};
     real phases [$] = '{49.0, 49.0, 1.0, 35.0, 28.4, 2.6, 3.7, 48.0, 16.1, 41.2};
+    int write_copies [$] = '{1, 1, 1, 1, 1, 1, 1, 0, 2};
+    int write_edges [$] = '{-3, -2, -1, 0, 1, 2, 3, -1, 0};
+    real write_phases [$] = '{30.0, 45.5, 49.0, 1.0, 35.3, 22.2, 8.6, 49.0, 49.0};
     load_case(0, case_list("commit_constants"));
     power_on(0);
     write_config(0, 0);
@@ -1842,10 +1845,14 @@ module dcr_tb;
       settle_all();
       note("ring reset with a commit waiting behind a transfer, the commit is lost");
     end
+
+    // Edges -3 to 3 of a write with the waiting commit's copy on the edge after it, then the
+    // copy on the write's edge and on the clearing edge.
+    for (int step = 0; step < write_edges.size() && steps > edges.size() + 2 + step && failures == 0; step++)
+      ring_reset_in_write(write_copies[step], write_edges[step], write_phases[step], target_new);
     wait_results(results_seen + 2);
   endtask
 
-  // reset_ring_in_write
   // Ring edges are counted from the execute edge of a write of AVG_LOG2 = 1 (edge 0), over a bank
   // of the other set with AVG_LOG2 = 2, whose commit waits behind the offer that the core reset
   // holds. The core is released so that the waiting commit is copied at edge copy_edge. The copy
@@ -1923,27 +1930,6 @@ module dcr_tb;
     wait_results(results_seen + 1);
     if (kept)
       target_new = !target_new;
-  endtask
-
-  // Edges -3 to 3 with the copy on the edge after the write, then the copy on the write's edge
-  // and on the clearing edge.
-  task automatic run_reset_ring_in_write();
-    bit target_new;
-    int steps;
-    int copies [$] = '{1, 1, 1, 1, 1, 1, 1, 0, 2};
-    int edges [$] = '{-3, -2, -1, 0, 1, 2, 3, -1, 0};
-    real phases [$] = '{30.0, 45.5, 49.0, 1.0, 35.3, 22.2, 8.6, 49.0, 49.0};
-    load_case(0, case_list("commit_constants"));
-    power_on(0);
-    write_config(0, 0);
-    commit();
-    start_stream(0);
-    wait_results(results_seen + 1);
-    target_new = 1;
-    steps = plus_int("steps", 99);
-    for (int step = 0; step < edges.size() && step < steps && failures == 0; step++)
-      ring_reset_in_write(copies[step], edges[step], phases[step], target_new);
-    wait_results(results_seen + 1);
   endtask
 
   // reset_core_in_frame
@@ -2183,8 +2169,7 @@ module dcr_tb;
       "reset_core": return 6.0e6;
       "reset_ring": return 5.0e6;
       "reset_both_min": return 5.0e6;
-      "reset_ring_in_commit": return 9.0e6;
-      "reset_ring_in_write": return 1.6e7;
+      "reset_ring_in_commit": return 2.0e7;
       "reset_core_in_frame": return 8.0e6;
       "commit_mid_average": return 9.0e6;
       "ring_errors": return 5.0e6;
@@ -2205,7 +2190,6 @@ module dcr_tb;
       "reset_ring": run_reset_ring();
       "reset_both_min": run_reset_both_min();
       "reset_ring_in_commit": run_reset_ring_in_commit();
-      "reset_ring_in_write": run_reset_ring_in_write();
       "reset_core_in_frame": run_reset_core_in_frame();
       "commit_mid_average": run_commit_mid_average();
       "ring_errors": run_ring_errors();
