@@ -447,17 +447,17 @@ and the handshake is idle again after edge 6, from which COMMIT reads 0.
      - ring cycle of the assertion
      - outcome
    * - -42 to -3
-     - while the COMMIT frame shifts in, or up to two cycles before its first bit
+     - before or while the COMMIT frame shifts in
      - the frame clears before it executes, so the commit is lost and the core keeps its set. The
        bank reads its defaults after the reset.
    * - -2
-     - two cycles before the execute edge
+     - the cycle ending at edge -2, the last shift but one
      - the frame clears on the execute edge, so the commit is lost and the core keeps its set
    * - -1
-     - the cycle before the last shift
+     - the cycle ending at the last shift edge
      - the commit is kept. The copy at edge 1 takes the whole bank, which clears on the same edge.
    * - 0
-     - the last shift cycle, before the execute edge
+     - between the last shift edge and the execute edge
      - the commit is kept. The copy at edge 1 takes the whole bank, which clears at edge 2.
    * - 1
      - between the execute edge and the copy

@@ -211,8 +211,8 @@ Resets
 ======
 
 rst_n asserts asynchronously and is released through a two-flop dcr_reset_sync in each clock
-domain that it clears. ring_rst_n has no asynchronous path into the block. The ring sees it only
-through a two-flop dcr_sync and clears on ring_clk edges.
+domain that it clears. ring_rst_n drives no asynchronous reset. The ring sees it only through a
+two-flop dcr_sync and clears on ring_clk edges.
 
 .. list-table::
    :header-rows: 1

@@ -260,3 +260,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 0 (DRC, LVS and routing clean), 204 antenna nets
      - 97,792 cells, 0.926 mm2 of cells, 131.4 mW, IR drop 0.037%
      - run-11.rst
+   * - bench-3
+     - RTL bench, 12 runs, ring frame cleared on the bank's ring_clk edge (review P1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-3.rst

@@ -34,7 +34,7 @@ failing test. At freeze the scan-inserted netlist has 85,220 cells and 0.807 mm2
 counted at the area of its scan twin, with 2.276 mm2 of SRAM. At 45% utilization that gives a core
 of 3,206.2 x 2,137.9 um (1.5:1, wider than tall) and a die of 3,226.4 x 2,159.7 um.
 
-Three RTL changes have been made since the freeze. The top's FILTER_TAPS default is 12, the plan's
+Four RTL changes have been made since the freeze. The top's FILTER_TAPS default is 12, the plan's
 sizing rule applied to the first cell count (60,744 cells at 12 taps against 61,477 at 16,
 synth-1), and the bench replays the 12-tap cases. The freeze figures above are those of the
 16-tap build. The interpolator writes its 18-bit chunks by fixed
@@ -43,7 +43,11 @@ equivalent). Yosys writes the indexed form as a select at a negative offset, whi
 evaluates wrongly, so the mutants check's control run failed on it (run mutants-2). The ring's
 register bank and commit request clear two ring_clk edges after the first edge that sees
 ring_rst_n low, instead of with the asynchronous ring reset, so a commit copy on the clearing edge
-takes the whole old bank (design review P1, run bench-2).
+takes the whole old bank (design review P1, run bench-2). The frame register, whose decode feeds
+the bank and the commit request, now clears on that same edge, and the status synchroniser has no
+reset, so nothing in the ring takes the asynchronous ring reset and a write around a ring reset
+lands whole or not at all (design review P1, run bench-3). The layout runs in runs/, run-11
+included, were made before this last change, and the flow has not been run on it.
 
 ## Targets
 
@@ -52,8 +56,8 @@ takes the whole old bank (design review P1, run bench-2).
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
 | switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | 70.7 ns A to B, 66.6 ns B to A, 67.0 ns with a reversal within the switch, 59.4 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost; RTL and zero-delay final netlist | run-11 (commit 6e5e5ed) |
 | clock mux gating checks | pass in all three modes | 4 checks in every mode and corner, none negative: setup at least 8.750 ns (ss), hold at least 0.499 ns (ff) | run-11 without the ECO |
-| bench runs | twelve, under 40 s | 12 pass, 52 s at two runs at a time on a loaded machine (27 to 37 s before case phase_fine) | bench-2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control; the three survivors cannot reach a port in legal operation (tb/README.rst) | mutants-2 |
+| bench runs | twelve, under 40 s | 12 pass, 118 s at four runs at a time on a loaded machine (107 s there without the write sweep of reset_ring_in_commit, 27 to 37 s on a quiet machine before case phase_fine); over the aim | bench-3 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control; the four survivors cannot reach a port in legal operation (tb/README.rst) | bench-3 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
 | cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 84,000 at 12 taps after the flow's synthesis; 85,220 at 16 taps at RTL freeze | taps-12, synth-2 |
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
