@@ -110,7 +110,7 @@ Other checks
   bank's clear and one each on the bank's address decode, the copy condition and the status
   synchroniser, and all five were caught. Survivor 99 is new. Applied by hand to both interpolators, with a monitor on the
   cycles in which it acts, it lets all twelve runs pass and never acts, because it needs avg_done
-  in the middle of a division (tb/README.rst).
+  in the middle of a division ("Top-level testbench", section Sign-off checks of the bench).
 - Coverage as in CI (``signoff run signoff/dcr.toml --only lock,design,coverage -j 4``, 6 min
   23 s): PASS, 3 of 3 items, with only the two known dcr_framer branches of P_MAX missed.
 
