@@ -70,6 +70,13 @@ export GLOBAL_PLACEMENT_ARGS = -routability_max_density 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
 
+# REPAIR MARGINS
+# Slew and capacitance are repaired with a margin at resizing, after the tree and after global
+# routing. Run-11 met both at global routing, and its extracted route still held 1,747 slew and 57
+# capacitance misses at the slow corner for the routed ECO to mend.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
+
 # CLOCK TREE AND REPAIR
 # The core clock's trunk is our own, and the tree builder works below its branches with the cluster
 # settings here. Timing is repaired after the branches are balanced and the SDC is read again.

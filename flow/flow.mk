@@ -54,7 +54,7 @@ $(eval $(call flow_stamp,synth,HEAD$(,)SYNTHESIS$(,)MACROS$(,)CORNERS,$(sort $(w
 $(eval $(call flow_stamp,sdc,,$(sort $(FLOW_SDC)) flow/check_constraints.tcl))
 $(eval $(call flow_stamp,floorplan,FLOORPLAN,flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supplies.tcl))
 $(eval $(call flow_stamp,place,PLACE,flow/pins.tcl $(wildcard flow/scan_stitch.tcl)))
-$(eval $(call flow_stamp,detail_place,,flow/pre_detail_place.tcl))
+$(eval $(call flow_stamp,detail_place,REPAIR MARGINS,flow/pre_detail_place.tcl))
 $(eval $(call flow_stamp,cts,CLOCK TREE AND REPAIR,flow/post_cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stamp,scan_hold,CLOCK TREE AND REPAIR,flow/scan_hold.tcl constraints/dcr_scan_shift.sdc))
 $(eval $(call flow_stamp,grt,GLOBAL ROUTE,flow/pre_global_route.tcl flow/post_global_route.tcl))
