@@ -214,18 +214,24 @@ foreach region $regions pin $pins {
     set order [lmap point [concat [region_path $core_points] [region_path $ring_points]] { lindex $point 0 }]
 
     # A chain must not end on a synchroniser's first stage, and it ends on a flop with an asynchronous
-    # reset or set, so that scan_out is known once reset is applied (run-11's netlist left eight
-    # outputs X behind datapath flops). The nearest such flop of the same domain moves to the end.
+    # reset or set where its domain has one, so that scan_out is known once reset is applied (run-11's
+    # netlist left eight outputs X behind datapath flops). The ring has none, so a ring chain keeps
+    # its last flop unless that is a first stage. The nearest fitting flop of the same domain moves to
+    # the end.
     set last [lindex $order end]
-    if {[dict exists $first_stages $last] || ![asynchronous $last]} {
+    foreach wanted {asynchronous any} {
+        if {![dict exists $first_stages $last] && ($wanted eq "any" || [asynchronous $last])} break
+        set found 0
         for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
             set inst [lindex $order $index]
-            if {![dict exists $first_stages $inst] && [asynchronous $inst]
+            if {![dict exists $first_stages $inst] && ($wanted eq "any" || [asynchronous $inst])
                 && [dict get $domain $inst] eq [dict get $domain $last]} {
                 set order [concat [lreplace $order $index $index] [list $inst]]
+                set found 1
                 break
             }
         }
+        if {$found} break
     }
     dict set chains [lindex $pin 0] $order
 }
