@@ -88,6 +88,9 @@ export CTS_TAP_LIMIT = 80
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Setup is repaired 0.3 ns past zero after the tree and after global routing, since run-11 lost
+# 0.32 ns from global routing (+0.049 ns) to its extracted route (-0.27 ns).
+export SETUP_SLACK_MARGIN = 0.3
 # Shift paths get their hold repair in the SCAN_SHIFT constraints after the tree (flow/scan_hold.tcl).
 export SCAN_SDC = $(DESIGN_ROOT)/constraints/dcr_scan_shift.sdc
 export TNS_END_PERCENT = 100
