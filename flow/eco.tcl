@@ -51,6 +51,20 @@ foreach iterm [[$block findNet ring_clk] getITerms] {
 }
 puts "ECO ring_clk antenna diodes removed: $removed_diodes"
 
+# Once diodes are removed, the router's antenna repair stopped on signal 11 in dbInst::getBBox (run-11,
+# and again on run-11's route before the ECO with the 55 ring_clk diodes removed), and with the diodes
+# in place renamed first it inserted its own. The renaming is done here, ahead of the ECO's route:
+# done in the session that had routed them, the next route found diodes without access points
+# (DRT-1231, run-12).
+set renamed_diodes 0
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_\d+$} [$inst getName]]} {
+        $inst rename "GRT_[$inst getName]"
+        incr renamed_diodes
+    }
+}
+puts "ECO antenna diodes of global routing renamed: $renamed_diodes"
+
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 source [file join [file dirname [info script]] ring_clock.tcl]
