@@ -236,6 +236,34 @@ foreach region $regions pin $pins {
     dict set chains [lindex $pin 0] $order
 }
 
+# A chain whose own flops of that domain are all first stages takes the nearest flop of the domain
+# from another chain in exchange for its last one, so both keep their lengths and their hops.
+foreach chain [dict keys $chains] {
+    set order [dict get $chains $chain]
+    set last [lindex $order end]
+    if {![dict exists $first_stages $last]} continue
+    lassign [center $last] last_x last_y
+    set best ""
+    dict for {other other_order} $chains {
+        if {$other == $chain} continue
+        foreach inst [lrange $other_order 0 end-1] {
+            if {[dict exists $first_stages $inst] || [dict get $domain $inst] ne [dict get $domain $last]} continue
+            lassign [center $inst] x y
+            set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $other $inst]
+            }
+        }
+    }
+    if {$best ne ""} {
+        lassign $best distance other inst
+        set other_order [dict get $chains $other]
+        set index [lsearch -exact $other_order $inst]
+        dict set chains $other [lreplace $other_order $index $index $last]
+        dict set chains $chain [lreplace $order end end $inst]
+    }
+}
+
 # STITCH
 set scan_enable [port_load_net $block scan_en]
 set removed_ties 0
