@@ -6,6 +6,12 @@ load_design 5_2_drt.odb 5_1_grt.sdc
 # The platform's unusable cells stay out of repair: among them the probe cells, whose output pin has
 # shapes on met4 and met5 only (run x10 stopped in global routing on one, GRT-0029).
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Nothing weaker than buf_4 and clkbuf_4 drives a net that the repair makes. On run-12 its clkbuf_1
+# wire repeaters drove about 100 fF each on the new route at 1.4 to 2.1 ns a stage, which the repair
+# had judged within the slew limit, and FUNC_90 setup fell to -4.996 ns.
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
