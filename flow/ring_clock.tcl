@@ -135,7 +135,9 @@ for {set distance 10.0} {$distance < $path_length - $pitch / 2} {set distance [e
     set buffer [odb::dbInst_create $block $buffer_master ring_clk_port_$port_buffers]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ring_clk_port_$port_buffers]
+    # The net takes a name of its own: on run-12 a buffer and its net of one name made the netlist
+    # unreadable (yosys: cannot add cell ring_clk_port_1), and the sign-off checks that read it failed.
+    set output [odb::dbNet_create $block ring_clk_port_${port_buffers}_clk]
     $output setSigType CLOCK
     $load disconnect
     $load connect $output
