@@ -269,3 +269,30 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - n/a
      - n/a
      - bench-3.rst
+   * - run-12
+     - make signoff on a copy of run-11's folder from the routed ECO: the ECO's route to 0 in 2 h 30 min, its antenna round stopped on DRT-1231, the route before it taken to GDS and sign-off: SIGNOFF FAIL, 17 passed, eight checks unable to read the netlist (a buffer and a net of one name)
+     - -4.996
+     - -198.5
+     - -0.034 at ff (ring_din), -0.450 in SCAN_SHIFT at ss
+     - 0 (run-11's global route)
+     - 0 (routing and LVS clean), 282 antenna nets
+     - n/a
+     - run-12.rst
+   * - eco-inc
+     - the routed ECO with only the touched nets' wires removed (3,644 of 85,731): DRT-1231 on an untouched pin after 20 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not reached
+     - n/a
+     - run-12.rst
+   * - place-2
+     - global routing on run-11's floorplan with chains ending on reset flops and repair margins (p12, p12s); placement of the synchronous ring reset RTL (p13)
+     - +0.004 at global routing (p12), +0.303 with the setup margin (p12s)
+     - 0
+     - +0.100 after hold repair at global routing (p12)
+     - 0 after 19 iterations
+     - not run (p12's route stopped after its first iteration, 92,233 violations)
+     - 1,220 buffers at resizing, 572 at global routing
+     - place-2.rst

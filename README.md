@@ -12,15 +12,23 @@ SCAN_SHIFT.
 
 The design is **not signed off**. Release 1.0 is not signed off either (see Release 1.0 below).
 The release run, run-11 (`make signoff THREADS=10` in a clean clone of commit 6e5e5ed), rebuilt every
-stage from the committed files: global routing with no overflow, detailed routing to zero
-violations in 89.6 minutes at 10 threads, and the routed ECO's own route to zero violations. The
-ECO's antenna repair then stopped on signal 11 inside the router, and `make signoff` ended there
-after 4 h 28 min, before GDS. Its detailed route without the ECO was carried to GDS by hand
-(runs/run-11.rst), and on that database the sign-off command passes every check but four: antennas
-(204 nets), slack (FUNC_90 setup -0.244 ns at ss on 50 endpoints; hold met everywhere, SCAN_SHIFT
-included), the ring_clk slew (252.9 ps at tt) and the slew and capacitance limits (1,926 pins at
-ss). Those four are what the ECO repairs. core_clk insertion is 4.650 ns against 4.0 ns.
-`signoff/pending` lists every open item with its figure.
+stage from the committed files and stopped after 4 h 28 min at the routed ECO's antenna repair
+(signal 11 in the router). Its detailed route without the ECO, carried to GDS by hand, is still
+the best routed database: the sign-off command passes every check but four there, antennas (204
+nets), slack (FUNC_90 setup -0.244 ns at ss on 50 endpoints; hold met everywhere), the ring_clk
+slew (252.9 ps at tt) and the slew and capacitance limits (1,926 pins at ss). core_clk insertion
+is 4.650 ns against 4.0 ns.
+
+Run-12 carried run-11's build folder on from the routed ECO with `make signoff` (runs/run-12.rst).
+The ECO fixed the ring_clk slew and four fifths of the slew misses, but its wire repeaters
+(clkbuf_1) drove about 100 fF each on the new route and FUNC_90 setup fell to -4.996 ns, and a
+buffer and a net of one name made its netlist unreadable for eight checks. Its antenna round
+stopped on DRT-1231 after the diodes were renamed. Since then the ECO bars repeaters weaker than
+buf_4, renames the diodes ahead of its route and names its nets apart, the flow repairs slew,
+capacitance and setup with margins before routing (runs/place-2.rst), the scan chains end on
+flops with a reset, and the ring reset is synchronous throughout (design review P1, run bench-3).
+None of these has been through a whole run yet. `signoff/pending` lists every open item with its
+figure.
 
 ![placement of run-11 without the ECO, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run11.png)
 
@@ -70,7 +78,7 @@ included, were made before this last change, and the flow has not been run on it
 | core_clk skew | at most 0.6 ns | 0.669 ns spread in both FUNC modes (miss; route-8: 1.035 ns) | run-11 without the ECO |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | the floorplan check on the routed database passes its clock reach | run-11 without the ECO |
 | global route | no overflow | 0 after 19 extra iterations, 3 min 6 s of routing | run-11 |
-| detailed route | no violations, about 90 minutes | 0 after 16 iterations in 89 min 35 s at 10 threads on this machine; the ECO's route 0 after 19 iterations in about 115 min | run-11 |
+| detailed route | no violations, about 90 minutes | 0 after 16 iterations in 89 min 35 s at 10 threads on this machine; the ECO's route 0 after 19 iterations in about 115 min (run-12: 2 h 30 min beside other runs) | run-11, run-12 |
 | setup and hold after routing | met | FUNC_90 setup -0.244 ns at ss on 50 endpoints (miss), TNS -3.209 ns; FUNC_72 setup met; hold met in every mode at every corner, SCAN_SHIFT included | run-11 without the ECO |
 | IR drop | at most 3% | 0.04% (0.67 mV) | run-11 without the ECO |
 | antennas, LVS | none | 204 nets over the ratio (miss); LVS clean (10 of 10 items) | run-11 without the ECO |
@@ -122,8 +130,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the sky130A PDK with it
     make bench       # signoff run signoff/dcr.toml --only lock,design,bench
     make place       # synthesis, floorplan, global placement and scan stitching under build/flow
     make cts         # detailed placement and the clock tree; make grt, route, final and gds go on
-    make signoff     # the flow to GDS, the hand-off views, the sign-off command (--record, into
-                     # runs/signoff.csv) and every own script
+    make signoff     # the flow to GDS, the sign-off command (--record, into runs/signoff.csv),
+                     # the hand-off views and every own script
     make handoff     # GDS, LEF, netlists, SPEF by corner, SDC by mode and Liberty by mode and corner under
                      # build/handoff, each read back by OpenSTA, OpenROAD or KLayout
     make handoff-bad # each hand-off read-back fails on a broken copy of its view
