@@ -9,8 +9,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Nothing weaker than buf_4 and clkbuf_4 drives a net that the repair makes. On run-12 its clkbuf_1
 # wire repeaters drove about 100 fF each on the new route at 1.4 to 2.1 ns a stage, which the repair
-# had judged within the slew limit, and FUNC_90 setup fell to -4.996 ns.
+# had judged within the slew limit, and FUNC_90 setup fell to -4.996 ns. With those barred, the
+# repair took delay cells as repeaters instead (18 dlymetal6s2s_1), so they stay out until the hold
+# repair.
 set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+set delay_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__clkdlybuf*}]
+set_dont_use $delay_cells
 
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -76,6 +80,7 @@ global_route -start_incremental
 source [file join [file dirname [info script]] ring_clock.tcl]
 repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
 report_state repaired
 

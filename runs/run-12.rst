@@ -152,3 +152,31 @@ place23889) are of the same kind.
 
 Commit 52c031c bars the repeaters weaker than buf_4 and clkbuf_4 from the ECO's repair, which it
 has not been run with.
+
+ECO repair with the weak repeaters barred
+-----------------------------------------
+
+The repair step alone (flow/eco.tcl, no route) was run again on run-11's detailed route at 4
+threads. With buf_1, buf_2, clkbuf_1 and clkbuf_2 barred it took 18 dlymetal6s2s_1 and a
+clkdlybuf4s18_1 as wire repeaters instead, so the delay cells now stay out until the hold repair.
+The wire repeaters it adds, by cell (instances named wire*, those of the earlier stages included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - run-12's ECO
+     - barred repeaters, delay cells kept for hold
+   * - clkbuf_1, clkbuf_2, buf_1
+     - 83, 14, 1
+     - 0, 0, 0
+   * - delay cells
+     - 0
+     - 0
+   * - buf_4, clkbuf_4, buf_6
+     - 5, 0, 93
+     - 20, 21, 155
+
+It repaired as before (1,366 cells resized, 495 buffers against 488, 113 hold buffers against 112,
+the flow's own timing +0.06 ns setup and +0.10 ns hold) and renamed the 7,102 diodes of global
+routing. Its route and the sign-off figures after it are not measured.
