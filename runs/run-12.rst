@@ -89,8 +89,9 @@ flow/ring_clock.tcl gave each ring_clk port buffer and the net it drives the sam
 Verilog does not allow. The netlist switch-over and four-state reset simulations failed on the same
 line, and the hand-off SPEF read-back on it (pin ring_clk_port_2:18 not found). Commit 9812c8a names
 the nets ring_clk_port_N_clk. On a copy of run-12's final database with the four nets renamed so,
-``signoff run --only`` passed structure (6 of 6), equiv (6 of 6), crossings (13 of 13) and
-parasitics (3 of 3), so the parasitics failure below was the same clash.
+``signoff run --only`` passed structure (6 of 6), equiv (6 of 6), crossings (13 of 13),
+parasitics (3 of 3), rtl (7 of 7) and gatesim (24 of 24), so the parasitics failure below was the
+same clash. Power and IR were not run again.
 
 The rest is worse than run-11's route without the ECO, so run-11 without the ECO stays the best
 routed database and runs/signoff.csv stays its record::
