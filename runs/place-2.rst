@@ -97,3 +97,15 @@ new RTL on CI's floorplan with it: 16 chains of 597 or 598, 0 ring-to-core hops,
 first stage, chain wire 285,218 um, 9 chains ending on ring flops without an asynchronous reset,
 and the four-state reset simulation (0 of 19 control outputs and 0 of 40 internal nodes X),
 check-scan and the shift simulation of the placed netlist pass.
+
+Whole pre-route flow of the current RTL (pre13)
+-----------------------------------------------
+
+``make grt THREADS=10`` in a clean clone of commit 7be266b with an empty build folder, beside the
+CI rehearsal: synthesis 6 min 19 s, global placement 14 min 23 s, the tree 7 min 55 s and global
+routing 26 min 58 s, 70 minutes to the globally routed database. The stitch gave 16 chains of 597 or
+598 with 0 ring-to-core hops. Setup after the tree's repair was +0.039 ns (1 endpoint short of the
+0.3 ns margin). Global routing ended with no overflow after 30 extra iterations (demand 669,826);
+its repair fixed 1,519 slew and 89 capacitance misses with 600 buffers and left setup at +0.151 ns
+and hold at +0.100 ns (113 hold buffers, the converter inputs among them). Detailed routing and
+what follows were not run.
