@@ -906,10 +906,15 @@ module dcr_tb;
   endfunction
 
   // RING MODEL
+  // The frame has no asynchronous reset, so nothing of it is known before its first clearing edge.
   logic [39:0] frame_value = '0;
-  logic [39:0] frame_known = '1;
+  logic [39:0] frame_known = '0;
+  // The synchroniser has no reset, so its stages are unknown until ring_rst_n has passed through
+  // them. Flags keep that, since a two-state simulator starts an x at 0 or 1.
   logic ring_seen_first = 1'bx;     // the ring's two-flop view of ring_rst_n
   logic ring_seen = 1'bx;
+  bit ring_seen_first_valid = 0;
+  bit ring_seen_valid = 0;
   int ring_clears = 0;              // edges at which the ring cleared
   int shift_count = 40;             // shift edges since the last execute edge
   logic [39:0] response_seen = '0;
@@ -1033,14 +1038,14 @@ module dcr_tb;
   // shows ring_rst_n low, from the second edge after the first that samples it low. Until then
   // the ring shifts and executes.
   always @(posedge ring_clk) begin
-    if (ring_seen === 1'b0) begin
+    if (ring_seen_valid && ring_seen === 1'b0) begin
       frame_value = '0;
       frame_known = '1;
       response_open = 0;
       shift_count = 40;
       ring_clears++;
       bank_defaults();
-    end else if (ring_seen !== 1'b1) begin
+    end else if (!ring_seen_valid || ring_seen !== 1'b1) begin
       frame_known = '0;
       response_open = 0;
       shift_count = 40;
@@ -1053,7 +1058,9 @@ module dcr_tb;
         shift_count++;
     end
     ring_seen = ring_seen_first;
+    ring_seen_valid = ring_seen_first_valid;
     ring_seen_first = ring_rst_n;
+    ring_seen_first_valid = 1;
   end
 
   always @(negedge ring_clk) begin
