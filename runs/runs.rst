@@ -296,3 +296,21 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - not run (p12's route stopped after its first iteration, 92,233 violations)
      - 1,220 buffers at resizing, 572 at global routing
      - place-2.rst
+   * - run-13n
+     - run-13's detailed route of the current RTL (pre13's folder, 0 violations after ten iterations in 1 h 33 min), without the routed ECO, to GDS and sign-off: SIGNOFF FAIL, 24 passed, gatesim failed on the bench's power-up model of the ring frame
+     - -0.356
+     - -0.901
+     - +0.048 at ff
+     - 0 (pre13's global route)
+     - 0 (routing, DRC and LVS clean), 236 antenna nets
+     - 48% by the router
+     - run-13.rst
+   * - g14a
+     - pre13 after the tree: the ring tree split ahead of global routing and repair at global routing with a 500 um wire limit and a 50% slew margin
+     - -0.662 after repair at global routing
+     - -2.4
+     - +0.101 after hold repair at global routing
+     - 0
+     - not run
+     - 2,850 buffers at global routing, 3,390 antenna diodes (pre13: 600 and 6,422)
+     - place-3.rst

@@ -11,24 +11,20 @@ SCAN_SHIFT.
 ## Status
 
 The design is **not signed off**. Release 1.0 is not signed off either (see Release 1.0 below).
-The release run, run-11 (`make signoff THREADS=10` in a clean clone of commit 6e5e5ed), rebuilt every
-stage from the committed files and stopped after 4 h 28 min at the routed ECO's antenna repair
-(signal 11 in the router). Its detailed route without the ECO, carried to GDS by hand, is still
-the best routed database: the sign-off command passes every check but four there, antennas (204
-nets), slack (FUNC_90 setup -0.244 ns at ss on 50 endpoints; hold met everywhere), the ring_clk
-slew (252.9 ps at tt) and the slew and capacitance limits (1,926 pins at ss). core_clk insertion
-is 4.650 ns against 4.0 ns.
+No `make signoff` from a clean checkout has ended yet. Run-13 is the first routed run of the
+current RTL (the synchronous ring reset of design review P1, scan chains ending on reset flops,
+repair margins before routing). It took pre13's build folder, which had started empty, on from the
+detailed route, which ended clean after ten iterations in 1 h 33 min (runs/run-13.rst). That
+route without the routed ECO (run-13n) passes every sign-off check but four open ones and the
+gate-level simulation: antennas (236 nets), slack (FUNC_90 setup -0.356 ns at ss on 3
+endpoints; hold met everywhere), the ring_clk slew (1,144.9 ps at tt) and the slew and capacitance
+limits (410 and 5 pins at ss, against 1,926 and 22 on run-11). The gate-level runs failed on the
+bench's ring model, which still assumed a frame cleared at power-up; the bench now follows the
+specification there. core_clk insertion is 4.814 ns against 4.0 ns.
 
-Run-12 carried run-11's build folder on from the routed ECO with `make signoff` (runs/run-12.rst).
-The ECO fixed the ring_clk slew and four fifths of the slew misses, but its wire repeaters
-(clkbuf_1) drove about 100 fF each on the new route and FUNC_90 setup fell to -4.996 ns, and a
-buffer and a net of one name made its netlist unreadable for eight checks. Its antenna round
-stopped on DRT-1231 after the diodes were renamed. Since then the ECO bars repeaters weaker than
-buf_4, renames the diodes ahead of its route and names its nets apart, the flow repairs slew,
-capacitance and setup with margins before routing (runs/place-2.rst), the scan chains end on
-flops with a reset, and the ring reset is synchronous throughout (design review P1, run bench-3).
-None of these has been through a whole run yet. `signoff/pending` lists every open item with its
-figure.
+Run-13's routed ECO, which repairs the rest and splits the ring tree, was still routing when this
+was written, so its figures are not in the table. `signoff/pending` lists every open item with
+its figure.
 
 ![placement of run-11 without the ECO, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run11.png)
 
@@ -54,8 +50,8 @@ ring_rst_n low, instead of with the asynchronous ring reset, so a commit copy on
 takes the whole old bank (design review P1, run bench-2). The frame register, whose decode feeds
 the bank and the commit request, now clears on that same edge, and the status synchroniser has no
 reset, so nothing in the ring takes the asynchronous ring reset and a write around a ring reset
-lands whole or not at all (design review P1, run bench-3). The layout runs in runs/, run-11
-included, were made before this last change, and the flow has not been run on it.
+lands whole or not at all (design review P1, run bench-3). Run-11 and the layout runs before it
+were made before this last change, and run-13 is the first run of it.
 
 ## Targets
 
@@ -74,32 +70,36 @@ included, were made before this last change, and the flow has not been run on it
 | utilization | 45% of scan-inserted cells and SRAMs at the outline | 46.7% of the core on the final database by the utilization report (45% +- 2.1 points); the floorplan check on the routed database passes | run-11 without the ECO |
 | outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,219.5 x 2,154.2 um (1.495), 6,935,660 um2 | run-11 |
 | scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes | run-11 without the ECO |
-| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.650 ns in FUNC_90, 4.625 ns in FUNC_72 (miss; route-8: 5.765 ns); the slowest branch is over its trunk budget by 0.422 ns and carries 0.768 ns of balance cells | run-11 without the ECO |
-| core_clk skew | at most 0.6 ns | 0.669 ns spread in both FUNC modes (miss; route-8: 1.035 ns) | run-11 without the ECO |
+| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.814 ns in FUNC_90, 4.794 ns in FUNC_72 (miss; run-11: 4.650 ns); the slowest branch is over its trunk budget by 0.440 ns and carries 0.759 ns of balance cells | run-13n |
+| core_clk skew | at most 0.6 ns | 0.793 ns spread in both FUNC modes (miss; run-11: 0.669 ns) | run-13n |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | the floorplan check on the routed database passes its clock reach | run-11 without the ECO |
 | global route | no overflow | 0 after 19 extra iterations, 3 min 6 s of routing | run-11 |
-| detailed route | no violations, about 90 minutes | 0 after 16 iterations in 89 min 35 s at 10 threads on this machine; the ECO's route 0 after 19 iterations in about 115 min (run-12: 2 h 30 min beside other runs) | run-11, run-12 |
-| setup and hold after routing | met | FUNC_90 setup -0.244 ns at ss on 50 endpoints (miss), TNS -3.209 ns; FUNC_72 setup met; hold met in every mode at every corner, SCAN_SHIFT included | run-11 without the ECO |
-| IR drop | at most 3% | 0.04% (0.67 mV) | run-11 without the ECO |
-| antennas, LVS | none | 204 nets over the ratio (miss); LVS clean (10 of 10 items) | run-11 without the ECO |
-| DRC | none | clean, 0 violations (3 of 3 items) | run-11 without the ECO |
-| power | no limit | 131.4 mW over the workload, 60.1 mW of it in the eight SRAMs and 31.4 mW in the clock network | run-11 without the ECO |
+| detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads on this machine, beside two trials; run-11 0 after 16 in 89 min 35 s; the ECO's route 0 after 19 iterations (run-12: 2 h 30 min beside other runs) | run-13, run-11, run-12 |
+| setup and hold after routing | met | FUNC_90 setup -0.356 ns at ss on 3 endpoints (miss), TNS -0.901 ns; FUNC_72 setup met; hold met in every mode at every corner, SCAN_SHIFT included (worst +0.048 ns at ff) | run-13n |
+| IR drop | at most 3% | 0.037% (0.67 mV) | run-13n |
+| antennas, LVS | none | 236 nets over the ratio (miss); LVS clean (10 of 10 items) | run-13n |
+| slew and capacitance | the kit's limits, slew at most 1 ns | 410 pins over the slew limit at ss, 47 at tt and 8 at ff, 5 over capacitance at ss (miss; run-11: 1,926 and 22) | run-13n |
+| DRC | none | clean, 0 violations (3 of 3 items), routing 6 of 6 | run-13n |
+| power | no limit | 132.2 mW over the workload (run-11: 131.4 mW, 60.1 mW of it in the eight SRAMs and 31.4 mW in the clock network) | run-13n, run-11 |
 | hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read; port timing against the models fails on ring_dout alone in FUNC_90 and FUNC_72 (50 ps off at ss, 20 ps allowed) | run-11 without the ECO |
-| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 3.904 ns with 0.499 ns spread; ring_clk slew 252.9 ps at tt against 150 ps (miss) | run-11 without the ECO |
+| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 3.835 ns with 0.781 ns spread; ring_clk slew 1,144.9 ps at tt against 150 ps on 625 pins (miss) | run-13n |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is commit 6e5e5ed, whose figures are those of run-11 in the table above: the RTL at
+Release 1.0 is commit 6e5e5ed, whose figures are those of run-11 (runs/run-11.rst). The table above
+now gives run-13n's figures where that run measured them. Release 1.0 contains the RTL at
 FILTER_TAPS 12, its constraints for FUNC_90, FUNC_72 and SCAN_SHIFT, the flow to GDS with the routed
 ECO, the hand-off views (`make handoff`) and the integration notes (doc/integration.rst). It is
 **not signed off**. `signoff run signoff/dcr.toml --release` on run-11's database without the ECO
 ended SIGNOFF FAIL: 26 checks passed, and antenna, slack, clocks and electrical failed, since the release bars let no open item stand (runs/run-11.rst). Open at release: the four sign-off checks in `signoff/pending` (antennas,
 slack, clocks, electrical), core_clk insertion and skew, scan_out unknown after reset in the final
 netlist, the ring_dout timing model, design review P1's bank write case, and a `make signoff` from a
-clean checkout that ends: run-11's stopped at the ECO's antenna repair.
+clean checkout that ends: run-11's stopped at the ECO's antenna repair. Since the release, the scan
+chains end on reset flops, so run-13n's final netlist passes the four-state reset simulation (0
+of 19 control outputs X), and design review P1 is closed in the RTL (bench-3).
 
 ## Layout of the repository
 
