@@ -79,7 +79,9 @@ routing. Global routing had no overflow.
 
 The diodes fell by half, but the slew misses after them hardly fell, setup lost 0.8 ns at the same
 endpoint (u_corr1/lag_im[47]), and the repair took about eight times as long. The change is
-not taken into the flow. Run g14b (300 um) had not ended its repair when this record was written.
+not taken into the flow. Run g14b cut wires at 300 um: its repair inserted 5,188 buffers (2,495
+long wires), and setup after the timing repair read -2.224 ns at u_corr1/lag_im[40] (TNS -188.4
+ns). It was stopped before its antenna repair.
 
 What the next step should try instead is a repair after the antenna repair, so that the diodes are
 counted as load, with the flow's own margins and no shorter wire limit. The ring tree split ran

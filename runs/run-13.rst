@@ -39,13 +39,70 @@ Its full route went from 9,897 violations after the first iteration to 0 after t
 after 8 minutes of pin access (run-12: 2 h 30 min, 19 iterations). The first
 antenna round found 256 nets and inserted 391 diodes without a stop, so the renaming ahead of the
 route cured both the signal 11 of run-11 and the DRT-1231 of run-12. The route after it ended at 0
-violations, and the second round found 32 nets (76 diodes).
+violations, the second round found 32 nets (76 diodes) and the third 5 (8 diodes), and the
+flow's own check left 2 nets over a ratio. Fill, the final report and GDS followed, 4 h 28 min
+after make had started at the detailed route. With pre13's 70 minutes to global routing, the flow
+from RTL to GDS took about 5 h 40 min at 10 threads, beside other runs.
+
+Sign-off of the ECO's route
+---------------------------
+
+``make signoff`` went on to the sign-off command at 10 jobs with the bench of commit c9c66a3, so
+its gatesim failed as run-13n's did (see Gate-level simulation). The items below had reported when
+this record was written. DRC and the router's own check had not, nor had the hand-off views and
+the own checks that ``make signoff`` runs after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run-13n, without the ECO
+     - run-13, with the ECO
+   * - antenna nets
+     - 236
+     - 2 (work_coef[43] on met1, ratio 515.7; u_ring/net21028 on met3, ratio 763.3)
+   * - pins over the slew limit at ss
+     - 410 (worst 2.911 ns)
+     - 27 (worst place25319/A, 2.742 ns)
+   * - pins over capacitance at ss
+     - 5
+     - 3
+   * - clock pins over 150 ps at tt
+     - 625 (up to 1,144.9 ps)
+     - 37 (up to 289.3 ps, the ring reset synchroniser's first stage)
+   * - FUNC_90 setup at ss
+     - -0.356 ns, 3 endpoints
+     - -0.626 ns, 7 endpoints (u_corr1/accumulator_carry_im[24] to u_corr1/lag_im[47]), 2.09 ns in all
+   * - hold
+     - met, +0.048 ns at ff
+     - ring_frame to u_ring/frame[33]: -0.161 ns at ss, -0.258 ns at tt, -0.161 ns at ff, 9 to 15 endpoints, in FUNC_90 and FUNC_72
+   * - LVS, crossings, equiv, IR, power
+     - pass
+     - pass
+
+The antenna rounds and the repair did most of what they were for. The hold misses come from the
+ring tree split. Copies of the two level-1 ring buffers went onto the root net, which now drives
+865 fF at 1.19 ns of slew, the level-1 copy then takes 1.43 ns, and the three port buffers add
+about 1.5 ns, so ring_clk reaches frame[33] at 4.96 ns in this path (run-13n's own clock report had the latest
+ring sink at 3.835 ns)::
+
+    12  865.4842    1.1910    0.5894    2.6942 ^ clkbuf_0_ring_tree_clk/X (sky130_fd_sc_hd__clkbuf_16)
+     2   66.1318    0.1559    1.4340    4.1282 ^ clkbuf_1_1_0_ring_tree_clk_split_1/X (sky130_fd_sc_hd__clkbuf_16)
+    ...
+                                       -0.1612   slack (VIOLATED)
+
+The ring inputs have a minimum input delay of 0 against ring_clk at the pin, so every
+nanosecond of ring tree latency must be matched on the data side. The ECO's hold repair read
++0.10 ns. The split changes the ring tree's nets by direct database edits, which leave the routed
+SPEF's annotation on the nets whose loads changed, so the repair is likely to have timed the root
+net with its old load. The next ECO should leave the level-1 nets whole, drop the stale
+annotation of every net that the split touches before the repair, and leave the port buffers out
+where the port net meets the slew limit without them. None of this has been run.
 
 Sign-off of the detailed route without the ECO (run-13n)
 --------------------------------------------------------
 
-The ECO's full route of run-13 was still running when this record was written. The detailed
-route before the ECO was carried to GDS in a folder of its own (fill, final report and GDS by the
+The detailed route before the ECO was carried to GDS in a folder of its own (fill, final report and GDS by the
 flow's own targets at 4 threads) and signed off at 4 jobs in 1 h 58 min, beside the ECO::
 
    SIGNOFF FAIL dcr (not signed off): 24 passed; failed: gatesim, record; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
@@ -123,7 +180,11 @@ at ones it expected the clear one edge early (the failure at 107 ns). The same R
 with ``--x-initial unique`` and run at ones reproduced the failure. The bench now starts with
 nothing of the frame known and keeps the synchroniser's stages unknown by flags until ring_rst_n
 has passed through them. Run ring_errors then passes at zeros, ones and random values (323,630
-checks each).
+checks each), and ``signoff run --only lock,design,bench,gatesim`` on run-13n's synthesised and
+final netlists passes::
+
+   PASS  bench        18 of 18 items passed, 746 s
+   PASS  gatesim      24 of 24 items passed, 2512 s
 
 Own checks on run-13n
 ---------------------

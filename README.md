@@ -19,12 +19,15 @@ route without the routed ECO (run-13n) passes every sign-off check but four open
 gate-level simulation: antennas (236 nets), slack (FUNC_90 setup -0.356 ns at ss on 3
 endpoints; hold met everywhere), the ring_clk slew (1,144.9 ps at tt) and the slew and capacitance
 limits (410 and 5 pins at ss, against 1,926 and 22 on run-11). The gate-level runs failed on the
-bench's ring model, which still assumed a frame cleared at power-up; the bench now follows the
-specification there. core_clk insertion is 4.814 ns against 4.0 ns.
+bench's ring model, which still assumed a frame cleared at power-up. The bench now follows the
+specification there, and the gate-level runs pass on run-13n's netlists (24 of 24). core_clk insertion is 4.814 ns against 4.0 ns.
 
-Run-13's routed ECO, which repairs the rest and splits the ring tree, was still routing when this
-was written, so its figures are not in the table. `signoff/pending` lists every open item with
-its figure.
+Run-13 then went through the routed ECO, whose three antenna rounds now run without a stop, to
+GDS and the sign-off command. With the ECO, antennas fell to 2 nets, slew misses at ss to 27 and
+capacitance misses to 3, and the ring_clk slew to 289.3 ps on 37 pins. But setup read -0.626 ns
+on 7 endpoints, and hold on ring_frame missed by up to 0.258 ns, because the ECO's ring tree split
+loaded the ring tree's root (runs/run-13.rst). The table gives run-13n's figures, since that run
+ended every check. `signoff/pending` lists every open item with the figures of both.
 
 ![placement of run-11 without the ECO, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run11.png)
 
@@ -77,8 +80,8 @@ were made before this last change, and run-13 is the first run of it.
 | detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads on this machine, beside two trials; run-11 0 after 16 in 89 min 35 s; the ECO's route 0 after 19 iterations (run-12: 2 h 30 min beside other runs) | run-13, run-11, run-12 |
 | setup and hold after routing | met | FUNC_90 setup -0.356 ns at ss on 3 endpoints (miss), TNS -0.901 ns; FUNC_72 setup met; hold met in every mode at every corner, SCAN_SHIFT included (worst +0.048 ns at ff) | run-13n |
 | IR drop | at most 3% | 0.037% (0.67 mV) | run-13n |
-| antennas, LVS | none | 236 nets over the ratio (miss); LVS clean (10 of 10 items) | run-13n |
-| slew and capacitance | the kit's limits, slew at most 1 ns | 410 pins over the slew limit at ss, 47 at tt and 8 at ff, 5 over capacitance at ss (miss; run-11: 1,926 and 22) | run-13n |
+| antennas, LVS | none | 236 nets over the ratio without the ECO, 2 with it (miss); LVS clean (10 of 10 items) | run-13n, run-13 |
+| slew and capacitance | the kit's limits, slew at most 1 ns | 410 pins over the slew limit at ss, 47 at tt and 8 at ff, 5 over capacitance at ss (miss; run-11: 1,926 and 22); with the ECO 27 and 3 at ss | run-13n, run-13 |
 | DRC | none | clean, 0 violations (3 of 3 items), routing 6 of 6 | run-13n |
 | power | no limit | 132.2 mW over the workload (run-11: 131.4 mW, 60.1 mW of it in the eight SRAMs and 31.4 mW in the clock network) | run-13n, run-11 |
 | hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read; port timing against the models fails on ring_dout alone in FUNC_90 and FUNC_72 (50 ps off at ss, 20 ps allowed) | run-11 without the ECO |
