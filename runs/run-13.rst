@@ -48,9 +48,10 @@ Sign-off of the ECO's route
 ---------------------------
 
 ``make signoff`` went on to the sign-off command at 10 jobs with the bench of commit c9c66a3, so
-its gatesim failed as run-13n's did (see Gate-level simulation). The items below had reported when
-this record was written. DRC and the router's own check had not, nor had the hand-off views and
-the own checks that ``make signoff`` runs after them.
+its gatesim failed as run-13n's did (see Gate-level simulation). The hand-off views and the own
+checks that ``make signoff`` runs after it had not ended when this record was written::
+
+   SIGNOFF FAIL dcr (not signed off): 24 passed; failed: gatesim; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +77,7 @@ the own checks that ``make signoff`` runs after them.
    * - hold
      - met, +0.048 ns at ff
      - ring_frame to u_ring/frame[33]: -0.161 ns at ss, -0.258 ns at tt, -0.161 ns at ff, 9 to 15 endpoints, in FUNC_90 and FUNC_72
-   * - LVS, crossings, equiv, IR, power
+   * - DRC, routing, LVS, crossings, equiv, IR, power
      - pass
      - pass
 

@@ -306,12 +306,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 48% by the router
      - run-13.rst
    * - run-13
-     - run-13n's route through the routed ECO (full route 0 after ten iterations in 1 h 29 min, antenna rounds of 391, 76 and 8 diodes without a stop) to GDS and the sign-off command, whose DRC and routing checks had not reported at the record
+     - run-13n's route through the routed ECO (full route 0 after ten iterations in 1 h 29 min, antenna rounds of 391, 76 and 8 diodes without a stop) to GDS and the sign-off command: SIGNOFF FAIL, 24 passed, gatesim failed on the old bench
      - -0.626
      - -2.09
      - -0.258 at tt, -0.161 at ss and ff (ring_frame, after the ring tree split)
      - 0 (pre13's global route)
-     - LVS clean, 2 antenna nets
+     - 0 (routing, DRC and LVS clean), 2 antenna nets
      - n/a
      - run-13.rst
    * - g14a
