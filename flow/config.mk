@@ -118,8 +118,9 @@ export SKIP_REPORT_METRICS = 1
 # wires, routes the block again on the old guides with new ones for the changed nets, and adds diodes
 # where the router's detours broke an antenna rule. It uses HOLD_SLACK_MARGIN and
 # DETAILED_ROUTE_END_ITERATION from above. The setup margin covers the difference between the
-# flow's estimate for the repaired nets and their routed wires.
-export ECO_SETUP_MARGIN = 0.05
+# placement estimate for the repaired nets and their routed wires, which detour where the estimate
+# takes the shortest tree.
+export ECO_SETUP_MARGIN = 0.1
 # Without a wire length limit repair left nets of up to 3 mm on one driver. Antenna repair then hung
 # up to 77 diodes on such a net, and route-8 ended with 1,166 pins over the slew limit at ss, nearly
 # all of them diodes. Nets are cut at 1 mm, and slew and capacitance keep a margin for the diodes

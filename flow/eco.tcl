@@ -20,8 +20,11 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# The SPEF comes from flow/eco_extract.tcl. Nets that the repair changes lose their annotation and
-# are estimated from their pins.
+# The SPEF comes from flow/eco_extract.tcl, and nets that this stage changes are estimated from their
+# placement. Without an estimate the repair read every net it changed as a wire without capacitance
+# (EST-0027 on run-13), and the routed result lost 0.7 ns of setup and 0.36 ns of hold against the
+# repair's own figures.
+estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_2_drt.spef
 
 proc report_state {label} {
@@ -78,6 +81,18 @@ puts "ECO antenna diodes of global routing renamed: $renamed_diodes"
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 source [file join [file dirname [info script]] ring_clock.tcl]
+
+# The ring tree's nets are edited in the database directly, which the estimator does not follow, and
+# the repair then stopped on EST-0104. So the whole block is estimated and annotated again, and the
+# edited nets, whose routed wires are gone from their new pins, keep the estimate.
+suppress_message STA 1651
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_2_drt.spef
+unsuppress_message STA 1651
+foreach name [lsort -unique $ring_clock_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+}
+puts "ECO ring tree nets estimated: [llength [lsort -unique $ring_clock_nets]]"
 repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $delay_cells

@@ -12,12 +12,14 @@ detailed_route {*}$route_args
 write_db $::env(RESULTS_DIR)/5_2_eco_drt.odb
 
 # ANTENNAS
-# Up to three rounds add diodes where a net still breaks the ratio and route their nets again.
-for {set round 1} {$round <= 3} {incr round} {
+# Up to four rounds add diodes where a net still breaks the ratio and route their nets again. The
+# repair aims 20% below the ratio limit, since on run-13 three rounds without a margin went from
+# 256 nets to 32, 5 and 2, where the new detours broke the rule again.
+for {set round 1} {$round <= 4} {incr round} {
     set violations [check_antennas]
     puts "ECO antenna round $round: $violations nets"
     if {$violations == 0} break
-    repair_antennas
+    repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
 }
 puts "ECO after: antenna nets [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_after.log]"

@@ -67,6 +67,7 @@ proc split_net {net span_limit sink_limit} {
     set input [[$driver findITerm A] getNet]
     set master [$driver getMaster]
     set added 0
+    lappend ::ring_clock_nets [$input getName] [$net getName]
     for {set group 1} {$group < $groups} {incr group} {
         set group_sinks [lindex $members $group]
         if {[llength $group_sinks] == 0} continue
@@ -78,6 +79,7 @@ proc split_net {net span_limit sink_limit} {
         set output [odb::dbNet_create $block "[$net getName]_split_$group"]
         $output setSigType CLOCK
         [$buffer findITerm X] connect $output
+        lappend ::ring_clock_nets [$output getName]
         foreach sink $group_sinks {
             set iterm [lindex $sink 0]
             $iterm disconnect
@@ -88,11 +90,13 @@ proc split_net {net span_limit sink_limit} {
     return $added
 }
 
-# From the leaves up, since the copies of one level load the level above. The root buffer stays
-# single, because copies of it made the multiplexer drive 0.5 pF.
+# From the leaves up, since the copies of one level load the level above. The first level and the
+# root buffer stay single. Copies of the root made the multiplexer drive 0.5 pF, and on run-13 the
+# seven copies of the first level gave the root net 812 fF and 0.71 ns of slew at tt, which moved the
+# ring flops 0.8 ns later and broke hold on ring_frame by 0.258 ns.
+set ring_clock_nets {}
 foreach {pattern span_limit sink_limit} [list clknet_leaf_*_ring_tree_clk $::env(RING_LEAF_SPAN) $::env(RING_LEAF_FANOUT) \
-        clknet_2_*_ring_tree_clk $::env(RING_BRANCH_SPAN) $::env(RING_BRANCH_FANOUT) \
-        clknet_1_*_ring_tree_clk $::env(RING_BRANCH_SPAN) [expr {$::env(RING_BRANCH_FANOUT) / 2}]] {
+        clknet_2_*_ring_tree_clk $::env(RING_BRANCH_SPAN) $::env(RING_BRANCH_FANOUT)] {
     set split_nets 0
     set added_buffers 0
     foreach net [$block getNets] {
@@ -144,5 +148,7 @@ for {set distance 10.0} {$distance < $path_length - $pitch / 2} {set distance [e
     [$buffer findITerm X] connect $output
     set load [$buffer findITerm A]
     $load connect $port_net
+    lappend ring_clock_nets [$output getName]
 }
+lappend ring_clock_nets [$port_net getName]
 utl::report "Ring clock port: $port_buffers buffers over [format %.0f $path_length] um"
