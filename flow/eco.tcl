@@ -20,12 +20,18 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# The SPEF comes from flow/eco_extract.tcl, and nets that this stage changes are estimated from their
-# placement. Without an estimate the repair read every net it changed as a wire without capacitance
-# (EST-0027 on run-13), and the routed result lost 0.7 ns of setup and 0.36 ns of hold against the
-# repair's own figures.
+# The SPEFs come from flow/eco_extract.tcl, with the kit's maximum rules for the slow corner and its
+# minimum rules for the fast one, as the sign-off reads them. On run-13n the flow's own rules gave
+# -0.05 ns of setup where the sign-off found -0.356 ns. Nets that this stage changes are estimated
+# from their placement. Without an estimate the repair read every net it changed as a wire without
+# capacitance (EST-0027 on run-13), and the routed result lost 0.7 ns of setup and 0.36 ns of hold
+# against the repair's own figures.
+proc read_routed_parasitics {} {
+    read_spef -corner slow $::env(RESULTS_DIR)/5_2_drt_max.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/5_2_drt_min.spef
+}
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_2_drt.spef
+read_routed_parasitics
 
 proc report_state {label} {
     puts "ECO $label"
@@ -87,7 +93,7 @@ source [file join [file dirname [info script]] ring_clock.tcl]
 # edited nets, whose routed wires are gone from their new pins, keep the estimate.
 suppress_message STA 1651
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_2_drt.spef
+read_routed_parasitics
 unsuppress_message STA 1651
 foreach name [lsort -unique $ring_clock_nets] {
     est::estimate_parasitic_net [get_nets $name]

@@ -130,10 +130,18 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sh
 # ROUTED ECO
 # The repair writes 5_2_eco.odb and the route after it 5_2_route.odb, each under a stamp of its own,
 # so that a change to the route or its antenna rounds does not repeat the repair.
+# The routed wires are extracted with the kit's maximum and minimum rules side by side.
+ECO_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_STAMPS)/eco.sha
-	rm -f $@ $(FLOW_RESULTS)/5_2_drt.spef
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) RUN_LOG_NAME_STEM=5_2_eco_extract
-	test -s $(FLOW_RESULTS)/5_2_drt.spef
+	rm -f $@ $(FLOW_RESULTS)/5_2_drt_max.spef $(FLOW_RESULTS)/5_2_drt_min.spef
+	ECO_RC=max ECO_RC_RULES=$(ECO_RULES).max.calibre $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_eco_extract_max & max=$$!; \
+	ECO_RC=min ECO_RC_RULES=$(ECO_RULES).min.calibre $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_eco_extract_min & min=$$!; \
+	wait $$max && wait $$min
+	test -s $(FLOW_RESULTS)/5_2_drt_max.spef
+	test -s $(FLOW_RESULTS)/5_2_drt_min.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
 	test -s $@
 

@@ -13,7 +13,9 @@ proc center {inst} {
 }
 
 # Sinks are grouped by k-means with at most 1.2 times the mean in a group, the first group seeded at
-# the driver and the others at sinks spread along the net.
+# the driver and each other one at the sink farthest from the seeds before it. With seeds spread
+# along the net instead, the first stage of the ring reset synchroniser, 1.5 mm from the other sinks
+# of its branch net, shared a copy placed between them and saw 289 ps of slew at tt (run-13).
 proc split_net {net span_limit sink_limit} {
     set block [$net getBlock]
     set driver ""
@@ -34,10 +36,18 @@ proc split_net {net span_limit sink_limit} {
     }
 
     set seeds [list [center $driver]]
-    set by_x [lsort -integer -index 1 $sinks]
     for {set group 1} {$group < $groups} {incr group} {
-        set sink [lindex $by_x [expr {($group * [llength $by_x]) / $groups}]]
-        lappend seeds [lrange $sink 1 2]
+        set farthest {}
+        set farthest_distance -1
+        foreach sink $sinks {
+            lassign $sink iterm x y
+            set distance [tcl::mathfunc::min {*}[lmap seed $seeds { expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])} }]]
+            if {$distance > $farthest_distance} {
+                set farthest_distance $distance
+                set farthest [list $x $y]
+            }
+        }
+        lappend seeds $farthest
     }
     set room [expr {int(ceil(1.2 * [llength $sinks] / $groups))}]
     for {set round 0} {$round < 10} {incr round} {
