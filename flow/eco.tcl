@@ -50,16 +50,15 @@ puts "ECO before: antenna nets [check_antennas -report_file $::env(REPORTS_DIR)/
 
 # REPAIR
 # The ring tree and its port net first (flow/ring_clock.tcl), then slew, capacitance and wire
-# length, then setup, then hold at both corners with the flow's margin. The global router follows
-# the edits, so that nets the repair leaves alone keep their guides.
+# length, then setup, then hold at both corners with the flow's margin.
 # Cells that were already placed stay where they are, so that only new and resized cells move.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The antenna diodes on ring_clk go, before the global router starts to follow the edits. Antenna
-# repair had hung up to 76 of them on that net (route-8), and the ring clock step buffers it instead.
+# The antenna diodes on ring_clk go first. Antenna repair had hung up to 76 of them on that net
+# (route-8), and the ring clock step buffers it instead.
 set removed_diodes 0
 foreach iterm [[$block findNet ring_clk] getITerms] {
     set inst [$iterm getInst]
@@ -70,22 +69,6 @@ foreach iterm [[$block findNet ring_clk] getITerms] {
 }
 puts "ECO ring_clk antenna diodes removed: $removed_diodes"
 
-# Once diodes are removed, the router's antenna repair stopped on signal 11 in dbInst::getBBox (run-11,
-# and again on run-11's route before the ECO with the 55 ring_clk diodes removed), and with the diodes
-# in place renamed first it inserted its own. The renaming is done here, ahead of the ECO's route:
-# done in the session that had routed them, the next route found diodes without access points
-# (DRT-1231, run-12).
-set renamed_diodes 0
-foreach inst [$block getInsts] {
-    if {[regexp {^ANTENNA_\d+$} [$inst getName]]} {
-        $inst rename "GRT_[$inst getName]"
-        incr renamed_diodes
-    }
-}
-puts "ECO antenna diodes of global routing renamed: $renamed_diodes"
-
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
 source [file join [file dirname [info script]] ring_clock.tcl]
 
 # The ring tree's nets are edited in the database directly, which the estimator does not follow, and
@@ -119,14 +102,29 @@ foreach inst $placed {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Once diodes are removed, the router's antenna repair stopped on signal 11 in dbInst::getBBox (run-11,
+# and again on run-11's route before the ECO with the 55 ring_clk diodes removed), and with the diodes
+# in place renamed first it inserted its own. The renaming is done here, ahead of the ECO's route
+# and after the repair, which reads the diodes by their names in the SPEF. Done in the session that
+# had routed them, the next route found diodes without access points (DRT-1231, run-12).
+set renamed_diodes 0
+foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_\d+$} [$inst getName]]} {
+        $inst rename "GRT_[$inst getName]"
+        incr renamed_diodes
+    }
+}
+puts "ECO antenna diodes of global routing renamed: $renamed_diodes"
 
 # ROUTE AGAIN
 # An incremental detailed route on the routed database stopped on a pin without access point
-# (DRT-1231) after rerouting most of the block in its first pass. So every signal wire is removed and
-# the router starts again on the guides, which are new only for the nets that the repair changed.
-# Route-8's ECO had taken a new global route as well, and repeaters then drove up to three times the
-# load that repair had seen (setup -0.76 ns before, -2.934 ns after).
+# (DRT-1231) after rerouting most of the block in its first pass. So every signal wire is removed,
+# the block is routed globally again and the router starts afresh on the new guides. The global
+# router no longer follows the repair's edits, since with estimated parasitics the setup repair
+# stopped on GRT-0703 (a net whose route missed a pin) inside its incremental mode. Route-8's ECO had
+# taken a new global route as well, and repeaters then drove up to three times the load that repair
+# had seen, which had read its new nets without wires.
 set removed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -137,9 +135,11 @@ foreach net [$block getNets] {
 }
 puts "ECO wires removed: $removed"
 
-# The global route ends before the wires go, since each removed wire would mark its net for a new
-# route (run-10 spent 16 minutes in it). The router's antenna repair stopped on signal 11 in this
-# session three times in run-10, on the detailed wires and on the global route alike, so the
-# detailed route and the antenna rounds run in a session of their own (flow/eco_route.tcl), which
-# reads the guides from this database.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The router's antenna repair stopped on signal 11 in this session three times in run-10, on the
+# detailed wires and on the global route alike, so the detailed route and the antenna rounds run in
+# a session of their own (flow/eco_route.tcl), which reads the guides from this database.
 write_db $::env(RESULTS_DIR)/5_2_eco.odb
