@@ -11,27 +11,23 @@ SCAN_SHIFT.
 ## Status
 
 The design is **not signed off**. Release 1.0 is not signed off either (see Release 1.0 below).
-No `make signoff` from a clean checkout has ended yet. Run-13 is the first routed run of the
-current RTL (the synchronous ring reset of design review P1, scan chains ending on reset flops,
-repair margins before routing). It took pre13's build folder, which had started empty, on from the
-detailed route, which ended clean after ten iterations in 1 h 33 min (runs/run-13.rst). That
-route without the routed ECO (run-13n) passes every sign-off check but four open ones and the
-gate-level simulation: antennas (236 nets), slack (FUNC_90 setup -0.356 ns at ss on 3
-endpoints; hold met everywhere), the ring_clk slew (1,144.9 ps at tt) and the slew and capacitance
-limits (410 and 5 pins at ss, against 1,926 and 22 on run-11). The gate-level runs failed on the
-bench's ring model, which still assumed a frame cleared at power-up. The bench now follows the
-specification there, and the gate-level runs pass on run-13n's netlists (24 of 24). core_clk insertion is 4.814 ns against 4.0 ns.
+Run-14 is `make signoff THREADS=14` in a clean clone of commit 323915f. Its build folder held the
+stages up to the detailed route from earlier runs of the same inputs (pre13, started empty, and
+run-13's detailed route), matched by content, so it ran the routed ECO, its route, fill, GDS, the
+sign-off command, the hand-off views and the own checks (runs/run-14.rst). The ECO now reads the
+routed wires with the kit's extraction rules, as the sign-off does, and times every net it changes
+with an estimate from placement instead of a wire without capacitance.
 
-Run-13 then went through the routed ECO, whose three antenna rounds now run without a stop, to
-GDS and the sign-off command. With the ECO, antennas fell to 2 nets, slew misses at ss to 27 and
-capacitance misses to 3, and the ring_clk slew to 289.3 ps on 37 pins. But setup read -0.626 ns
-on 7 endpoints, and hold on ring_frame missed by up to 0.258 ns, because the ECO's ring tree split
-loaded the ring tree's root (runs/run-13.rst). The table gives run-13n's figures, since that run
-ended every check. `signoff/pending` lists every open item with the figures of both.
+On run-14 the antennas (0 nets), hold (met in every mode at every corner) and the hand-off timing
+models (every port within 20 ps) pass. Three sign-off items stay open: FUNC_90 setup at ss
+(-0.322 ns on 4 endpoints, a late launch branch of the core_clk trunk), the clock pin slew at tt
+(206.6 ps on 36 pins) and the slew and capacitance limits (39 and 5 pins at ss, nearly all on one
+net that the global route takes around the southwest SRAM). core_clk insertion is 4.683 ns
+against 4.0 ns. `signoff/pending` lists every open item with its figure.
 
-![placement of run-11 without the ECO, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run11.png)
+![final placement of run-14, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run14.png)
 
-![routed layout of run-11 without the ECO, from the GDS: the eight SRAMs in two columns, the band 0 and band 1 channels between them, the west strip and the southeast logic](runs/layout_run11.png)
+![routed layout of run-14, from the GDS: the eight SRAMs in two columns, the band 0 and band 1 channels between them, the west strip and the southeast logic](runs/layout_run14.png)
 
 ### RTL freeze
 
@@ -61,8 +57,8 @@ were made before this last change, and run-13 is the first run of it.
 | target | specification | measured | run |
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
-| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | 70.7 ns A to B, 66.6 ns B to A, 67.0 ns with a reversal within the switch, 59.4 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost; RTL and zero-delay final netlist | run-11 (commit 6e5e5ed) |
-| clock mux gating checks | pass in all three modes | 4 checks in every mode and corner, none negative: setup at least 8.750 ns (ss), hold at least 0.499 ns (ff) | run-11 without the ECO |
+| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | zero-delay final netlist: 70.7 ns A to B, 66.6 ns B to A, 59.5 and 67.0 ns with a reversal within the switch, 59.4 and 55.2 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost | run-14 (netlist), run-11 (RTL) |
+| clock mux gating checks | pass in all three modes | 4 checks in every mode and corner (36), none negative: setup at least 8.966 ns, hold at least 0.416 ns (ff) | run-14 |
 | bench runs | twelve, under 40 s | 12 pass, 118 s at four runs at a time on a loaded machine (107 s there without the write sweep of reset_ring_in_commit, 27 to 37 s on a quiet machine before case phase_fine); over the aim | bench-3 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control; the four survivors cannot reach a port in legal operation (tb/README.rst) | bench-3 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
@@ -70,22 +66,22 @@ were made before this last change, and run-13 is the first run of it.
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
 | setup WNS FUNC_90 ss after the tree | met | -0.076 ns, TNS -1.35 ns, placement parasitics; +0.014 ns after repair at global route | route-5, commit 7bcc4b0 |
 | hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
-| utilization | 45% of scan-inserted cells and SRAMs at the outline | 46.7% of the core on the final database by the utilization report (45% +- 2.1 points); the floorplan check on the routed database passes | run-11 without the ECO |
-| outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,219.5 x 2,154.2 um (1.495), 6,935,660 um2 | run-11 |
+| utilization | 45% of scan-inserted cells and SRAMs at the outline | 47.0% of the core on the final database by the utilization report (45% +- 2.1 points) | run-14 |
+| outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,218.6 x 2,154.2 um (1.494), 6.934 mm2 | run-14 |
 | scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes | run-11 without the ECO |
-| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.814 ns in FUNC_90, 4.794 ns in FUNC_72 (miss; run-11: 4.650 ns); the slowest branch is over its trunk budget by 0.440 ns and carries 0.759 ns of balance cells | run-13n |
-| core_clk skew | at most 0.6 ns | 0.793 ns spread in both FUNC modes (miss; run-11: 0.669 ns) | run-13n |
+| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.683 ns in FUNC_90, 4.661 ns in FUNC_72 (miss; run-13n: 4.814 ns); the slowest branch is 0.362 ns over its trunk budget and 0.319 ns over its branch budget and carries 1.119 ns of balance cells | run-14 |
+| core_clk skew | at most 0.6 ns | 0.676 ns spread in both FUNC modes (miss; run-13n: 0.793 ns) | run-14 |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | the floorplan check on the routed database passes its clock reach | run-11 without the ECO |
 | global route | no overflow | 0 after 19 extra iterations, 3 min 6 s of routing | run-11 |
-| detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads on this machine, beside two trials; run-11 0 after 16 in 89 min 35 s; the ECO's route 0 after 19 iterations (run-12: 2 h 30 min beside other runs) | run-13, run-11, run-12 |
-| setup and hold after routing | met | FUNC_90 setup -0.356 ns at ss on 3 endpoints (miss), TNS -0.901 ns; FUNC_72 setup met; hold met in every mode at every corner, SCAN_SHIFT included (worst +0.048 ns at ff) | run-13n |
+| detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14) | run-13, run-14 |
+| setup and hold after routing | met | FUNC_90 setup -0.322 ns at ss on 4 endpoints (miss), 0.505 ns in all; FUNC_72 and SCAN_SHIFT met; hold met in every mode at every corner | run-14 |
 | IR drop | at most 3% | 0.037% (0.67 mV) | run-13n |
-| antennas, LVS | none | 236 nets over the ratio without the ECO, 2 with it (miss); LVS clean (10 of 10 items) | run-13n, run-13 |
-| slew and capacitance | the kit's limits, slew at most 1 ns | 410 pins over the slew limit at ss, 47 at tt and 8 at ff, 5 over capacitance at ss (miss; run-11: 1,926 and 22); with the ECO 27 and 3 at ss | run-13n, run-13 |
+| antennas, LVS | none | 0 nets over the ratio; LVS clean (10 of 10 items) | run-14 |
+| slew and capacitance | the kit's limits, slew at most 1 ns | 39 pins over the slew limit at ss, 8 at tt and 7 at ff, 5 over capacitance at ss (miss; run-13: 27 and 3), nearly all on one net routed around the southwest SRAM | run-14 |
 | DRC | none | clean, 0 violations (3 of 3 items), routing 6 of 6 | run-13n |
 | power | no limit | 132.2 mW over the workload (run-11: 131.4 mW, 60.1 mW of it in the eight SRAMs and 31.4 mW in the clock network) | run-13n, run-11 |
-| hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read; port timing against the models fails on ring_dout alone in FUNC_90 and FUNC_72 (50 ps off at ss, 20 ps allowed) | run-11 without the ECO |
-| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 3.835 ns with 0.781 ns spread; ring_clk slew 1,144.9 ps at tt against 150 ps on 625 pins (miss) | run-13n |
+| hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read back (14 checks); port timing of netlist and SPEF against the models within 20 ps on every port in every mode and corner (ring_dout 17 ps) | run-14 |
+| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.756 ns with 0.849 ns spread; clock pin slew at tt 206.6 ps against 150 ps on 36 pins (miss) | run-14 |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
@@ -93,7 +89,7 @@ has a typical-only model, so its timing is an estimate.
 ## Release 1.0
 
 Release 1.0 is commit 6e5e5ed, whose figures are those of run-11 (runs/run-11.rst). The table above
-now gives run-13n's figures where that run measured them. Release 1.0 contains the RTL at
+now gives run-14's figures where that run measured them. Release 1.0 contains the RTL at
 FILTER_TAPS 12, its constraints for FUNC_90, FUNC_72 and SCAN_SHIFT, the flow to GDS with the routed
 ECO, the hand-off views (`make handoff`) and the integration notes (doc/integration.rst). It is
 **not signed off**. `signoff run signoff/dcr.toml --release` on run-11's database without the ECO
@@ -101,8 +97,11 @@ ended SIGNOFF FAIL: 26 checks passed, and antenna, slack, clocks and electrical 
 slack, clocks, electrical), core_clk insertion and skew, scan_out unknown after reset in the final
 netlist, the ring_dout timing model, design review P1's bank write case, and a `make signoff` from a
 clean checkout that ends: run-11's stopped at the ECO's antenna repair. Since the release, the scan
-chains end on reset flops, so run-13n's final netlist passes the four-state reset simulation (0
-of 19 control outputs X), and design review P1 is closed in the RTL (bench-3).
+chains end on reset flops, so the final netlists of run-13n and run-14 pass the four-state reset
+simulation (0 of 19 control outputs X), design review P1 is closed in the RTL (bench-3), and on
+run-14 the antennas and hold pass, the ring_dout model is within its tolerance and a `make
+signoff` in a clean clone reached the sign-off command, with its stages up to the detailed route
+taken from earlier runs of the same inputs.
 
 ## Layout of the repository
 
