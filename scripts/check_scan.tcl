@@ -79,12 +79,34 @@ if {[llength $core_pins] != 1} {
     stop "$::env(SCAN_SDC) defines no core_clk on one pin"
 }
 set core_root [[sta::sta_to_db_pin $core_pins] getInst]
+
+# The cell that ring_clk enters is found past the clock buffers that the routed ECO puts on the
+# port net, and past antenna diodes.
+proc ring_entry {net} {
+    while {$net ne "NULL"} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![regexp {__diode_} [[$inst getMaster] getName]]} {
+                lappend loads $inst
+            }
+        }
+        if {[llength $loads] != 1} {
+            return none
+        }
+        set inst [lindex $loads 0]
+        if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm X] getNet]
+    }
+    return none
+}
+
 set ring_root none
 set ring_port [$block findBTerm ring_clk]
-if {$ring_port ne "NULL" && [$ring_port getNet] ne "NULL"} {
-    foreach load [[$ring_port getNet] getITerms] {
-        set ring_root [$load getInst]
-    }
+if {$ring_port ne "NULL"} {
+    set ring_root [ring_entry [$ring_port getNet]]
 }
 
 set scan_flops {}
