@@ -207,3 +207,19 @@ Run in the same clone on the final database, beside the sign-off command:
      CLOCK FUNC_90 ring_clk sinks 982 insertion max 4.756 ns (u_ring/commit_coef[13]$_SDFFE_PP0P_/CLK) min 3.907 ns (u_ring/u_sync_resets/stage1[0]$_DFF_P_/CLK) spread 0.849 ns mean 4.362 ns
 
   FUNC_72 reads 4.661 ns and 0.676 ns.
+
+- scan shift simulation of the final netlist: 16 chains, 0 failed, each chain's 597 or 598 flops
+  shifted out in order
+- scan check: chains, lengths (597 to 598), coverage, ring-to-core hops (0), chain ends, scan
+  enable and scan ports pass. Its clock domain item failed at first with all 982 ring flops "on
+  neither tree", because it took the cell on the ring_clk port net, now the ECO's first port
+  buffer, for the ring tree's root. The check now follows the port net past clock buffers and
+  diodes to the cell that ring_clk enters, and then passes on this database (982 flops on the
+  ring tree), on the placed and the routed databases before the ECO, and still fails the database
+  with a cut chain (check-scan-bad). The fixed check was run from a clone of the later commit on
+  run-14's databases.
+- floorplan check on the routed database: every item passes but utilization, 47.3% of the core
+  against 45% with -1 to +2 points (run-11: 46.7%), after the ECO's 1,882 antenna diodes and its
+  buffers. It stays listed as pending.
+
+Not run: a run from an empty build folder. The clock pin slew misses were not read pin by pin.
