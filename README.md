@@ -68,11 +68,11 @@ were made before this last change, and run-13 is the first run of it.
 | hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
 | utilization | 45% of scan-inserted cells and SRAMs at the outline | 47.0% of the core on the final database by the utilization report (45% +- 2.1 points) | run-14 |
 | outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,218.6 x 2,154.2 um (1.494), 6.934 mm2 | run-14 |
-| scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes | run-11 without the ECO |
+| scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes (16 chains) | run-14 |
 | core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.683 ns in FUNC_90, 4.661 ns in FUNC_72 (miss; run-13n: 4.814 ns); the slowest branch is 0.362 ns over its trunk budget and 0.319 ns over its branch budget and carries 1.119 ns of balance cells | run-14 |
 | core_clk skew | at most 0.6 ns | 0.676 ns spread in both FUNC modes (miss; run-13n: 0.793 ns) | run-14 |
-| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | the floorplan check on the routed database passes its clock reach | run-11 without the ECO |
-| global route | no overflow | 0 after 19 extra iterations, 3 min 6 s of routing | run-11 |
+| farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3,081 um on the routed database (limit 3,100 um) | run-14 |
+| global route | no overflow | 0 after the ECO's repair, 6,406,498 um; 0 after 19 extra iterations on run-11 | run-14, run-11 |
 | detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14) | run-13, run-14 |
 | setup and hold after routing | met | FUNC_90 setup -0.322 ns at ss on 4 endpoints (miss), 0.505 ns in all; FUNC_72 and SCAN_SHIFT met; hold met in every mode at every corner | run-14 |
 | IR drop | at most 3% | 0.037% (0.67 mV) | run-13n |
