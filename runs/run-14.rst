@@ -114,7 +114,11 @@ detailed routing, the flow from RTL to GDS is about 5 h 25 min on this machine.
 Sign-off
 --------
 
-The sign-off command ran at 14 jobs. Its open and failed items::
+The sign-off command ran at 14 jobs, in 1 h 1 min, and wrote its figures to runs/signoff.csv::
+
+   SIGNOFF FAIL dcr (not signed off): 25 passed; failed: antenna; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its open and failed items::
 
    FAIL  antenna      1 of 2 items passed
            fail pending/*: nothing fails under the pending row dcr:antenna: remove the row
@@ -160,6 +164,14 @@ removed.
      - 625 (ring_clk, up to 1,144.9 ps)
      - 37 (ring_clk, up to 289.3 ps)
      - 36 (up to 206.6 ps, the worst on core_clk)
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - 0 violations (3 of 3), LVS 10 of 10, routing 6 of 6
+   * - IR drop, power
+     - 0.037%, 132.2 mW
+     - not read
+     - 0.037% (0.67 mV), 132.5 mW (60.1 mW in the SRAMs, 32.6 mW in the clock network)
    * - hand-off port timing against the models
      - not run
      - not run

@@ -324,11 +324,11 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 2,850 buffers at global routing, 3,390 antenna diodes (pre13: 600 and 6,422)
      - place-3.rst
    * - run-14
-     - make signoff in a clean clone of 323915f on run-13's detailed route: the routed ECO with the kit's extraction rules and estimated parasitics for the nets it changes, a new global route (no overflow), a full route (0 after 14 iterations in 1 h 10 min) and four antenna rounds, GDS and the sign-off command (antenna, slack, clocks and electrical open or failed, see the record)
+     - make signoff in a clean clone of 323915f on run-13's detailed route: the routed ECO with the kit's extraction rules and estimated parasitics for the nets it changes, a new global route (no overflow), a full route (0 after 14 iterations in 1 h 10 min) and four antenna rounds, GDS and the sign-off command: SIGNOFF FAIL, 25 passed, antenna failed on its stale pending row alone, slack, clocks and electrical open
      - -0.322
      - -0.505
      - met in every mode at every corner
      - 0 (the ECO's global route)
-     - 0 (LVS clean), 0 antenna nets
+     - 0 (DRC, routing and LVS clean), 0 antenna nets
      - 47.0% of the core
      - run-14.rst

@@ -5,16 +5,16 @@ dcr,bench_result_latency_cycles,9545
 dcr,bench_switch_over_ns,63.131
 dcr,bench_workload_end_ns,2.71388e+06
 dcr,bench_workload_start_ns,4358
-dcr,cell_area_um2,926062
-dcr,core_area_um2,6.82244e+06
-dcr,die_area_um2,6.93566e+06
-dcr,excepted_endpoints,10758
+dcr,cell_area_um2,952639
+dcr,core_area_um2,6.82048e+06
+dcr,die_area_um2,6.93368e+06
+dcr,excepted_endpoints,10928
 dcr,exceptions,35
-dcr,hold_slack_ns,0.053057
+dcr,hold_slack_ns,0.047064
 dcr,max_delays_ns,32.111
 dcr,period_ns,11.111
-dcr,power_mw,131.393
-dcr,setup_slack_ns,-0.24445
-dcr,synth_cells,85010
-dcr,timed_endpoints,71578
-dcr,wire_length_um,4.802e+06
+dcr,power_mw,132.549
+dcr,setup_slack_ns,-0.322069
+dcr,synth_cells,84876
+dcr,timed_endpoints,71515
+dcr,wire_length_um,4.8231e+06

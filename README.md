@@ -18,8 +18,10 @@ sign-off command, the hand-off views and the own checks (runs/run-14.rst). The E
 routed wires with the kit's extraction rules, as the sign-off does, and times every net it changes
 with an estimate from placement instead of a wire without capacitance.
 
-On run-14 the antennas (0 nets), hold (met in every mode at every corner) and the hand-off timing
-models (every port within 20 ps) pass. Three sign-off items stay open: FUNC_90 setup at ss
+The sign-off command ended `SIGNOFF FAIL dcr (not signed off): 25 passed; failed: antenna; open:
+slack, clocks, electrical`, where antenna failed only on its pending row, since no net breaks a
+rule any more. On run-14 the antennas (0 nets), hold (met in every mode at every corner), DRC, LVS,
+IR drop and the hand-off timing models (every port within 20 ps) pass. Three sign-off items stay open: FUNC_90 setup at ss
 (-0.322 ns on 4 endpoints, a late launch branch of the core_clk trunk), the clock pin slew at tt
 (206.6 ps on 36 pins) and the slew and capacitance limits (39 and 5 pins at ss, nearly all on one
 net that the global route takes around the southwest SRAM). core_clk insertion is 4.683 ns
@@ -75,11 +77,11 @@ were made before this last change, and run-13 is the first run of it.
 | global route | no overflow | 0 after the ECO's repair, 6,406,498 um; 0 after 19 extra iterations on run-11 | run-14, run-11 |
 | detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14) | run-13, run-14 |
 | setup and hold after routing | met | FUNC_90 setup -0.322 ns at ss on 4 endpoints (miss), 0.505 ns in all; FUNC_72 and SCAN_SHIFT met; hold met in every mode at every corner | run-14 |
-| IR drop | at most 3% | 0.037% (0.67 mV) | run-13n |
+| IR drop | at most 3% | 0.037% (0.67 mV) | run-14 |
 | antennas, LVS | none | 0 nets over the ratio; LVS clean (10 of 10 items) | run-14 |
 | slew and capacitance | the kit's limits, slew at most 1 ns | 39 pins over the slew limit at ss, 8 at tt and 7 at ff, 5 over capacitance at ss (miss; run-13: 27 and 3), nearly all on one net routed around the southwest SRAM | run-14 |
-| DRC | none | clean, 0 violations (3 of 3 items), routing 6 of 6 | run-13n |
-| power | no limit | 132.2 mW over the workload (run-11: 131.4 mW, 60.1 mW of it in the eight SRAMs and 31.4 mW in the clock network) | run-13n, run-11 |
+| DRC | none | clean, 0 violations (3 of 3 items), routing 6 of 6 | run-14 |
+| power | no limit | 132.5 mW over the workload, 60.1 mW of it in the eight SRAMs and 32.6 mW in the clock network | run-14 |
 | hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read back (14 checks); port timing of netlist and SPEF against the models within 20 ps on every port in every mode and corner (ring_dout 17 ps) | run-14 |
 | routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.756 ns with 0.849 ns spread; clock pin slew at tt 206.6 ps against 150 ps on 36 pins (miss) | run-14 |
 
