@@ -113,6 +113,13 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
 
+# FINAL ECO
+# flow/eco_final.tcl runs after the routed ECO below: it repairs the routed ECO's result once more on
+# its extracted parasitics and routes the nets it changes alone. It uses the routed ECO's wire length
+# and margins and HOLD_SLACK_MARGIN. Its nets are few and their wires short, so its setup margin is
+# half of the routed ECO's.
+export ECO_FINAL_SETUP_MARGIN = 0.05
+
 # ROUTED ECO
 # flow/eco.tcl repairs slew, capacitance, setup and hold with parasitics extracted from the routed
 # wires, routes the block again on the old guides with new ones for the changed nets, and adds diodes

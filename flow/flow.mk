@@ -61,6 +61,7 @@ $(eval $(call flow_stamp,grt,GLOBAL ROUTE,flow/pre_global_route.tcl flow/post_gl
 $(eval $(call flow_stamp,route,DETAILED ROUTE,))
 $(eval $(call flow_stamp,eco,ROUTED ECO,flow/eco_extract.tcl flow/eco.tcl flow/ring_clock.tcl))
 $(eval $(call flow_stamp,eco_route,ROUTED ECO,flow/eco_route.tcl))
+$(eval $(call flow_stamp,eco_final,ROUTED ECO$(,)FINAL ECO,flow/eco_final_extract.tcl flow/eco_final.tcl))
 
 # MACRO VIEWS
 $(FLOW_VIEWS) &: $(FLOW_STAMPS)/views.sha
@@ -145,9 +146,26 @@ $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_STAMPS)/eco.sha
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
 	test -s $@
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_STAMPS)/eco_route.sha
-	rm -f $@ $(FLOW_RESULTS)/5_2_eco_drt.odb
+# The route writes 5_2_route.odb, which is kept as 5_2_eco_route.odb for the final ECO.
+$(FLOW_RESULTS)/5_2_eco_route.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_STAMPS)/eco_route.sha
+	rm -f $@ $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_eco_drt.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_2_eco_route
+	test -s $(FLOW_RESULTS)/5_2_route.odb
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+# FINAL ECO
+# The routed ECO's result is extracted again, and flow/eco_final.tcl repairs on those parasitics and
+# routes the changed nets alone; it writes the 5_2_route.odb that fill reads.
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_eco_route.odb $(FLOW_STAMPS)/eco_final.sha
+	rm -f $@ $(FLOW_RESULTS)/5_2_eco_route_max.spef $(FLOW_RESULTS)/5_2_eco_route_min.spef
+	ECO_RC=max ECO_RC_RULES=$(ECO_RULES).max.calibre $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_final_extract.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_final_eco_extract_max & max=$$!; \
+	ECO_RC=min ECO_RC_RULES=$(ECO_RULES).min.calibre $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_final_extract.tcl) \
+	    RUN_LOG_NAME_STEM=5_2_final_eco_extract_min & min=$$!; \
+	wait $$max && wait $$min
+	test -s $(FLOW_RESULTS)/5_2_eco_route_max.spef
+	test -s $(FLOW_RESULTS)/5_2_eco_route_min.spef
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_final.tcl) RUN_LOG_NAME_STEM=5_2_final_eco
 	test -s $@
 
 # FILL
