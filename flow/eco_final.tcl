@@ -55,7 +55,7 @@ global_route -start_incremental
 # such nets. Each SRAM clock pin that shares its net gets a copy of the net's driver beside it, on
 # the driver's input, so that the flops' net stays short and the long wire to the SRAM has a driver
 # of its own.
-set sram_clock_nets {}
+set edited_nets {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {clk0 clk1} {
@@ -83,20 +83,10 @@ foreach inst [$block getInsts] {
         [$copy findITerm X] connect $output
         $iterm disconnect
         $iterm connect $output
-        lappend sram_clock_nets [$input getName] [$net getName] [$output getName]
+        lappend edited_nets [$input getName] [$net getName] [$output getName]
     }
 }
-puts "FINAL ECO SRAM clock pins given a driver of their own: [expr {[llength $sram_clock_nets] / 3}]"
-
-# The direct database edits are not followed by the estimator (EST-0104 in the routed ECO), so the
-# block is estimated and annotated again, and the edited nets keep the estimate.
-suppress_message STA 1651
-estimate_parasitics -placement
-read_final_parasitics
-unsuppress_message STA 1651
-foreach name [lsort -unique $sram_clock_nets] {
-    est::estimate_parasitic_net [get_nets $name]
-}
+puts "FINAL ECO SRAM clock pins given a driver of their own: [expr {[llength $edited_nets] / 3}]"
 
 # DETOURS
 # A net that the global router takes around an SRAM is longer than the repair's Steiner tree, which
@@ -104,8 +94,11 @@ foreach name [lsort -unique $sram_clock_nets] {
 # u_avg_b0_ref_i/write_done ran 2,494 um for a span of 444 um (west of the southwest SRAM into the
 # band 0 channel), and its driver and loads were 1.7 ns over the slew limit at ss. Each net whose
 # guides are more than four times its span and over 1,500 um long gets a buffer halfway between its
-# driver and the mean of its loads, where the detailed placement finds room.
+# driver and the mean of its loads, where the detailed placement finds room. The buffer is made by
+# direct database edits, since insert_buffer stopped on signal 11 in this block (dbBlock::makeNewName,
+# run-15's first attempt).
 set detours 0
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
     set driver ""
@@ -135,14 +128,33 @@ foreach net [$block getNets] {
     if {$guided < 1500 || $guided < 4 * $span} continue
     set x [expr {round(([lindex $xs 0] + [tcl::mathop::+ {*}[lrange $xs 1 end]] / double([llength $loads])) / 2.0)}]
     set y [expr {round(([lindex $ys 0] + [tcl::mathop::+ {*}[lrange $ys 1 end]] / double([llength $loads])) / 2.0)}]
+    set buffer [odb::dbInst_create $block $buffer_master "detour_buffer_$detours"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "detour_buffer_${detours}_out"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lappend edited_nets [$net getName] [$output getName]
     set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell sky130_fd_sc_hd__buf_8 \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     puts [format "FINAL ECO detour: %s, %.0f um of guides for a span of %.0f um, buffer at (%.0f, %.0f)" \
         [$net getName] $guided $span [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr detours
 }
 puts "FINAL ECO detoured nets buffered: $detours"
+
+# The direct database edits above are not followed by the estimator (EST-0104 in the routed ECO), so the
+# block is estimated and annotated again, and the edited nets keep the estimate.
+suppress_message STA 1651
+estimate_parasitics -placement
+read_final_parasitics
+unsuppress_message STA 1651
+foreach name [lsort -unique $edited_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+}
 
 # REPAIR
 repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
