@@ -93,8 +93,11 @@ puts "FINAL ECO SRAM clock pins given a driver of their own: [expr {[llength $ed
 # the repair buffers by, so the repair sees its slew and capacitance but adds no buffer. On run-14,
 # u_avg_b0_ref_i/write_done ran 2,494 um for a span of 444 um (west of the southwest SRAM into the
 # band 0 channel), and its driver and loads were 1.7 ns over the slew limit at ss. Each net whose
-# guides are more than four times its span and over 1,500 um long gets a buffer halfway between its
-# driver and the mean of its loads, where the detailed placement finds room. The buffer is made by
+# guides are more than six times its span and over 2,500 um long gets a buffer halfway between its
+# driver and the mean of its loads, where the detailed placement finds room. Guides overstate a
+# route by their via stacks and their width: on run-14 that net had 3,581 um of guides, and no other
+# net over 2,187 um. Run-15's first attempt, at four times and 1,500 um, found 33 nets, nearly all
+# of them nets of many loads whose routes are 1.5 to 3.5 times their span, and was stopped. The buffer is made by
 # direct database edits, since insert_buffer stopped on signal 11 in this block (dbBlock::makeNewName,
 # run-15's first attempt).
 set detours 0
@@ -125,7 +128,7 @@ foreach net [$block getNets] {
         set box [$guide getBox]
         set guided [expr {$guided + max([$box dx], [$box dy]) / double([$block getDbUnitsPerMicron])}]
     }
-    if {$guided < 1500 || $guided < 4 * $span} continue
+    if {$guided < 2500 || $guided < 6 * $span} continue
     set x [expr {round(([lindex $xs 0] + [tcl::mathop::+ {*}[lrange $xs 1 end]] / double([llength $loads])) / 2.0)}]
     set y [expr {round(([lindex $ys 0] + [tcl::mathop::+ {*}[lrange $ys 1 end]] / double([llength $loads])) / 2.0)}]
     set buffer [odb::dbInst_create $block $buffer_master "detour_buffer_$detours"]
