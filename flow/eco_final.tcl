@@ -96,7 +96,7 @@ puts "FINAL ECO SRAM clock pins given a driver of their own: [expr {[llength $ed
 # guides are more than six times its span and over 2,500 um long gets a buffer halfway between its
 # driver and the mean of its loads, where the detailed placement finds room. Guides overstate a
 # route by their via stacks and their width: on run-14 that net had 3,581 um of guides, and no other
-# net over 2,187 um. Run-15's first attempt, at four times and 1,500 um, found 33 nets, nearly all
+# net over 2,187 um. Run-15's second attempt, at four times and 1,500 um, found 33 nets, nearly all
 # of them nets of many loads whose routes are 1.5 to 3.5 times their span, and was stopped. The buffer is made by
 # direct database edits, since insert_buffer stopped on signal 11 in this block (dbBlock::makeNewName,
 # run-15's first attempt).
