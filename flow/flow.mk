@@ -133,16 +133,15 @@ $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sh
 # so that a change to the route or its antenna rounds does not repeat the repair.
 # The routed wires are extracted with the kit's maximum and minimum rules side by side.
 ECO_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+# $(call ECO_EXTRACT,script,spef stem,log stem): both extractions side by side, and both SPEFs present.
+ECO_EXTRACT = rm -f $(FLOW_RESULTS)/$(2)_max.spef $(FLOW_RESULTS)/$(2)_min.spef; \
+    ECO_RC=max ECO_RC_RULES=$(ECO_RULES).max.calibre $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(3)_max & max=$$!; \
+    ECO_RC=min ECO_RC_RULES=$(ECO_RULES).min.calibre $(ORFS) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(3)_min & min=$$!; \
+    wait $$max && wait $$min && test -s $(FLOW_RESULTS)/$(2)_max.spef && test -s $(FLOW_RESULTS)/$(2)_min.spef
 
 $(FLOW_RESULTS)/5_2_eco.odb: $(FLOW_RESULTS)/5_2_drt.odb $(FLOW_STAMPS)/eco.sha
-	rm -f $@ $(FLOW_RESULTS)/5_2_drt_max.spef $(FLOW_RESULTS)/5_2_drt_min.spef
-	ECO_RC=max ECO_RC_RULES=$(ECO_RULES).max.calibre $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
-	    RUN_LOG_NAME_STEM=5_2_eco_extract_max & max=$$!; \
-	ECO_RC=min ECO_RC_RULES=$(ECO_RULES).min.calibre $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) \
-	    RUN_LOG_NAME_STEM=5_2_eco_extract_min & min=$$!; \
-	wait $$max && wait $$min
-	test -s $(FLOW_RESULTS)/5_2_drt_max.spef
-	test -s $(FLOW_RESULTS)/5_2_drt_min.spef
+	rm -f $@
+	$(call ECO_EXTRACT,flow/eco_extract.tcl,5_2_drt,5_2_eco_extract)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco
 	test -s $@
 
@@ -154,17 +153,12 @@ $(FLOW_RESULTS)/5_2_eco_route.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_STAMPS)/ec
 	mv $(FLOW_RESULTS)/5_2_route.odb $@
 
 # FINAL ECO
-# The routed ECO's result is extracted again, and flow/eco_final.tcl repairs on those parasitics and
-# routes the changed nets alone; it writes the 5_2_route.odb that fill reads.
+# The routed ECO's result is extracted again, and flow/eco_final.tcl repairs on those parasitics,
+# gives the changed nets new global routes and routes the block again on the kept guides; it writes
+# the 5_2_route.odb that fill reads.
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_eco_route.odb $(FLOW_STAMPS)/eco_final.sha
-	rm -f $@ $(FLOW_RESULTS)/5_2_eco_route_max.spef $(FLOW_RESULTS)/5_2_eco_route_min.spef
-	ECO_RC=max ECO_RC_RULES=$(ECO_RULES).max.calibre $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_final_extract.tcl) \
-	    RUN_LOG_NAME_STEM=5_2_final_eco_extract_max & max=$$!; \
-	ECO_RC=min ECO_RC_RULES=$(ECO_RULES).min.calibre $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_final_extract.tcl) \
-	    RUN_LOG_NAME_STEM=5_2_final_eco_extract_min & min=$$!; \
-	wait $$max && wait $$min
-	test -s $(FLOW_RESULTS)/5_2_eco_route_max.spef
-	test -s $(FLOW_RESULTS)/5_2_eco_route_min.spef
+	rm -f $@
+	$(call ECO_EXTRACT,flow/eco_final_extract.tcl,5_2_eco_route,5_2_final_eco_extract)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_final.tcl) RUN_LOG_NAME_STEM=5_2_final_eco
 	test -s $@
 
