@@ -1,0 +1,203 @@
+======
+run-15
+======
+
+Run-15 is ``make signoff THREADS=14`` in a clean clone of commit 482663e. Its build folder was a
+copy of run-14's, whose routed ECO result (``5_2_route.odb``) was renamed by hand to the name that
+the flow now gives it (``5_2_eco_route.odb``), and whose fill, final database and GDS were removed.
+Every stamp up to the routed ECO's route matched by content, so make started at the final ECO,
+which is what this run adds. Three earlier starts of the same run stopped in the final ECO and are
+described below.
+
+Cause
+-----
+
+Run-14's routed ECO read +0.118 ns of setup after its repair, and the sign-off read -0.322 ns on
+the routed result. The repair had read run-13's route, and the ECO then routed the whole block
+again from a new global route, so every net that the repair had not changed took new wires too.
+Read on run-14's own route, with the kit's rules, the slack agrees with the sign-off's to the two
+decimals that the repair's report prints::
+
+   run-14's routed ECO result     sign-off     first report of the final ECO (trial and run-15)
+   FUNC_90 setup at ss            -0.322 ns    -0.32 ns
+   TNS                            -0.505 ns    -0.51 ns
+
+Three other misses of run-14 come from long wires that the repair could not see or mend:
+
+- u_avg_b0_ref_i/write_done (driver _8741_, and2_4, west of the southwest SRAM; one load about
+  390 um east in the band 0 channel) ran 2,494 um for a span of 444 um, down into the south strip,
+  east under the SRAM and north through the gap between the southern SRAMs. The repair buffers a
+  net by its Steiner tree, so it added nothing. Its pins made 8 of the 39 slew misses at ss (2.72 ns
+  against 1 ns) and the worst capacitance miss (448.5 fF against 339.7 fF).
+- The 36 clock pins over 150 ps at tt are the flops of three leaf nets of core_clk
+  (clknet_2_2__leaf_clock_tap_223_clk 11, clknet_1_1__leaf_clock_tap_224_clk 14,
+  clknet_3_7__leaf_clock_tap_212_clk 11), read pin by pin with OpenSTA on run-14's final netlist and
+  the sign-off's tt SPEF. Each of them also drives an SRAM's clock pin, which stands on the SRAM's
+  west edge about 400 um from the leaf buffer in the channel; those nets ran 649 to 859 um. The
+  SRAM clock pins themselves read 0.081 to 0.337 ns there.
+- The launch clock of the setup miss passes clock_trunk_57_root_clk, which runs 1,759 um from the
+  trunk root near the southwest corner to its first line buffer in the band 0 channel, by the south
+  strip and the gap between the southern SRAMs, mostly on met1 and met2: 2,294 Ohm and 0.33 pF by
+  the kit's maximum rules (1.30 Ohm/um; met3 would give about 0.16 Ohm/um), while the flow
+  estimates clock wires on met3 (the platform's set_wire_rc -clock -layer met3) until they are
+  extracted. Other trunk and ring tree nets read 0.8 to 1.5
+  Ohm/um in the same way (clock_trunk_54_line_1618_1_clk 1,587 um at 1,921 Ohm,
+  clknet_1_1_0_ring_tree_clk 1,791 um at 1,679 Ohm).
+
+Fix
+---
+
+A final ECO stage (flow/eco_final.tcl, with flow/eco_final_extract.tcl) now runs between the
+routed ECO and fill:
+
+- The routed ECO's result is extracted with the kit's maximum and minimum rules, and the repair
+  reads those SPEFs, with placement estimates for the nets it changes.
+- Each SRAM clock pin that shares its net with flops gets a copy of the net's driver beside that
+  driver, on its input, so the flops' net stays short and the long wire to the SRAM has a driver of
+  its own (8 SRAMs).
+- A net whose global-route guides are over 2,500 um and over six times its span gets a buf_8
+  halfway between its driver and the mean of its loads. On run-14's route that is write_done alone
+  (3,581 um of guides for a span of 439 um); no other net had over 2,187 um of guides.
+- Slew, capacitance and wire length are repaired with the routed ECO's margins, setup with a margin
+  of 0.05 ns and hold with the flow's 0.1 ns.
+- The changed nets get new global routes in the router's incremental mode, the other nets keep the
+  routed ECO's guides, every signal wire is removed, and the block is routed in full on those
+  guides, with the routed ECO's antenna rounds after it.
+
+The trunk nets on met1 and met2 are not changed by this stage. ``set_routing_layers -clock
+met3-met4`` before the global route left their guides as they were in a trial on run-14's
+repaired database (clock_trunk_57_root_clk: 812 um of met1 and 640 um of met2 guides with and
+without it, the same total demand of 676,212), so that lead is open.
+
+Trials on run-14's route
+------------------------
+
+Run in run-14's build folder with scripts outside the repository, before this run:
+
+- The same repair, with the changed nets routed alone and every other wire kept: 677 nets changed,
+  589 wires removed, the incremental global route rerouted 302 nets. The detailed route then
+  stopped on a pin without access point on a net that had kept its wire, and again in a second
+  session on the same database::
+
+     [ERROR DRT-1231] Pin u_cordic0/iteration\[0\]$_DFFE_PN0P_/RESET_B does not have access point
+
+  With that net's wire removed too, a second route ran through (15 min with pin access at 12
+  threads) and ended with 3,708 violations that 30 iterations did not clear (1,794 met1 shorts,
+  764 met3, 628 met2), between the new wires and kept ones. So the final ECO routes the whole block
+  on the kept guides instead.
+- A repair at global routing (repair_design on global-route parasitics in the router's incremental
+  mode, after the ECO's global route) buffered write_done into two nets with 358 um of guides, and
+  left every pin within 1 ns of slew at ss but wire29494/A (1.04 ns), the SRAM input pins aside,
+  which the flow's view holds to 0.15 ns. It was not carried further.
+- ``global_route -grid_origin`` at (0, 610) and (1110, 610) DBU left the congested gcells where they
+  were: the rows at the top edges of the mirrored SRAMs (455.4 to 462.3 um and 1,538.7 to
+  1,545.6 um), where vertical capacity is 2.
+
+Starts that stopped
+-------------------
+
+- Commit 975aec2: insert_buffer, which the detour step used then, stopped the tool on signal 11 in
+  dbBlock::makeNewName. The detour buffer is now made by direct database edits (32a2a05).
+- Commit 32a2a05 took a detour at four times the span and 1,500 um of guides: it found 33 nets,
+  nearly all nets of many loads whose routes are 1.5 to 3.5 times their span (net22029: 2,187 um of
+  guides, 393 um routed), and was stopped before its repair (e9d6406 sets six times and 2,500 um).
+- Commit e9d6406 was stopped in its extraction to correct a comment in flow/eco_final.tcl
+  (482663e).
+
+Final ECO
+---------
+
+The stage of run-15, before and after its repair (setup at ss, hold at ff)::
+
+   FINAL ECO before            worst slack max -0.32   tns max -0.51   worst slack min 0.05
+   FINAL ECO SRAM clock pins given a driver of their own: 8
+   FINAL ECO detour: u_avg_b0_ref_i\/write_done, 3581 um of guides for a span of 439 um, buffer at (733, 455)
+   [INFO RSZ-0034] Found 350 slew violations.
+   [INFO RSZ-0036] Found 12 capacitance violations.
+   [INFO RSZ-0039] Resized 162 instances.
+   [INFO RSZ-0038] Inserted 59 buffers in 208 nets.
+          0* | ... |   -0.145 | ... |      9 | u_corr1/lag_re\[44\]$_DFFE_PP_/D
+      final | ... |    0.050 | ... |      0 | u_corr1/lag_re\[44\]$_DFFE_PP_/D
+   [INFO RSZ-0032] Inserted 25 hold buffers.
+   FINAL ECO repaired          worst slack max 0.05    tns max 0.00    worst slack min 0.10
+
+After the repair the SPEF view still lists five inputs of ring tree buffers, on nets that the
+repair does not touch, and wire29166/A at 1.00 to 1.01 ns of slew at ss. The detailed placement
+moved 261 cells (at most 68.5 um), and the incremental global route rerouted 328 nets with no
+overflow. The full route started at 92,276 violations after its first iteration (run-14's ECO
+route: 90,538).
+
+Route
+-----
+
+The full route on the kept guides went from 92,276 violations after its first iteration to 0 after
+21 iterations, in 1 h 15 min with pin access at 14 threads (run-14's ECO route: 90,538 and 0 after
+14 iterations in 1 h 10 min). The antenna rounds then found 128 nets, where run-14's first round had
+found 441; the routed ECO's 1,882 diodes stay in place. The route of the first round ended its 30
+iterations with 3 violations left, at the northwest corner of the southwest SRAM (two met1 shorts at
+(545.3, 456.0) and a met2 spacing violation against the SRAM at (554.5, 456.2)); its later
+iterations took 3 to 5 minutes each on a few violations there. The second round found 15 nets and
+its route ended with 4 violations after 30 iterations, the third found 4 nets and its route ended
+with 5 violations, and the fourth found 1 net. By the times at which the log reached each round, the
+three routes took about 65, 32 and 22 minutes (run-14's rounds: 16, 15 and 9 minutes, each ending at
+0).
+
+Timing on the route before the antenna rounds
+---------------------------------------------
+
+Not the sign-off's: an own OpenROAD session on ``5_2_final_eco_drt.odb`` (the full route, before
+the antenna rounds), with the flow's constraints, the kit's maximum rules at the slow corner and
+its minimum rules at the fast corner, as the routed ECO reads them (scripts outside the
+repository; on run-14's route the same reading gave the sign-off's -0.32 ns and TNS -0.51 ns)::
+
+   OWN15 routed
+   worst slack max 0.00
+   tns max 0.00
+   worst slack min 0.08
+   u_corr1/lag_re[44]$_DFFE_PP_/D          13.81   13.81    0.00 (MET)
+   u_corr0/product_carry[0][97]$_DFF_P_/D  14.61   14.59    0.02 (MET)
+   u_corr0/product_sum[0][96]$_DFF_P_/D    14.48   14.41    0.07 (MET)
+   max slew    u_corr0/place23324/A 1.25, GRT_ANTENNA_33/DIODE 1.25,
+               u_corr0/place23321/A 1.10, GRT_ANTENNA_3715/DIODE 1.10 (limit 1.00)
+   max capacitance  u_avg_b0_ref_i/u_sram/u_macro/dout0[27] 0.05 pF, u_avg_b1_ref_i/u_sram/u_macro/dout0[30] 0.03 pF (limit 0.0276)
+
+So setup at ss came out 0.05 ns below the repair's own figure (+0.05 ns), where run-14's new global
+route had cost 0.44 ns, and write_done is off the slew and capacitance lists. The SRAM pins and
+the two u_corr0 buffers that run-14's sign-off also listed stay. The ring tree buffer inputs that
+the repair's SPEF view had at 1.00 to 1.01 ns are within the limit on the new route.
+
+Clock pin slew at tt on the same database, read the same way as run-14's misses (own session, the
+kit's nominal rules, the tt Liberty, FUNC_90's constraints): no flop clock pin is over 150 ps. The
+flops of the three leaf nets that carried run-14's 36 misses are within the limit now that the
+SRAM clock pins have drivers of their own, and the SRAM clock pins read 0.055 to 0.199 ns (run-14:
+0.081 to 0.337 ns). Two clock gate pins are over, as on run-14 (0.28 ns there), which the sign-off
+did not count among its 36 pins::
+
+   SLEW clock_gate_120/CLK 0.301054 clock_trunk_54_line_1618_2_clk
+   SLEW clock_gate_117/CLK 0.296264 clock_trunk_54_line_1618_2_clk
+   SRAMCLK u_avg_b0_ref_i/u_sram/u_macro/clk0 0.142976
+
+Status at landing
+-----------------
+
+At landing the final ECO's antenna rounds were still running, so there is no ``5_2_route.odb``,
+GDS or sign-off of run-15 yet, and every figure above comes from the stage's own log or from an
+own session on its route before the antenna rounds. The pending list keeps run-14's sign-off
+figures, with run-15's own readings beside them. The run goes on in its build folder
+(``/var/cache/ferberite-dcr/rel15`` on this machine); the next session reads its sign-off.
+
+What this run leaves open, besides its sign-off:
+
+- The route keeps leaving a few violations at the northwest corner of the southwest SRAM, where
+  the band 0 channel's west mouth meets the SRAM's pin row, and its iterations there are slow. The
+  placement, not this stage, decides how crowded that corner is.
+- The trunk nets stay on met1 and met2 (clock_trunk_57_root_clk at 1.30 Ohm/um), and the clock
+  insertion and spread were not read on this run.
+- The two u_corr0 buffers over the slew limit and the SRAM output pins over capacitance came back
+  on the new route, after the repair had mended them on the old one.
+- Hand-off views, the switch-over report, the four-state reset simulation and the own checks were
+  not run on this run's database, since it does not exist yet.
+- flow/eco_final.tcl repeats the routed ECO's cell settings and report (flow/eco.tcl) and its
+  antenna rounds (flow/eco_route.tcl), as ``duplicates`` lists. Moving them into one file would
+  change the routed ECO's stamps and repeat its 2 h 20 min on the next run that reuses this build
+  folder, so it waits for the next change to the routed ECO.

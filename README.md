@@ -11,21 +11,27 @@ SCAN_SHIFT.
 ## Status
 
 The design is **not signed off**. Release 1.0 is not signed off either (see Release 1.0 below).
-Run-14 is `make signoff THREADS=14` in a clean clone of commit 323915f. Its build folder held the
-stages up to the detailed route from earlier runs of the same inputs (pre13, started empty, and
-run-13's detailed route), matched by content, so it ran the routed ECO, its route, fill, GDS, the
-sign-off command, the hand-off views and the own checks (runs/run-14.rst). The ECO now reads the
-routed wires with the kit's extraction rules, as the sign-off does, and times every net it changes
-with an estimate from placement instead of a wire without capacitance.
+The last whole sign-off is run-14's (runs/run-14.rst): `make signoff THREADS=14` in a clean clone
+of commit 323915f, on stages up to the detailed route taken from earlier runs of the same inputs.
+It ended `SIGNOFF FAIL dcr (not signed off): 25 passed; failed: antenna; open: slack, clocks,
+electrical`, where antenna failed only on its pending row, since no net breaks a rule any more. On
+run-14 the antennas (0 nets), hold (met in every mode at every corner), DRC, LVS, IR drop and the
+hand-off timing models (every port within 20 ps) pass. Three sign-off items stay open: FUNC_90
+setup at ss (-0.322 ns on 4 endpoints, a late launch branch of the core_clk trunk), the clock pin
+slew at tt (206.6 ps on 36 pins) and the slew and capacitance limits (39 and 5 pins at ss, nearly
+all on one net that the global route takes around the southwest SRAM). core_clk insertion is
+4.683 ns against 4.0 ns. `signoff/pending` lists every open item with its figure.
 
-The sign-off command ended `SIGNOFF FAIL dcr (not signed off): 25 passed; failed: antenna; open:
-slack, clocks, electrical`, where antenna failed only on its pending row, since no net breaks a
-rule any more. On run-14 the antennas (0 nets), hold (met in every mode at every corner), DRC, LVS,
-IR drop and the hand-off timing models (every port within 20 ps) pass. Three sign-off items stay open: FUNC_90 setup at ss
-(-0.322 ns on 4 endpoints, a late launch branch of the core_clk trunk), the clock pin slew at tt
-(206.6 ps on 36 pins) and the slew and capacitance limits (39 and 5 pins at ss, nearly all on one
-net that the global route takes around the southwest SRAM). core_clk insertion is 4.683 ns
-against 4.0 ns. `signoff/pending` lists every open item with its figure.
+Run-15 (runs/run-15.rst) adds a final ECO stage after the routed ECO (flow/eco_final.tcl). It
+repairs on the extracted parasitics of the routed ECO's own result, which read what run-14's
+sign-off read (-0.32 ns, TNS -0.51 ns), gives each SRAM clock pin a driver of its own, buffers the
+net that the global route takes around the southwest SRAM, and routes the block again on the
+routed ECO's guides. Its full route was clean after 21 iterations. On that route, before the
+antenna rounds, an own timing session with the kit's extraction rules (not the sign-off) reads
+FUNC_90 setup +0.00 ns at ss and hold +0.08 ns at ff, 4 pins over the slew limit at ss and 2 SRAM
+output pins over capacitance, and no flop clock pin over 150 ps at tt. Its antenna rounds had
+not ended at landing (the first three left 3, 4 and 5 route violations at the northwest corner of
+the southwest SRAM), so run-15 has no GDS and no sign-off yet, and the figures above are run-14's.
 
 ![final placement of run-14, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run14.png)
 
@@ -75,15 +81,15 @@ were made before this last change, and run-13 is the first run of it.
 | core_clk skew | at most 0.6 ns | 0.676 ns spread in both FUNC modes (miss; run-13n: 0.793 ns) | run-14 |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3,081 um on the routed database (limit 3,100 um) | run-14 |
 | global route | no overflow | 0 after the ECO's repair, 6,406,498 um; 0 after 19 extra iterations on run-11 | run-14, run-11 |
-| detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14) | run-13, run-14 |
-| setup and hold after routing | met | FUNC_90 setup -0.322 ns at ss on 4 endpoints (miss), 0.505 ns in all; FUNC_72 and SCAN_SHIFT met; hold met in every mode at every corner | run-14 |
+| detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14); the final ECO's full route 0 after 21 iterations in 1 h 15 min at 14 threads, and the routes of its first three antenna rounds left 3, 4 and 5 violations (run-15, not ended) | run-13, run-14, run-15 |
+| setup and hold after routing | met | sign-off: FUNC_90 setup -0.322 ns at ss on 4 endpoints (miss), 0.505 ns in all; FUNC_72 and SCAN_SHIFT met; hold met in every mode at every corner (run-14). Own session on run-15's route before its antenna rounds, flow constraints, kit rules: setup +0.00 ns at ss, hold +0.08 ns at ff; no sign-off yet | run-14, run-15 |
 | IR drop | at most 3% | 0.037% (0.67 mV) | run-14 |
 | antennas, LVS | none | 0 nets over the ratio; LVS clean (10 of 10 items) | run-14 |
-| slew and capacitance | the kit's limits, slew at most 1 ns | 39 pins over the slew limit at ss, 8 at tt and 7 at ff, 5 over capacitance at ss (miss; run-13: 27 and 3), nearly all on one net routed around the southwest SRAM | run-14 |
+| slew and capacitance | the kit's limits, slew at most 1 ns | sign-off: 39 pins over the slew limit at ss, 8 at tt and 7 at ff, 5 over capacitance at ss (miss; run-13: 27 and 3), nearly all on one net routed around the southwest SRAM (run-14). Own session on run-15's route before its antenna rounds: 4 pins over the slew limit at ss (two u_corr0 buffers and their diodes, up to 1.25 ns), 2 SRAM output pins over capacitance | run-14, run-15 |
 | DRC | none | clean, 0 violations (3 of 3 items), routing 6 of 6 | run-14 |
 | power | no limit | 132.5 mW over the workload, 60.1 mW of it in the eight SRAMs and 32.6 mW in the clock network | run-14 |
 | hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read back (14 checks); port timing of netlist and SPEF against the models within 20 ps on every port in every mode and corner (ring_dout 17 ps) | run-14 |
-| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.756 ns with 0.849 ns spread; clock pin slew at tt 206.6 ps against 150 ps on 36 pins (miss) | run-14 |
+| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.756 ns with 0.849 ns spread; clock pin slew at tt 206.6 ps against 150 ps on 36 pins (miss, run-14); own session on run-15's route before its antenna rounds: no flop clock pin over 150 ps at tt, two clock gate pins at 0.30 ns | run-14, run-15 |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
