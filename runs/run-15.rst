@@ -138,9 +138,19 @@ iterations with 3 violations left, at the northwest corner of the southwest SRAM
 (545.3, 456.0) and a met2 spacing violation against the SRAM at (554.5, 456.2)); its later
 iterations took 3 to 5 minutes each on a few violations there. The second round found 15 nets and
 its route ended with 4 violations after 30 iterations, the third found 4 nets and its route ended
-with 5 violations, and the fourth found 1 net. By the times at which the log reached each round, the
-three routes took about 65, 32 and 22 minutes (run-14's rounds: 16, 15 and 9 minutes, each ending at
-0).
+with 5 violations, and the fourth found 1 net and its route ended with 6 violations. By the times at
+which the log reached each round, the four routes took about 65, 32, 22 and 15 minutes (run-14's
+first three rounds: 16, 15 and 9 minutes, each ending at 0). The stage then found no antenna net,
+and left these six violations in the route, all at the northwest corner of the southwest SRAM::
+
+   FINAL ECO after: antenna nets 0
+   Short           u_config/net25868  net25453   (545.26, 456.04) met1
+   Short           u_config/net25868  net25404   (545.26, 455.70), (550.32, 455.36), (551.70, 458.08), (548.48, 456.04) met1
+   Metal Spacing   u_avg_b0_ref_i/u_sram/u_macro  net22019   (554.53, 456.19) met2
+
+Five of them are shorts between three nets, which the DRC and the LVS check of the sign-off will
+see. The final ECO's route took 3 h 30 min in all (13:05 against 09:35 at the start of its
+route), and the whole stage about 3 h 45 min from its extraction.
 
 Timing on the route before the antenna rounds
 ---------------------------------------------
@@ -177,26 +187,57 @@ did not count among its 36 pins::
    SLEW clock_gate_117/CLK 0.296264 clock_trunk_54_line_1618_2_clk
    SRAMCLK u_avg_b0_ref_i/u_sram/u_macro/clk0 0.142976
 
+Own checks on the final database
+--------------------------------
+
+Run from the same clone on ``6_final.odb`` once fill and the final report had ended, beside the
+sign-off command:
+
+- clock report, core_clk (ss, maximum rules, no derates)::
+
+     CLOCK FUNC_90 core_clk sinks 8582 insertion max 4.672 ns (u_corr0/operand_meas_real[8]$_DFF_P_/CLK) min 3.971 ns (u_cordic1/operand_a[11]$_DFF_P_/CLK) spread 0.700 ns mean 4.257 ns
+     SEGMENT trunk root           clock_trunk_57_root                  sky130_fd_sc_hd__clkbuf_16   0.413   0.370   0.782    2.167    1409   0.888
+     SEGMENT trunk node           clock_trunk_57_line_562_1            sky130_fd_sc_hd__clkbuf_16   0.630   0.007   0.637    2.803     108   0.068
+     SEGMENT branch gate or tap   clock_gate_144                       sky130_fd_sc_hd__sdlclkp_4   0.683   0.004   0.687    4.124     111     0.4
+     SEGMENT leaf                 clkbuf_2_3__f_clock_tap_144_clk      sky130_fd_sc_hd__clkbuf_16   0.540   0.007   0.547    4.672     123     0.3
+     CLASS FUNC_90 slowest mux       0.725 ns, budget  0.700 ns, over by 0.025 ns
+     CLASS FUNC_90 slowest trunk     1.419 ns, budget  0.956 ns, over by 0.463 ns
+     CLASS FUNC_90 slowest branch    1.893 ns, budget  1.100 ns, over by 0.793 ns
+     CLASS FUNC_90 slowest balance   0.634 ns, no budget
+     CLOCK FUNC_90 ring_clk sinks 982 insertion max 4.742 ns (u_ring/commit_coef[125]$_SDFFE_PP0P_/CLK) min 3.893 ns (u_ring/u_sync_resets/stage1[0]$_DFF_P_/CLK) spread 0.848 ns mean 4.332 ns
+
+  FUNC_72 reads 4.651 ns and 0.700 ns. The latest sink is no longer the southwest SRAM's clock pin
+  (run-14: 4.683 ns there) but a u_corr0 operand flop behind clock_trunk_57, whose branch is the
+  one of run-14's setup miss; the spread grew from 0.676 to 0.700 ns, since the SRAM clock pins now
+  arrive earlier.
+- utilization 47.1% of the core, die 3,218.6 x 2,154.2 um (1.494)
+- scan check: every item passes (982 flops on the ring tree, 16 chains of 597 or 598 flops)
+- floorplan check on the routed database: every item passes but utilization, 47.4% of the core
+  against 45% with -1 to +2 points (run-14: 47.3%)
+
 Status at landing
 -----------------
 
-At landing the final ECO's antenna rounds were still running, so there is no ``5_2_route.odb``,
-GDS or sign-off of run-15 yet, and every figure above comes from the stage's own log or from an
-own session on its route before the antenna rounds. The pending list keeps run-14's sign-off
+The final ECO ended while this record was written, and fill, the final database, GDS and the
+sign-off command followed it in the same make. At landing there was no sign-off of run-15, and
+every figure above comes from the stage's own log or from an own session on its route before the
+antenna rounds. The pending list keeps run-14's sign-off
 figures, with run-15's own readings beside them. The run goes on in its build folder
 (``/var/cache/ferberite-dcr/rel15`` on this machine); the next session reads its sign-off.
 
 What this run leaves open, besides its sign-off:
 
-- The route keeps leaving a few violations at the northwest corner of the southwest SRAM, where
-  the band 0 channel's west mouth meets the SRAM's pin row, and its iterations there are slow. The
-  placement, not this stage, decides how crowded that corner is.
-- The trunk nets stay on met1 and met2 (clock_trunk_57_root_clk at 1.30 Ohm/um), and the clock
-  insertion and spread were not read on this run.
+- The route left six violations, five of them shorts, at the northwest corner of the southwest
+  SRAM, where the band 0 channel's west mouth meets the SRAM's pin row, and its iterations there
+  are slow. Run-14's route there was clean. The placement, not this stage, decides how crowded
+  that corner is; a scripted round that routes those four nets again was not tried.
+- The trunk nets stay on met1 and met2 (clock_trunk_57_root_clk at 1.30 Ohm/um on run-14), and
+  core_clk insertion (4.672 ns) and spread (0.700 ns) still miss 4.0 and 0.6 ns.
 - The two u_corr0 buffers over the slew limit and the SRAM output pins over capacitance came back
   on the new route, after the repair had mended them on the old one.
-- Hand-off views, the switch-over report, the four-state reset simulation and the own checks were
-  not run on this run's database, since it does not exist yet.
+- Hand-off views, the switch-over report, the four-state reset simulation, the scan shift
+  simulation and the clock-gating report had not been run on this run's database at landing;
+  make runs them after the sign-off command.
 - flow/eco_final.tcl repeats the routed ECO's cell settings and report (flow/eco.tcl) and its
   antenna rounds (flow/eco_route.tcl), as ``duplicates`` lists. Moving them into one file would
   change the routed ECO's stamps and repeat its 2 h 20 min on the next run that reuses this build

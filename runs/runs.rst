@@ -333,11 +333,11 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 47.0% of the core
      - run-14.rst
    * - run-15
-     - make signoff in a clean clone of 482663e on run-14's routed ECO result: the final ECO (repair on that route's extracted parasitics, SRAM clock pins given drivers of their own, the detoured write_done buffered, the changed nets routed globally alone, a full route on the kept guides, 0 after 21 iterations in 1 h 15 min); its antenna rounds had not ended at landing (3, 4 and 5 route violations left after rounds 1 to 3), and no sign-off ran
+     - make signoff in a clean clone of 482663e on run-14's routed ECO result: the final ECO (repair on that route's extracted parasitics, SRAM clock pins given drivers of their own, the detoured write_done buffered, the changed nets routed globally alone, a full route on the kept guides, 0 after 21 iterations in 1 h 15 min); four antenna rounds left 0 antenna nets and 6 route violations (5 shorts) at the southwest SRAM's northwest corner; its sign-off had not ended at landing
      - +0.00 (own session on the route before the antenna rounds, not the sign-off)
      - 0.00 (same)
      - +0.08 at ff (same)
      - 0 (328 nets rerouted incrementally)
-     - 3, 4 and 5 route violations after the first three antenna rounds
+     - 6 route violations (5 met1 shorts), 0 antenna nets
      - 261 cells placed or moved by the stage
      - run-15.rst

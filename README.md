@@ -29,9 +29,10 @@ net that the global route takes around the southwest SRAM, and routes the block 
 routed ECO's guides. Its full route was clean after 21 iterations. On that route, before the
 antenna rounds, an own timing session with the kit's extraction rules (not the sign-off) reads
 FUNC_90 setup +0.00 ns at ss and hold +0.08 ns at ff, 4 pins over the slew limit at ss and 2 SRAM
-output pins over capacitance, and no flop clock pin over 150 ps at tt. Its antenna rounds had
-not ended at landing (the first three left 3, 4 and 5 route violations at the northwest corner of
-the southwest SRAM), so run-15 has no GDS and no sign-off yet, and the figures above are run-14's.
+output pins over capacitance, and no flop clock pin over 150 ps at tt. Its four antenna rounds
+left no antenna net but six route violations, five of them shorts, at the northwest corner of the
+southwest SRAM, where run-14's route was clean. Run-15's sign-off had not ended at landing, so the
+sign-off figures above are run-14's.
 
 ![final placement of run-14, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run14.png)
 
@@ -74,14 +75,14 @@ were made before this last change, and run-13 is the first run of it.
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
 | setup WNS FUNC_90 ss after the tree | met | -0.076 ns, TNS -1.35 ns, placement parasitics; +0.014 ns after repair at global route | route-5, commit 7bcc4b0 |
 | hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
-| utilization | 45% of scan-inserted cells and SRAMs at the outline | 47.0% of the core on the final database by the utilization report (45% +- 2.1 points) | run-14 |
+| utilization | 45% of scan-inserted cells and SRAMs at the outline | 47.1% of the core on the final database by the utilization report (45% +- 2.1 points); 47.0% on run-14 | run-15, run-14 |
 | outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,218.6 x 2,154.2 um (1.494), 6.934 mm2 | run-14 |
 | scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes (16 chains) | run-14 |
-| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.683 ns in FUNC_90, 4.661 ns in FUNC_72 (miss; run-13n: 4.814 ns); the slowest branch is 0.362 ns over its trunk budget and 0.319 ns over its branch budget and carries 1.119 ns of balance cells | run-14 |
-| core_clk skew | at most 0.6 ns | 0.676 ns spread in both FUNC modes (miss; run-13n: 0.793 ns) | run-14 |
+| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.672 ns in FUNC_90, 4.651 ns in FUNC_72 (miss), the latest sink a u_corr0 operand flop behind clock_trunk_57, whose branch is 0.463 ns over its trunk budget and 0.793 ns over its branch budget (run-15); run-14: 4.683 ns at the southwest SRAM's clock pin | run-15, run-14 |
+| core_clk skew | at most 0.6 ns | 0.700 ns spread in both FUNC modes (miss, run-15); 0.676 ns on run-14 | run-15, run-14 |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3,081 um on the routed database (limit 3,100 um) | run-14 |
 | global route | no overflow | 0 after the ECO's repair, 6,406,498 um; 0 after 19 extra iterations on run-11 | run-14, run-11 |
-| detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14); the final ECO's full route 0 after 21 iterations in 1 h 15 min at 14 threads, and the routes of its first three antenna rounds left 3, 4 and 5 violations (run-15, not ended) | run-13, run-14, run-15 |
+| detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14); the final ECO's full route 0 after 21 iterations in 1 h 15 min at 14 threads, and after its four antenna rounds 6 violations, 5 of them shorts, at the southwest SRAM's northwest corner (run-15) | run-13, run-14, run-15 |
 | setup and hold after routing | met | sign-off: FUNC_90 setup -0.322 ns at ss on 4 endpoints (miss), 0.505 ns in all; FUNC_72 and SCAN_SHIFT met; hold met in every mode at every corner (run-14). Own session on run-15's route before its antenna rounds, flow constraints, kit rules: setup +0.00 ns at ss, hold +0.08 ns at ff; no sign-off yet | run-14, run-15 |
 | IR drop | at most 3% | 0.037% (0.67 mV) | run-14 |
 | antennas, LVS | none | 0 nets over the ratio; LVS clean (10 of 10 items) | run-14 |
