@@ -187,6 +187,32 @@ did not count among its 36 pins::
    SLEW clock_gate_117/CLK 0.296264 clock_trunk_54_line_1618_2_clk
    SRAMCLK u_avg_b0_ref_i/u_sram/u_macro/clk0 0.142976
 
+The sign-off command's timing reports
+-------------------------------------
+
+The sign-off command started at 13:07 and had not given its verdict at landing. Its timing reports
+for the modes and corners that it had finished were read as they stood
+(``build/signoff/full/timing/MODE/CORNER``: setup.rpt, hold.rpt, max_slew.rpt and
+max_capacitance.rpt, and the endpoint slacks in sta.tsv); the SRAM address and mask pins that the
+configuration lists under [[timing.macro_pin]] are left out of the slew counts::
+
+   mode         corner          setup       hold       slew pins   capacitance pins
+   FUNC_90      ss_100C_1v60    -0.0013     +0.2554    5           2
+   FUNC_90      ff_n40C_1v95    +3.1134     +0.0758    0           1
+   FUNC_72      ss_100C_1v60    +1.5157     +0.2769    5           2
+   FUNC_72      ff_n40C_1v95    +4.2284     +0.0758    0           1
+   SCAN_SHIFT   ss_100C_1v60    +2.4462     +0.2937    5           2
+
+The one setup miss is 1.3 ps, on one endpoint of 21,900::
+
+   slack  max  setup  0  -0.001290  u_corr1/lag_re[44]$_DFFE_PP_/D  u_corr1/chunk[0]$_DFFE_PN0P_/Q
+
+against -0.322 ns on 4 endpoints on run-14. The slew misses at ss are u_corr0/place23324/A
+(1.248 ns), u_corr0/place23321/A (1.103 ns), their two diodes and clkbuf_2_1_0_ring_tree_clk_split_1/A
+(1.003 ns), against 39 pins on run-14; the capacitance misses are u_avg_b0_ref_i's dout0[27]
+(44.9 fF against 27.56 fF) and u_avg_b1_ref_i's dout0[30] (30.9 fF). The tt corner, SCAN_SHIFT
+at tt and ff, the clock checks, DRC, LVS, antennas, IR drop and power had not reported at landing.
+
 Own checks on the final database
 --------------------------------
 
@@ -219,9 +245,9 @@ Status at landing
 -----------------
 
 The final ECO ended while this record was written, and fill, the final database, GDS and the
-sign-off command followed it in the same make. At landing there was no sign-off of run-15, and
-every figure above comes from the stage's own log or from an own session on its route before the
-antenna rounds. The pending list keeps run-14's sign-off
+sign-off command followed it in the same make. At landing the sign-off command had not given its
+verdict; the figures above come from the stage's own log, from own sessions, and from the sign-off
+command's timing reports that had been written by then. The pending list keeps run-14's sign-off
 figures, with run-15's own readings beside them. The run goes on in its build folder
 (``/var/cache/ferberite-dcr/rel15`` on this machine); the next session reads its sign-off.
 
