@@ -198,10 +198,14 @@ configuration lists under [[timing.macro_pin]] are left out of the slew counts::
 
    mode         corner          setup       hold       slew pins   capacitance pins
    FUNC_90      ss_100C_1v60    -0.0013     +0.2554    5           2
+   FUNC_90      tt_025C_1v80    +2.2681     +0.1430    0           2
    FUNC_90      ff_n40C_1v95    +3.1134     +0.0758    0           1
    FUNC_72      ss_100C_1v60    +1.5157     +0.2769    5           2
+   FUNC_72      tt_025C_1v80    +3.5888     +0.1430    0           2
    FUNC_72      ff_n40C_1v95    +4.2284     +0.0758    0           1
    SCAN_SHIFT   ss_100C_1v60    +2.4462     +0.2937    5           2
+   SCAN_SHIFT   tt_025C_1v80    +3.7466     +0.1430    0           2
+   SCAN_SHIFT   ff_n40C_1v95    +3.4638     +0.0758    0           1
 
 The one setup miss is 1.3 ps, on one endpoint of 21,900::
 
@@ -210,8 +214,9 @@ The one setup miss is 1.3 ps, on one endpoint of 21,900::
 against -0.322 ns on 4 endpoints on run-14. The slew misses at ss are u_corr0/place23324/A
 (1.248 ns), u_corr0/place23321/A (1.103 ns), their two diodes and clkbuf_2_1_0_ring_tree_clk_split_1/A
 (1.003 ns), against 39 pins on run-14; the capacitance misses are u_avg_b0_ref_i's dout0[27]
-(44.9 fF against 27.56 fF) and u_avg_b1_ref_i's dout0[30] (30.9 fF). The tt corner, SCAN_SHIFT
-at tt and ff, the clock checks, DRC, LVS, antennas, IR drop and power had not reported at landing.
+(44.9 fF against 27.56 fF) and u_avg_b1_ref_i's dout0[30] (30.9 fF). Hold is met in every mode
+at every corner. The command's antenna check had also ended (``Found 0 net violations``, ``Found 0
+pin violations``). Its clock checks, DRC, LVS, IR drop and power had not reported at landing.
 
 Own checks on the final database
 --------------------------------

@@ -33,9 +33,9 @@ output pins over capacitance, and no flop clock pin over 150 ps at tt. Its four 
 left no antenna net but six route violations, five of them shorts, at the northwest corner of the
 southwest SRAM, where run-14's route was clean. Run-15's sign-off command had not given its verdict at
 landing. Its timing reports written by then read FUNC_90 setup -0.0013 ns at ss on 1 endpoint
-(run-14: -0.322 ns on 4), hold met at ss and ff in every mode, 5 pins over the slew limit and 2
-over capacitance at ss (run-14: 39 and 5); its tt corner, clock checks, DRC and LVS had not
-reported. The verdict above is run-14's.
+(run-14: -0.322 ns on 4), FUNC_72 and SCAN_SHIFT met, hold met in every mode at every corner, 5
+pins over the slew limit and 2 over capacitance at ss (run-14: 39 and 5), and its antenna check
+found 0 nets; its clock checks, DRC and LVS had not reported. The verdict above is run-14's.
 
 ![final placement of run-14, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run14.png)
 
@@ -86,10 +86,10 @@ were made before this last change, and run-13 is the first run of it.
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3,081 um on the routed database (limit 3,100 um) | run-14 |
 | global route | no overflow | 0 after the ECO's repair, 6,406,498 um; 0 after 19 extra iterations on run-11 | run-14, run-11 |
 | detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14); the final ECO's full route 0 after 21 iterations in 1 h 15 min at 14 threads, and after its four antenna rounds 6 violations, 5 of them shorts, at the southwest SRAM's northwest corner (run-15) | run-13, run-14, run-15 |
-| setup and hold after routing | met | sign-off: FUNC_90 setup -0.322 ns at ss on 4 endpoints (miss), 0.505 ns in all; FUNC_72 and SCAN_SHIFT met; hold met in every mode at every corner (run-14). Run-15, the sign-off command's timing reports before its verdict: FUNC_90 setup -0.0013 ns at ss on 1 endpoint (miss), FUNC_72 and SCAN_SHIFT met at ss, hold met at ss and ff in every mode read (+0.076 ns at ff); tt not read | run-14, run-15 |
+| setup and hold after routing | met | sign-off: FUNC_90 setup -0.322 ns at ss on 4 endpoints (miss), 0.505 ns in all; FUNC_72 and SCAN_SHIFT met; hold met in every mode at every corner (run-14). Run-15, the sign-off command's timing reports before its verdict: FUNC_90 setup -0.0013 ns at ss on 1 endpoint (miss), FUNC_72 and SCAN_SHIFT met, hold met in every mode at every corner (+0.076 ns at ff) | run-14, run-15 |
 | IR drop | at most 3% | 0.037% (0.67 mV) | run-14 |
 | antennas, LVS | none | 0 nets over the ratio; LVS clean (10 of 10 items) | run-14 |
-| slew and capacitance | the kit's limits, slew at most 1 ns | sign-off: 39 pins over the slew limit at ss, 8 at tt and 7 at ff, 5 over capacitance at ss (miss; run-13: 27 and 3), nearly all on one net routed around the southwest SRAM (run-14). Run-15, the sign-off command's reports before its verdict: 5 pins over the slew limit at ss (two u_corr0 buffers and their diodes, up to 1.248 ns, and a ring tree buffer at 1.003 ns), 0 at ff, 2 SRAM output pins over capacitance at ss (miss) | run-14, run-15 |
+| slew and capacitance | the kit's limits, slew at most 1 ns | sign-off: 39 pins over the slew limit at ss, 8 at tt and 7 at ff, 5 over capacitance at ss (miss; run-13: 27 and 3), nearly all on one net routed around the southwest SRAM (run-14). Run-15, the sign-off command's reports before its verdict: 5 pins over the slew limit at ss (two u_corr0 buffers and their diodes, up to 1.248 ns, and a ring tree buffer at 1.003 ns), 0 at tt and ff, 2 SRAM output pins over capacitance at ss and tt and 1 at ff (miss) | run-14, run-15 |
 | DRC | none | clean, 0 violations (3 of 3 items), routing 6 of 6 | run-14 |
 | power | no limit | 132.5 mW over the workload, 60.1 mW of it in the eight SRAMs and 32.6 mW in the clock network | run-14 |
 | hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read back (14 checks); port timing of netlist and SPEF against the models within 20 ps on every port in every mode and corner (ring_dout 17 ps) | run-14 |
