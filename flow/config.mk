@@ -113,6 +113,12 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
 
+# CLEANUP ECO
+# flow/eco_cleanup.tcl runs after the final ECO: it buffers the long wires and reroutes the nets that
+# the final ECO's route left over a limit or in a route violation, and keeps every other wire. It
+# uses the routed ECO's wire length and margins and HOLD_SLACK_MARGIN.
+export ECO_CLEANUP_SETUP_MARGIN = 0.05
+
 # FINAL ECO
 # flow/eco_final.tcl runs after the routed ECO below: it repairs the routed ECO's result once more on
 # its extracted parasitics and routes the nets it changes alone. It uses the routed ECO's wire length
