@@ -42,10 +42,19 @@ report_state before
 
 # VIOLATIONS ON THE ROUTE
 # Pins over their slew or capacitance limit on the extracted route, read from the check report.
-# A line that the pattern does not read stops the stage.
+# A line that the pattern does not read stops the stage. Slew is read 5% below the constraints'
+# limit, since the sign-off's extraction read a ring tree buffer at 1.003 ns on run-15, where the
+# flow's own read it within the limit.
+set channel [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+if {![regexp -line {^set_max_transition\s+(\S+)\s+\[current_design\]} [read $channel] -> slew_limit]} {
+    error "CLEANUP ECO: no slew limit on the design in 5_1_grt.sdc"
+}
+close $channel
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators -format end
 set check_report [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
 set slew_pins {}
 set cap_pins {}
 set section ""
