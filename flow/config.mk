@@ -116,8 +116,11 @@ export SKIP_REPORT_METRICS = 1
 # CLEANUP ECO
 # flow/eco_cleanup.tcl runs after the final ECO: it buffers the long wires and reroutes the nets that
 # the final ECO's route left over a limit or in a route violation, and keeps every other wire. It
-# uses the routed ECO's wire length and margins and HOLD_SLACK_MARGIN.
+# repairs setup and hold alone, with margins that cover the 1.3 ps setup miss and the hold that the
+# ring tree's new buffer takes, since each new or resized cell shorts kept wires that the router must
+# clear.
 export ECO_CLEANUP_SETUP_MARGIN = 0.05
+export ECO_CLEANUP_HOLD_MARGIN = 0.05
 
 # FINAL ECO
 # flow/eco_final.tcl runs after the routed ECO below: it repairs the routed ECO's result once more on

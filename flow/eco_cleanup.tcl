@@ -198,10 +198,13 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+# Setup and hold only, with small margins. Every cell that this stage adds or resizes lands on the
+# kept wires, and the router must clear what it shorts: on a first attempt at run-16, 56 resized cells
+# and 55 buffers from a slew, capacitance and hold repair with the routed ECO's margins left 2,541
+# violations that did not clear.
 repair_timing -setup -setup_margin $::env(ECO_CLEANUP_SETUP_MARGIN) -repair_tns 100
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_CLEANUP_HOLD_MARGIN) -repair_tns 100
 report_state repaired
 
 # Only new and resized cells move.
@@ -275,17 +278,21 @@ proc route_changed_nets {} {
         set failed [catch {detailed_route {*}$route_args} message]
         set log [utl::teeStringEnd]
         if {!$failed} return
-        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+        set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $log]
+        if {$pins eq {}} {
             error $message
         }
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        if {[$net getWire] eq "NULL"} {
-            error "CLEANUP ECO: $pin has no access point on a net without wire"
+        foreach line $pins {
+            set pin [lindex $line 2]
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {[$net getWire] eq "NULL"} {
+                error "CLEANUP ECO: $pin has no access point on a net without wire"
+            }
+            puts "CLEANUP ECO route attempt $attempt: $pin has no access point, [$net getName] loses its wire"
+            odb::dbWire_destroy [$net getWire]
         }
-        puts "CLEANUP ECO route attempt $attempt: $pin has no access point, [$net getName] loses its wire"
-        odb::dbWire_destroy [$net getWire]
     }
     error "CLEANUP ECO: the route stopped on pin access five times"
 }
