@@ -278,19 +278,22 @@ proc route_changed_nets {} {
         set failed [catch {detailed_route {*}$route_args} message]
         set log [utl::teeStringEnd]
         if {!$failed} return
-        set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
         if {$pins eq {}} {
             error $message
         }
-        foreach line $pins {
-            set pin [lindex $line 2]
+        set nets {}
+        foreach {-> pin} $pins {
             set split [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
             set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            puts "CLEANUP ECO route attempt $attempt: $pin has no access point on [$net getName]"
+            lappend nets $net
+        }
+        foreach net [lsort -unique $nets] {
             if {[$net getWire] eq "NULL"} {
-                error "CLEANUP ECO: $pin has no access point on a net without wire"
+                error "CLEANUP ECO: [$net getName] has a pin without access point and no wire"
             }
-            puts "CLEANUP ECO route attempt $attempt: $pin has no access point, [$net getName] loses its wire"
             odb::dbWire_destroy [$net getWire]
         }
     }
