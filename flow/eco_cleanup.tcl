@@ -72,10 +72,11 @@ foreach line [split $check_report \n] {
 }
 puts "CLEANUP ECO route violations read: [llength $slew_pins] slew pins, [llength $cap_pins] capacitance pins"
 
-# Nets named in the final ECO's last route violations.
+# Nets named in the final ECO's last route violations, and the areas of those violations.
 set drc_report $::env(REPORTS_DIR)/5_final_eco_drc.rpt
 set channel [open $drc_report]
 set drc_nets {}
+set drc_boxes {}
 foreach line [split [read $channel] \n] {
     foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
         set net [$block findNet [string map {\\/ /} $name]]
@@ -84,10 +85,13 @@ foreach line [split [read $channel] \n] {
         }
         lappend drc_nets $net
     }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        lappend drc_boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    }
 }
 close $channel
 set drc_nets [lsort -unique $drc_nets]
-puts "CLEANUP ECO nets in the final ECO's route violations: [llength $drc_nets]"
+puts "CLEANUP ECO nets in the final ECO's route violations: [llength $drc_nets] in [llength $drc_boxes] violations"
 
 # What each cell is now and which pins each net has, so that only new and resized cells move and
 # only changed nets lose their wires.
@@ -110,6 +114,16 @@ global_route -start_incremental
 # between them, and that load moves to the buffer with the diodes beside it. The repair below does
 # not split such a net, since it buffers by a placement estimate that reads it within the limit.
 set long_wire 300
+set core [$block getCoreArea]
+set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
 set edited 0
 set long_loads [dict create]
 proc pin_iterm {name} {
@@ -166,6 +180,23 @@ dict for {id loads} $long_loads {
     }
     set x [expr {round(($driver_x + $sum_x / double([llength $far])) / 2.0)}]
     set y [expr {round(($driver_y + $sum_y / double([llength $far])) / 2.0)}]
+
+    # A point inside an SRAM moves out by its nearest edge, 20 um past the halo. Legalised from inside,
+    # the buffers of a first attempt landed on the SRAM's pin edge, in the row that has least room.
+    foreach macro $macro_boxes {
+        lassign $macro x1 y1 x2 y2
+        if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+        set clearance [expr {round(20 * $dbu)}]
+        set steps {}
+        foreach {distance out_x out_y} [list [expr {$x - $x1}] [expr {$x1 - $clearance}] $y \
+            [expr {$x2 - $x}] [expr {$x2 + $clearance}] $y [expr {$y - $y1}] $x [expr {$y1 - $clearance}] \
+            [expr {$y2 - $y}] $x [expr {$y2 + $clearance}]] {
+            if {$out_x > [$core xMin] && $out_x < [$core xMax] && $out_y > [$core yMin] && $out_y < [$core yMax]} {
+                lappend steps [list $distance $out_x $out_y]
+            }
+        }
+        lassign [lindex [lsort -real -index 0 $steps] 0] -> x y
+    }
     set master [expr {[$net getSigType] eq "CLOCK" ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "cleanup_buffer_$edited"]
     $buffer setLocation $x $y
@@ -258,6 +289,32 @@ foreach net [$block getNets] {
         }
     }
 }
+# Every net whose guides pass within 20 um of a route violation of the final ECO loses its wire too,
+# so that the router routes that area afresh. With the kept wires around them, the rerouted nets of a
+# first attempt still crossed there at 185 violations after twelve iterations.
+set reach [expr {round(20 * $dbu)}]
+set crossing 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set near 0
+        foreach area $drc_boxes {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMin] < $x2 + $reach && [$box xMax] > $x1 - $reach && [$box yMin] < $y2 + $reach && [$box yMax] > $y1 - $reach} {
+                set near 1
+                break
+            }
+        }
+        if {$near} {
+            lappend changed $net
+            incr crossing
+            break
+        }
+    }
+}
+puts "CLEANUP ECO nets near the final ECO's route violations: $crossing"
+
 set removed 0
 foreach net [lsort -unique $changed] {
     if {[$net getWire] ne "NULL"} {
