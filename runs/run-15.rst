@@ -190,8 +190,8 @@ did not count among its 36 pins::
 The sign-off command's timing reports
 -------------------------------------
 
-The sign-off command started at 13:07 and had not given its verdict at landing. Its timing reports
-for the modes and corners that it had finished were read as they stood
+The sign-off command started at 13:07, and its timing reports were read at landing, before its
+verdict (see Sign-off below), as they stood
 (``build/signoff/full/timing/MODE/CORNER``: setup.rpt, hold.rpt, max_slew.rpt and
 max_capacitance.rpt, and the endpoint slacks in sta.tsv); the SRAM address and mask pins that the
 configuration lists under [[timing.macro_pin]] are left out of the slew counts::
@@ -246,17 +246,39 @@ sign-off command:
 - floorplan check on the routed database: every item passes but utilization, 47.4% of the core
   against 45% with -1 to +2 points (run-14: 47.3%)
 
-Status at landing
------------------
+Sign-off
+--------
 
-The final ECO ended while this record was written, and fill, the final database, GDS and the
-sign-off command followed it in the same make. At landing the sign-off command had not given its
-verdict; the figures above come from the stage's own log, from own sessions, and from the sign-off
-command's timing reports that had been written by then. The pending list keeps run-14's sign-off
-figures, with run-15's own readings beside them. The run goes on in its build folder
-(``/var/cache/ferberite-dcr/rel15`` on this machine); the next session reads its sign-off.
+The make of run-15 was stopped in the sign-off command when that session ended, after its timing
+reports above. In the next session the command was started again on the same build folder from
+the same clone (``signoff run signoff/dcr.toml --out build/signoff/full -j 4``, without
+``--record``), and it ran to its verdict in 2 h 0 min::
 
-What this run leaves open, besides its sign-off:
+   SIGNOFF FAIL dcr (not signed off): 24 passed; failed: routing, lvs, clocks, record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+- routing and lvs fail on one short, the five met1 shorts that the final ECO's antenna rounds left
+  at the southwest SRAM's northwest corner, merged::
+
+     fail rules/Short/met1: 1 ... net25404 and u_config/net25868 at 548.550 456.110 um
+     fail shorts 1 shorts: net25404 [u_avg_b0_ref_i/add_data[23]$_DFF_P_/D (605.82, 499.12)] with u_config/net25868 [u_config/_1926_/A1 (523.94, 458.32)]
+
+  The DRC deck passes (236 rules), since the shorted shapes are legal geometry and the met2
+  spacing is against the SRAM, whose inside the deck does not check.
+- clocks fails only on its pending row: every clock item passes. Clock pin slew at tt is 139.83 ps
+  at most (u_avg_b0_ref_i/write_word[26]), against run-14's 206.6 ps on 36 pins, and port skew is
+  0.322 ns on core_clk and 0.406 ns on ring_clk at ss (limits 0.5 and 1.5 ns).
+- record fails on two figures that differ from runs/signoff.csv, which holds run-14's
+  (setup_slack_ns -0.00129 against -0.32207, excepted_endpoints 10,938 against 10,928), because
+  this start did not pass ``--record``.
+- slack and electrical stay open with the figures in the table above.
+- antenna (0 nets), DRC, IR drop (VDD 0.037%, VSS 0.036%), power (132.7 mW on the workload at tt),
+  grid, macros, equivalence, crossings, bench, gate-level simulation, coverage and mutants pass.
+
+The hand-off views were written from run-15's final database and read back (``make -k -j 3
+handoff``, 14 read-back checks pass), and the switch-over report on its netlist gives the same
+figures as run-14's (A to B 70.734 ns, B to A 66.567 ns, narrowest pulse 5.555 ns, no sample lost).
+
+What this run leaves open:
 
 - The route left six violations, five of them shorts, at the northwest corner of the southwest
   SRAM, where the band 0 channel's west mouth meets the SRAM's pin row, and its iterations there
@@ -266,9 +288,7 @@ What this run leaves open, besides its sign-off:
   core_clk insertion (4.672 ns) and spread (0.700 ns) still miss 4.0 and 0.6 ns.
 - The two u_corr0 buffers over the slew limit and the SRAM output pins over capacitance came back
   on the new route, after the repair had mended them on the old one.
-- Hand-off views, the switch-over report, the four-state reset simulation, the scan shift
-  simulation and the clock-gating report had not been run on this run's database at landing;
-  make runs them after the sign-off command.
+- OWN_CHECKS_PLACEHOLDER
 - flow/eco_final.tcl repeats the routed ECO's cell settings and report (flow/eco.tcl) and its
   antenna rounds (flow/eco_route.tcl), as ``duplicates`` lists. Moving them into one file would
   change the routed ECO's stamps and repeat its 2 h 20 min on the next run that reuses this build

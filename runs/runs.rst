@@ -333,11 +333,20 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 47.0% of the core
      - run-14.rst
    * - run-15
-     - make signoff in a clean clone of 482663e on run-14's routed ECO result: the final ECO (repair on that route's extracted parasitics, SRAM clock pins given drivers of their own, the detoured write_done buffered, the changed nets routed globally alone, a full route on the kept guides, 0 after 21 iterations in 1 h 15 min); four antenna rounds left 0 antenna nets and 6 route violations (5 shorts) at the southwest SRAM's northwest corner; its sign-off had not ended at landing
-     - +0.00 (own session on the route before the antenna rounds, not the sign-off)
-     - 0.00 (same)
-     - +0.08 at ff (same)
+     - make signoff in a clean clone of 482663e on run-14's routed ECO result: the final ECO (repair on that route's extracted parasitics, SRAM clock pins given drivers of their own, the detoured write_done buffered, the changed nets routed globally alone, a full route on the kept guides, 0 after 21 iterations in 1 h 15 min); four antenna rounds left 0 antenna nets and 6 route violations (5 shorts) at the southwest SRAM's northwest corner; the sign-off command, started again in the next session: SIGNOFF FAIL, 24 passed, routing and lvs failed on one short, clocks on its stale pending row alone, record on figures not recorded, slack and electrical open
+     - -0.0013 (sign-off)
+     - -0.0013
+     - met in every mode at every corner, +0.076 at ff
      - 0 (328 nets rerouted incrementally)
-     - 6 route violations (5 met1 shorts), 0 antenna nets
-     - 261 cells placed or moved by the stage
+     - 6 route violations (5 met1 shorts), the sign-off's DRC deck clean, LVS and routing 1 short, 0 antenna nets
+     - 47.1% of the core
      - run-15.rst
+   * - run-16
+     - cleanup ECO attempts on run-15's final route (long-wire buffers, setup and hold repair, the violations' nets routed again among the kept wires), each stopped at 2,541, 185 and 1,413 violations; a reroute of the four violation nets alone ended at 25; nothing kept, the stage reverted
+     - n/a (run-15's route is kept)
+     - n/a
+     - n/a
+     - 0 (34 to 146 nets rerouted incrementally)
+     - 25 to 2,541 route violations, none clean
+     - 20 to 108 cells placed by the stage
+     - run-16.rst

@@ -11,35 +11,33 @@ SCAN_SHIFT.
 ## Status
 
 The design is **not signed off**. Release 1.0 is not signed off either (see Release 1.0 below).
-The last whole sign-off is run-14's (runs/run-14.rst): `make signoff THREADS=14` in a clean clone
-of commit 323915f, on stages up to the detailed route taken from earlier runs of the same inputs.
-It ended `SIGNOFF FAIL dcr (not signed off): 25 passed; failed: antenna; open: slack, clocks,
-electrical`, where antenna failed only on its pending row, since no net breaks a rule any more. On
-run-14 the antennas (0 nets), hold (met in every mode at every corner), DRC, LVS, IR drop and the
-hand-off timing models (every port within 20 ps) pass. Three sign-off items stay open: FUNC_90
-setup at ss (-0.322 ns on 4 endpoints, a late launch branch of the core_clk trunk), the clock pin
-slew at tt (206.6 ps on 36 pins) and the slew and capacitance limits (39 and 5 pins at ss, nearly
-all on one net that the global route takes around the southwest SRAM). core_clk insertion is
-4.683 ns against 4.0 ns. `signoff/pending` lists every open item with its figure.
+The best routed database is run-15's (runs/run-15.rst): `make signoff THREADS=14` in a clean clone
+of commit 482663e, which added the final ECO to run-14's routed ECO result. Its sign-off command
+ran to its verdict in a second start:
+`SIGNOFF FAIL dcr (not signed off): 24 passed; failed: routing, lvs, clocks, record; open: slack,
+electrical`. Clocks failed only on its stale pending row (clock pin slew at tt is now 139.8 ps at
+most, against 206.6 ps on 36 pins on run-14), and record only because that start did not record
+its figures. Hold is met in every mode at every corner, and antennas, DRC, IR drop, power and the
+hand-off read-backs pass. What is left:
 
-Run-15 (runs/run-15.rst) adds a final ECO stage after the routed ECO (flow/eco_final.tcl). It
-repairs on the extracted parasitics of the routed ECO's own result, which read what run-14's
-sign-off read (-0.32 ns, TNS -0.51 ns), gives each SRAM clock pin a driver of its own, buffers the
-net that the global route takes around the southwest SRAM, and routes the block again on the
-routed ECO's guides. Its full route was clean after 21 iterations. On that route, before the
-antenna rounds, an own timing session with the kit's extraction rules (not the sign-off) reads
-FUNC_90 setup +0.00 ns at ss and hold +0.08 ns at ff, 4 pins over the slew limit at ss and 2 SRAM
-output pins over capacitance, and no flop clock pin over 150 ps at tt. Its four antenna rounds
-left no antenna net but six route violations, five of them shorts, at the northwest corner of the
-southwest SRAM, where run-14's route was clean. Run-15's sign-off command had not given its verdict at
-landing. Its timing reports written by then read FUNC_90 setup -0.0013 ns at ss on 1 endpoint
-(run-14: -0.322 ns on 4), FUNC_72 and SCAN_SHIFT met, hold met in every mode at every corner, 5
-pins over the slew limit and 2 over capacitance at ss (run-14: 39 and 5), and its antenna check
-found 0 nets; its clock checks, DRC and LVS had not reported. The verdict above is run-14's.
+- one LVS and routing short (net25404 with u_config/net25868), where the final ECO's antenna rounds
+  left five met1 shorts at the northwest corner of the southwest SRAM;
+- FUNC_90 setup at ss, -0.0013 ns on 1 endpoint (run-14: -0.322 ns on 4);
+- 5 pins over the slew limit at ss, on two u_corr0 repeater nets and a ring tree net routed
+  around that SRAM, and 2 SRAM output pins over capacitance;
+- core_clk insertion (4.672 ns against 4.0 ns) and spread (0.700 ns against 0.6 ns), which three
+  tree designs have missed.
+
+Run-16 (runs/run-16.rst) tried to mend these on run-15's route by an ECO that changes a few nets
+and keeps every other wire. The router did not converge among the kept wires at that corner
+(2,541, 185 and 1,413 violations in three attempts, 25 for a reroute of the four shorted nets
+alone), so nothing of it was kept. That corner's crowding is a placement matter, and a floorplan
+trial that holds the SRAM edges where the macro script intends them cut the global route's extra
+iterations from 30 to 6. `signoff/pending` lists every open item with its figure.
 
 ![final placement of run-14, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run14.png)
 
-![routed layout of run-14, from the GDS: the eight SRAMs in two columns, the band 0 and band 1 channels between them, the west strip and the southeast logic](runs/layout_run14.png)
+![routed layout of run-15, from the GDS: the eight SRAMs in two columns, the band 0 and band 1 channels between them, the west strip and the southeast logic](runs/layout_run15.png)
 
 ### RTL freeze
 
@@ -69,7 +67,7 @@ were made before this last change, and run-13 is the first run of it.
 | target | specification | measured | run |
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
-| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | zero-delay final netlist: 70.7 ns A to B, 66.6 ns B to A, 59.5 and 67.0 ns with a reversal within the switch, 59.4 and 55.2 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost | run-14 (netlist), run-11 (RTL) |
+| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | zero-delay final netlist: 70.7 ns A to B, 66.6 ns B to A, 59.5 and 67.0 ns with a reversal within the switch, 59.4 and 55.2 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost (the same on run-14's netlist) | run-15 (netlist), run-11 (RTL) |
 | clock mux gating checks | pass in all three modes | 4 checks in every mode and corner (36), none negative: setup at least 8.966 ns, hold at least 0.416 ns (ff) | run-14 |
 | bench runs | twelve, under 40 s | 12 pass, 118 s at four runs at a time on a loaded machine (107 s there without the write sweep of reset_ring_in_commit, 27 to 37 s on a quiet machine before case phase_fine); over the aim | bench-3 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control; the four survivors cannot reach a port in legal operation (tb/README.rst) | bench-3 |
@@ -86,14 +84,14 @@ were made before this last change, and run-13 is the first run of it.
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3,081 um on the routed database (limit 3,100 um) | run-14 |
 | global route | no overflow | 0 after the ECO's repair, 6,406,498 um; 0 after 19 extra iterations on run-11 | run-14, run-11 |
 | detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14); the final ECO's full route 0 after 21 iterations in 1 h 15 min at 14 threads, and after its four antenna rounds 6 violations, 5 of them shorts, at the southwest SRAM's northwest corner (run-15) | run-13, run-14, run-15 |
-| setup and hold after routing | met | sign-off: FUNC_90 setup -0.322 ns at ss on 4 endpoints (miss), 0.505 ns in all; FUNC_72 and SCAN_SHIFT met; hold met in every mode at every corner (run-14). Run-15, the sign-off command's timing reports before its verdict: FUNC_90 setup -0.0013 ns at ss on 1 endpoint (miss), FUNC_72 and SCAN_SHIFT met, hold met in every mode at every corner (+0.076 ns at ff) | run-14, run-15 |
-| IR drop | at most 3% | 0.037% (0.67 mV) | run-14 |
-| antennas, LVS | none | 0 nets over the ratio; LVS clean (10 of 10 items) | run-14 |
-| slew and capacitance | the kit's limits, slew at most 1 ns | sign-off: 39 pins over the slew limit at ss, 8 at tt and 7 at ff, 5 over capacitance at ss (miss; run-13: 27 and 3), nearly all on one net routed around the southwest SRAM (run-14). Run-15, the sign-off command's reports before its verdict: 5 pins over the slew limit at ss (two u_corr0 buffers and their diodes, up to 1.248 ns, and a ring tree buffer at 1.003 ns), 0 at tt and ff, 2 SRAM output pins over capacitance at ss and tt and 1 at ff (miss) | run-14, run-15 |
-| DRC | none | clean, 0 violations (3 of 3 items), routing 6 of 6 | run-14 |
-| power | no limit | 132.5 mW over the workload, 60.1 mW of it in the eight SRAMs and 32.6 mW in the clock network | run-14 |
-| hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read back (14 checks); port timing of netlist and SPEF against the models within 20 ps on every port in every mode and corner (ring_dout 17 ps) | run-14 |
-| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.756 ns with 0.849 ns spread; clock pin slew at tt 206.6 ps against 150 ps on 36 pins (miss, run-14); own session on run-15's route before its antenna rounds: no flop clock pin over 150 ps at tt, two clock gate pins at 0.30 ns | run-14, run-15 |
+| setup and hold after routing | met | sign-off: FUNC_90 setup -0.0013 ns at ss on 1 endpoint (miss), FUNC_72 and SCAN_SHIFT met, hold met in every mode at every corner (+0.076 ns at ff); run-14: -0.322 ns on 4 endpoints | run-15 |
+| IR drop | at most 3% | 0.037% on VDD (0.67 mV), 0.036% on VSS | run-15 |
+| antennas, LVS | none | 0 nets over the ratio; LVS 1 short, net25404 with u_config/net25868 at the southwest SRAM's northwest corner (miss, run-15); LVS clean on run-14 | run-15, run-14 |
+| slew and capacitance | the kit's limits, slew at most 1 ns | sign-off: 5 pins over the slew limit at ss (two u_corr0 buffers and their diodes, up to 1.248 ns, and a ring tree buffer at 1.003 ns), 0 at tt and ff, 2 SRAM output pins over capacitance at ss and tt and 1 at ff (miss); run-14: 39 slew and 5 capacitance pins at ss | run-15 |
+| DRC | none | the deck clean (3 of 3 items); the router's check finds the one met1 short (routing 4 of 6 items, miss) | run-15 |
+| power | no limit | 132.7 mW over the workload at tt (run-15); 132.5 mW on run-14, 60.1 mW of it in the eight SRAMs and 32.6 mW in the clock network | run-15, run-14 |
+| hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read back (14 checks pass on run-15); port timing of netlist and SPEF against the models within 20 ps on every port in every mode and corner (ring_dout 17 ps, run-14) | run-15, run-14 |
+| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.742 ns with 0.848 ns spread; sign-off clock pin slew at tt 139.8 ps at most against 150 ps (run-14: 206.6 ps on 36 pins); port skew 0.322 ns on core_clk and 0.406 ns on ring_clk at ss | run-15 |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
