@@ -277,6 +277,14 @@ the same clone (``signoff run signoff/dcr.toml --out build/signoff/full -j 4``, 
 The hand-off views were written from run-15's final database and read back (``make -k -j 3
 handoff``, 14 read-back checks pass), and the switch-over report on its netlist gives the same
 figures as run-14's (A to B 70.734 ns, B to A 66.567 ns, narrowest pulse 5.555 ns, no sample lost).
+The own checks that make runs after the sign-off command were run from the same clone on the same
+database:
+
+- four-state reset simulation of the final netlist: 0 of 19 control outputs and 0 of 40 internal
+  control nodes X after reset;
+- scan shift simulation of the routed netlist: 16 chains, 0 failed (152 s);
+- clock-gating report: 4 checks in every mode and corner (36), none negative, setup at least
+  8.965 ns at ss and hold at least 0.416 ns at ff in each of FUNC_90, FUNC_72 and SCAN_SHIFT.
 
 What this run leaves open:
 
@@ -288,7 +296,6 @@ What this run leaves open:
   core_clk insertion (4.672 ns) and spread (0.700 ns) still miss 4.0 and 0.6 ns.
 - The two u_corr0 buffers over the slew limit and the SRAM output pins over capacitance came back
   on the new route, after the repair had mended them on the old one.
-- OWN_CHECKS_PLACEHOLDER
 - flow/eco_final.tcl repeats the routed ECO's cell settings and report (flow/eco.tcl) and its
   antenna rounds (flow/eco_route.tcl), as ``duplicates`` lists. Moving them into one file would
   change the routed ECO's stamps and repeat its 2 h 20 min on the next run that reuses this build

@@ -68,7 +68,7 @@ were made before this last change, and run-13 is the first run of it.
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
 | switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | zero-delay final netlist: 70.7 ns A to B, 66.6 ns B to A, 59.5 and 67.0 ns with a reversal within the switch, 59.4 and 55.2 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost (the same on run-14's netlist) | run-15 (netlist), run-11 (RTL) |
-| clock mux gating checks | pass in all three modes | 4 checks in every mode and corner (36), none negative: setup at least 8.966 ns, hold at least 0.416 ns (ff) | run-14 |
+| clock mux gating checks | pass in all three modes | 4 checks in every mode and corner (36), none negative: setup at least 8.965 ns, hold at least 0.416 ns (ff) | run-15 |
 | bench runs | twelve, under 40 s | 12 pass, 118 s at four runs at a time on a loaded machine (107 s there without the write sweep of reset_ring_in_commit, 27 to 37 s on a quiet machine before case phase_fine); over the aim | bench-3 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control; the four survivors cannot reach a port in legal operation (tb/README.rst) | bench-3 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
@@ -78,7 +78,7 @@ were made before this last change, and run-13 is the first run of it.
 | hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
 | utilization | 45% of scan-inserted cells and SRAMs at the outline | 47.1% of the core on the final database by the utilization report (45% +- 2.1 points); 47.0% on run-14 | run-15, run-14 |
 | outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,218.6 x 2,154.2 um (1.494), 6.934 mm2 | run-14 |
-| scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes (16 chains) | run-14 |
+| scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes (16 chains) | run-15, run-14 |
 | core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.672 ns in FUNC_90, 4.651 ns in FUNC_72 (miss), the latest sink a u_corr0 operand flop behind clock_trunk_57, whose branch is 0.463 ns over its trunk budget and 0.793 ns over its branch budget (run-15); run-14: 4.683 ns at the southwest SRAM's clock pin | run-15, run-14 |
 | core_clk skew | at most 0.6 ns | 0.700 ns spread in both FUNC modes (miss, run-15); 0.676 ns on run-14 | run-15, run-14 |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3,081 um on the routed database (limit 3,100 um) | run-14 |
