@@ -13,8 +13,8 @@ folder was a copy of run-15's, with the final ECO's result renamed by hand to
 Cause
 -----
 
-Read on run-15's extracted route (the sign-off's SPEF, own OpenSTA session), the slew and
-capacitance misses are long or detoured wires that a repair by placement estimate does not see:
+Read on run-15's final database with the wires and pins in the database (own OpenROAD sessions),
+the slew and capacitance misses that the sign-off found are long or detoured wires:
 
 - u_corr0/net23324 runs from a buf_12 at (1,188, 469) to a buf_4 at (355, 418), a span of 884 um,
   with 1,756 um of wire (882 um on met1 and 821 um on met2). Its neighbour u_corr0/net23321 is the
@@ -24,9 +24,11 @@ capacitance misses are long or detoured wires that a repair by placement estimat
 - u_avg_b0_ref_i's dout0[27] reaches its read register 21 um away by 212 um of wire, out of the
   SRAM's pin row, where the gcells have least room.
 
-A repair with the routed ECO's margins on the same SPEF found 219 slew and 11 capacitance misses
-and left all of these as they were, since it buffers by its own Steiner estimate, which reads them
-within the limits.
+The repair buffers by its own Steiner estimate, which reads these nets within the limits. In an
+own session on the sign-off's ss and ff SPEFs (where some nets with escaped names were not
+annotated), repair_design with the routed ECO's margins found 189 slew misses, inserted 22 buffers
+and left the five slew pins as they were, and the final ECO's own repair had left the two SRAM
+pins over capacitance in the same way.
 
 Cleanup ECO attempts
 --------------------
@@ -48,8 +50,11 @@ had not touched::
    [ERROR DRT-1231] Pin u_corr0/valid_pipe\[5\]$_DFF_PN0_/RESET_B does not have access point
    [ERROR DRT-1231] Pin u_cordic0/iteration\[0\]$_DFFE_PN0P_/RESET_B does not have access point
 
-The stage removed the wires of those two reset nets (net24037, net24120) and routed again, which
-costs a second pin access of about 10 minutes at 14 threads. The attempts that reached the route:
+The stage removed the wires of those two pins' nets (net24037, net24120) and routed again, which
+costs a second pin access and track assignment, about 10 minutes at 14 threads. Two starts were
+stopped early: 0478602, whose slew search at the limit itself missed the ring tree buffer, and
+1ceacd2, whose retry read the pin names without their escapes and stopped on a missing instance.
+The attempts whose routes ran:
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +90,7 @@ Route repair trial
 
 A trial outside the repository removed only the wires of the four nets that run-15's six
 violations name (net25453, net25404, net22019, u_config/net25868) and routed again with nothing
-else changed. It met the same two pins without access point, and after removing the two reset nets'
+else changed. It met the same two pins without access point, and after removing the two nets'
 wires too its route read 123, 35, 43, 43 and 26 violations, and ended its 30 iterations at 25
 (0 antenna nets). Nearly all of them are shorts of net25453, whose driver stands 180 um south of
 the corner, west of the SRAM, and whose nine loads lie 300 um east of it in the band 0 channel::
