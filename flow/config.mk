@@ -113,6 +113,13 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1
 
+# CLEANUP ECO
+# flow/eco_cleanup.tcl runs after the final ECO: it buffers the long wires that the final ECO's route
+# left over the slew limit, repairs setup and hold alone and routes the whole block again. Its margins
+# cover the 1.3 ps setup miss of run-15 and the hold that the ring tree's new buffer takes.
+export ECO_CLEANUP_SETUP_MARGIN = 0.05
+export ECO_CLEANUP_HOLD_MARGIN = 0.05
+
 # FINAL ECO
 # flow/eco_final.tcl runs after the routed ECO below: it repairs the routed ECO's result once more on
 # its extracted parasitics and routes the nets it changes alone. It uses the routed ECO's wire length

@@ -62,6 +62,7 @@ $(eval $(call flow_stamp,route,DETAILED ROUTE,))
 $(eval $(call flow_stamp,eco,ROUTED ECO,flow/eco_extract.tcl flow/eco.tcl flow/ring_clock.tcl))
 $(eval $(call flow_stamp,eco_route,ROUTED ECO,flow/eco_route.tcl))
 $(eval $(call flow_stamp,eco_final,ROUTED ECO$(,)FINAL ECO,flow/eco_final_extract.tcl flow/eco_final.tcl))
+$(eval $(call flow_stamp,eco_cleanup,ROUTED ECO$(,)CLEANUP ECO,flow/eco_cleanup_extract.tcl flow/eco_cleanup.tcl))
 
 # MACRO VIEWS
 $(FLOW_VIEWS) &: $(FLOW_STAMPS)/views.sha
@@ -154,12 +155,22 @@ $(FLOW_RESULTS)/5_2_eco_route.odb: $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_STAMPS)/ec
 
 # FINAL ECO
 # The routed ECO's result is extracted again, and flow/eco_final.tcl repairs on those parasitics,
-# gives the changed nets new global routes and routes the block again on the kept guides; it writes
-# the 5_2_route.odb that fill reads.
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_eco_route.odb $(FLOW_STAMPS)/eco_final.sha
-	rm -f $@
+# gives the changed nets new global routes and routes the block again on the kept guides. It writes
+# 5_2_route.odb, which is kept as 5_2_final_route.odb for the cleanup ECO.
+$(FLOW_RESULTS)/5_2_final_route.odb: $(FLOW_RESULTS)/5_2_eco_route.odb $(FLOW_STAMPS)/eco_final.sha
+	rm -f $@ $(FLOW_RESULTS)/5_2_route.odb
 	$(call ECO_EXTRACT,flow/eco_final_extract.tcl,5_2_eco_route,5_2_final_eco_extract)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_final.tcl) RUN_LOG_NAME_STEM=5_2_final_eco
+	test -s $(FLOW_RESULTS)/5_2_route.odb
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+# CLEANUP ECO
+# The final ECO's result is extracted, and flow/eco_cleanup.tcl mends what it left over a limit and
+# routes the block again. It writes the 5_2_route.odb that fill reads.
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_final_route.odb $(FLOW_STAMPS)/eco_cleanup.sha
+	rm -f $@
+	$(call ECO_EXTRACT,flow/eco_cleanup_extract.tcl,5_2_final_route,5_2_cleanup_eco_extract)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_cleanup.tcl) RUN_LOG_NAME_STEM=5_2_cleanup_eco
 	test -s $@
 
 # FILL
