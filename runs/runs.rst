@@ -350,3 +350,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 25 to 2,541 route violations, none clean
      - 20 to 108 cells placed by the stage
      - run-16.rst
+   * - run-17
+     - make THREADS=14 in a clone of c543126 holding the cleanup ECO of afd9869, on a copy of run-15's build folder: the cleanup ECO on the final ECO's route (3 long-wire buffers, 2 resized and 15 hold cells, a full route on the kept guides, 0 after 17 iterations, and three antenna rounds, each routed to 0), GDS and the sign-off command: SIGNOFF FAIL, 24 passed, routing, lvs and slack failed only on their stale pending rows, antenna failed on 1 net, electrical open on 1 SRAM output pin
+     - +0.032 (sign-off)
+     - 0.000
+     - met in every mode at every corner, +0.057 at ff
+     - 0 (34 nets rerouted incrementally)
+     - 0 route violations, the sign-off's DRC deck clean, LVS clean, 1 antenna net
+     - 47.1% of the core
+     - run-17.rst

@@ -11,33 +11,33 @@ SCAN_SHIFT.
 ## Status
 
 The design is **not signed off**. Release 1.0 is not signed off either (see Release 1.0 below).
-The best routed database is run-15's (runs/run-15.rst): `make signoff THREADS=14` in a clean clone
-of commit 482663e, which added the final ECO to run-14's routed ECO result. Its sign-off command
-ran to its verdict in a second start:
-`SIGNOFF FAIL dcr (not signed off): 24 passed; failed: routing, lvs, clocks, record; open: slack,
-electrical`. Clocks failed only on its stale pending row (clock pin slew at tt is now 139.8 ps at
-most, against 206.6 ps on 36 pins on run-14), and record only because that start did not record
-its figures. Hold is met in every mode at every corner, and antennas, DRC, IR drop, power and the
-hand-off read-backs pass. What is left:
+The best routed database is run-17's (runs/run-17.rst). Run-17 added a cleanup ECO to run-15's
+final route: three long-wire buffers, a setup and hold repair of 20 cells, the whole block routed
+again on the kept guides and three antenna rounds, all of which ended at zero route violations. Its
+sign-off command (`-j 10 --record`) read
+`SIGNOFF FAIL dcr (not signed off): 24 passed; failed: routing, antenna, lvs, slack; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`.
+Routing, lvs and slack failed only on their pending rows from run-15, which are now removed. Setup and hold are met in every mode at every corner (FUNC_90 setup +0.032 ns
+at ss, hold +0.057 ns at ff), LVS is clean, no pin is over the slew limit, and DRC, IR drop, power,
+clocks and the hand-off read-backs pass. What is left:
 
-- one LVS and routing short (net25404 with u_config/net25868), where the final ECO's antenna rounds
-  left five met1 shorts at the northwest corner of the southwest SRAM;
-- FUNC_90 setup at ss, -0.0013 ns on 1 endpoint (run-14: -0.322 ns on 4);
-- 5 pins over the slew limit at ss, on two u_corr0 repeater nets and a ring tree net routed
-  around that SRAM, and 2 SRAM output pins over capacitance;
-- core_clk insertion (4.672 ns against 4.0 ns) and spread (0.700 ns against 0.6 ns), which three
-  tree designs have missed.
+- one net over the antenna ratio (net28456, the enable of thirteen clock gates, 497.13 against 400
+  on met1), which the last of the three antenna rounds left;
+- one SRAM output pin over its capacitance limit at ss and tt (u_avg_b1_ref_i dout0[30], 29.99 fF
+  against 27.56 fF);
+- core_clk insertion (4.665 ns against 4.0 ns) and spread (0.745 ns against 0.6 ns; run-15 0.700
+  ns), which three tree designs have missed;
+- utilization on the routed database (47.4% against 45% -1 to +2 points);
+- a `make signoff` run from an empty build folder that ends, which at about 9 h does not fit a
+  working session.
 
-Run-16 (runs/run-16.rst) tried to mend these on run-15's route by an ECO that changes a few nets
-and keeps every other wire. The router did not converge among the kept wires at that corner
-(2,541, 185 and 1,413 violations in three attempts, 25 for a reroute of the four shorted nets
-alone), so nothing of it was kept. That corner's crowding is a placement matter, and a floorplan
-trial that holds the SRAM edges where the macro script intends them cut the global route's extra
-iterations from 30 to 6. `signoff/pending` lists every open item with its figure.
+Run-16 (runs/run-16.rst) had shown that an ECO that reroutes a few nets among run-15's kept wires
+does not converge at the southwest SRAM's northwest corner, so the cleanup ECO routes the whole
+block again. The antenna rounds after it route only the new diodes' nets, and this time each of
+them converged. `signoff/pending` lists every open item with its figure.
 
 ![final placement of run-14, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run14.png)
 
-![routed layout of run-15, from the GDS: the eight SRAMs in two columns, the band 0 and band 1 channels between them, the west strip and the southeast logic](runs/layout_run15.png)
+![routed layout of run-17, from the GDS: the eight SRAMs in two columns, the band 0 and band 1 channels between them, the west strip and the southeast logic](runs/layout_run17.png)
 
 ### RTL freeze
 
@@ -67,8 +67,8 @@ were made before this last change, and run-13 is the first run of it.
 | target | specification | measured | run |
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
-| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | zero-delay final netlist: 70.7 ns A to B, 66.6 ns B to A, 59.5 and 67.0 ns with a reversal within the switch, 59.4 and 55.2 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost (the same on run-14's netlist) | run-15 (netlist), run-11 (RTL) |
-| clock mux gating checks | pass in all three modes | 4 checks in every mode and corner (36), none negative: setup at least 8.965 ns, hold at least 0.416 ns (ff) | run-15 |
+| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | zero-delay final netlist: 70.7 ns A to B, 66.6 ns B to A, 59.5 and 67.0 ns with a reversal within the switch, 59.4 and 55.2 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost (the same on run-15's netlist) | run-17 (netlist), run-11 (RTL) |
+| clock mux gating checks | pass in all three modes | 4 checks in every mode and corner (36), none negative: setup at least 8.964 ns, hold at least 0.416 ns (ff) | run-17 |
 | bench runs | twelve, under 40 s | 12 pass, 118 s at four runs at a time on a loaded machine (107 s there without the write sweep of reset_ring_in_commit, 27 to 37 s on a quiet machine before case phase_fine); over the aim | bench-3 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control; the four survivors cannot reach a port in legal operation (tb/README.rst) | bench-3 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
@@ -76,22 +76,22 @@ were made before this last change, and run-13 is the first run of it.
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
 | setup WNS FUNC_90 ss after the tree | met | -0.076 ns, TNS -1.35 ns, placement parasitics; +0.014 ns after repair at global route | route-5, commit 7bcc4b0 |
 | hold ss and ff after the tree | met | met with the flow's 0.1 ns margin | route-5 |
-| utilization | 45% of scan-inserted cells and SRAMs at the outline | 47.1% of the core on the final database by the utilization report (45% +- 2.1 points); 47.0% on run-14 | run-15, run-14 |
+| utilization | 45% of scan-inserted cells and SRAMs at the outline | 47.1% of the core on the final database by the utilization report (45% +- 2.1 points); the floorplan check reads 47.4% against 45% -1 to +2 points (miss) | run-17 |
 | outline | 1.5:1, wider than tall, die at most 6,970,000 um2 | die 3,218.6 x 2,154.2 um (1.494), 6.934 mm2 | run-14 |
-| scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes (16 chains) | run-15, run-14 |
-| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.672 ns in FUNC_90, 4.651 ns in FUNC_72 (miss), the latest sink a u_corr0 operand flop behind clock_trunk_57, whose branch is 0.463 ns over its trunk budget and 0.793 ns over its branch budget (run-15); run-14: 4.683 ns at the southwest SRAM's clock pin | run-15, run-14 |
-| core_clk skew | at most 0.6 ns | 0.700 ns spread in both FUNC modes (miss, run-15); 0.676 ns on run-14 | run-15, run-14 |
+| scan chains | 16, lengths within 10% | 16 of 597 or 598 flops, no ring-to-core hop, every SCE on scan_en; shift simulation of the routed netlist passes (16 chains) | run-17, run-14 |
+| core_clk insertion | at most 4.0 ns, latest pin at ss, maximum extraction rules, no derates | 4.665 ns in FUNC_90, 4.645 ns in FUNC_72 (miss), the latest sink u_avg_b0_ref_q/add_data[6] behind clock_trunk_57, whose trunk root wire takes 0.374 ns and whose branch holds a 0.886 ns balance cell (run-17); run-15: 4.672 ns | run-17, run-15 |
+| core_clk skew | at most 0.6 ns | 0.745 ns spread in both FUNC modes (miss, run-17); 0.700 ns on run-15 | run-17, run-15 |
 | farthest core_clk sink from the clock pins | about 3.1 mm (x plus y) | 3,081 um on the routed database (limit 3,100 um) | run-14 |
 | global route | no overflow | 0 after the ECO's repair, 6,406,498 um; 0 after 19 extra iterations on run-11 | run-14, run-11 |
-| detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the ECO's full route 0 after 14 iterations in 1 h 10 min at 14 threads and four antenna rounds in 1 h 10 min (run-14); the final ECO's full route 0 after 21 iterations in 1 h 15 min at 14 threads, and after its four antenna rounds 6 violations, 5 of them shorts, at the southwest SRAM's northwest corner (run-15) | run-13, run-14, run-15 |
-| setup and hold after routing | met | sign-off: FUNC_90 setup -0.0013 ns at ss on 1 endpoint (miss), FUNC_72 and SCAN_SHIFT met, hold met in every mode at every corner (+0.076 ns at ff); run-14: -0.322 ns on 4 endpoints | run-15 |
-| IR drop | at most 3% | 0.037% on VDD (0.67 mV), 0.036% on VSS | run-15 |
-| antennas, LVS | none | 0 nets over the ratio; LVS 1 short, net25404 with u_config/net25868 at the southwest SRAM's northwest corner (miss, run-15); LVS clean on run-14 | run-15, run-14 |
-| slew and capacitance | the kit's limits, slew at most 1 ns | sign-off: 5 pins over the slew limit at ss (two u_corr0 buffers and their diodes, up to 1.248 ns, and a ring tree buffer at 1.003 ns), 0 at tt and ff, 2 SRAM output pins over capacitance at ss and tt and 1 at ff (miss); run-14: 39 slew and 5 capacitance pins at ss | run-15 |
-| DRC | none | the deck clean (3 of 3 items); the router's check finds the one met1 short (routing 4 of 6 items, miss) | run-15 |
-| power | no limit | 132.7 mW over the workload at tt (run-15); 132.5 mW on run-14, 60.1 mW of it in the eight SRAMs and 32.6 mW in the clock network | run-15, run-14 |
-| hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read back (14 checks pass on run-15); port timing of netlist and SPEF against the models within 20 ps on every port in every mode and corner (ring_dout 17 ps, run-14) | run-15, run-14 |
-| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.742 ns with 0.848 ns spread; sign-off clock pin slew at tt 139.8 ps at most against 150 ps (run-14: 206.6 ps on 36 pins); port skew 0.322 ns on core_clk and 0.406 ns on ring_clk at ss | run-15 |
+| detailed route | no violations, about 90 minutes | 0 after 10 iterations in 1 h 33 min at 10 threads (run-13); the cleanup ECO's full route 0 after 17 iterations in about 2 h at 14 threads beside an 8-thread trial, and three antenna rounds, each routed to 0, in 1 h 9 min (run-17); run-15's final ECO left 6 violations after its antenna rounds | run-13, run-17, run-15 |
+| setup and hold after routing | met | sign-off: met in every mode at every corner, FUNC_90 setup +0.032 ns at ss, FUNC_72 +1.560 ns, SCAN_SHIFT +2.378 ns, hold +0.057 ns at ff; run-15: -0.0013 ns on 1 endpoint | run-17 |
+| IR drop | at most 3% | 0.037% on VDD (0.67 mV), 0.036% on VSS | run-17 |
+| antennas, LVS | none | LVS clean; 1 net over the antenna ratio, net28456 at 497.13 against 400 on met1 (miss, run-17); run-15: 0 antenna nets and 1 LVS short | run-17, run-15 |
+| slew and capacitance | the kit's limits, slew at most 1 ns | sign-off: 0 pins over the slew limit, 1 SRAM output pin over capacitance at ss and tt (u_avg_b1_ref_i dout0[30], 29.99 fF against 27.56 fF), 0 at ff (miss); run-15: 5 slew and 2 capacitance pins at ss | run-17 |
+| DRC | none | the deck clean (3 of 3 items), and the router's check clean | run-17 |
+| power | no limit | 132.7 mW over the workload at tt (run-17); 132.5 mW on run-14, 60.1 mW of it in the eight SRAMs and 32.6 mW in the clock network | run-17, run-14 |
+| hand-off views | every view written and read back | GDS, LEF, netlists, SPEF by corner, SDC by mode, Liberty by mode and corner and the switch-over report written and read back (14 checks pass on run-17); port timing of netlist and SPEF against the models within 20 ps on every port in every mode and corner (ring_dout 17 ps) | run-17 |
+| routed clock report | as the specification | segments of the slowest and the fastest branch against their budgets; ring_clk 4.964 ns with 1.218 ns spread (run-15: 0.848 ns); the sign-off's clocks item passes (24 of 24) | run-17 |
 
 Runs are recorded in `runs/runs.rst`. The placed figures use placement parasitics, and the SRAM
 has a typical-only model, so its timing is an estimate.
@@ -99,7 +99,7 @@ has a typical-only model, so its timing is an estimate.
 ## Release 1.0
 
 Release 1.0 is commit 6e5e5ed, whose figures are those of run-11 (runs/run-11.rst). The table above
-now gives run-14's figures where that run measured them. Release 1.0 contains the RTL at
+now gives run-17's figures where that run measured them. Release 1.0 contains the RTL at
 FILTER_TAPS 12, its constraints for FUNC_90, FUNC_72 and SCAN_SHIFT, the flow to GDS with the routed
 ECO, the hand-off views (`make handoff`) and the integration notes (doc/integration.rst). It is
 **not signed off**. `signoff run signoff/dcr.toml --release` on run-11's database without the ECO
