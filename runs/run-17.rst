@@ -183,7 +183,8 @@ without access point that no round had touched, as in every fresh session on run
    [ERROR DRT-1231] Pin u_cordic0/iteration\[0\]$_DFFE_PN0P_/RESET_B does not have access point
 
 With that net's wire removed, the route among the kept wires read 95, 23 and then 22 violations for
-17 iterations, and the full route that followed had not ended when this record was written. The
+17 iterations. The full route that followed was stopped in its first iteration to free the
+machine for the CI run, so the trial gave no database. The
 stage's own rounds run in the session of the full route and never met that error. So a fourth
 round inside the stage is the next step, and the bound stays at three until a run shows it.
 
