@@ -141,8 +141,8 @@ Setup in FUNC_72 at ss is +1.560 ns and in SCAN_SHIFT +2.378 ns; hold at ff is +
 mode. The figures are in runs/signoff.csv, written by this run.
 
 A second start of antenna, lvs and routing alone (``--only``, -j 3), with the rows updated, ran
-beside the other work on the same GDS. Its antenna item was open on the listed row, and its
-routing item was stopped by the kernel's out-of-memory killer (``openroad exited with -9``) while
+beside the other work on the same GDS. Its lvs item passed (10 of 10), its antenna item was open
+on the listed row, and its routing item was stopped by the kernel's out-of-memory killer (``openroad exited with -9``) while
 the machine also held the fourth antenna round below and the own checks. So the routing item is
 judged by the full run above, where its only failure was the stale row.
 
