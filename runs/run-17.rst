@@ -44,8 +44,8 @@ The stage found 27 slew pins (at 95% of the limit) and 2 capacitance pins on the
 
 The setup repair resized two cells and moved the worst FUNC_90 endpoint from -0.00 to +0.06 ns
 (the stage's own report, estimated parasitics for the changed nets). The ring tree buffer left 19
-endpoints in the ring under the 0.05 ns hold margin, which took 15 dlygate4sd3_1 in u_ring. So 20 cells were placed and 34 nets
-routed again globally.
+endpoints in the ring under the 0.05 ns hold margin, which took 15 dlygate4sd3_1 in u_ring. So 20
+cells were placed and 34 nets routed again globally.
 
 Route
 -----
@@ -69,8 +69,10 @@ Route
      - 47, 4, 1, 0
      - 0 after 4 iterations, 1 antenna net left
 
-The route's last violations lay at the same corner as run-15's, on met1 just above the SRAM's top
-edge, where the final ECO's SRAM clock net and the nets into the SRAM's west pins pass::
+The routes' last violations lay at the same corner as run-15's, on met1 and met2 just above the
+southwest SRAM's top edge, where the final ECO's SRAM clock net and the nets into the SRAM's west
+pins pass. After ten iterations of the full route, 72 of its 92 violations lay within x 500 to 600
+um and y 450 to 500 um; after ten iterations of the first antenna round, all 8 did, for example::
 
    violation type: Short
        srcs: net:net25404 net:clknet_2_2__leaf_clock_tap_223_clk_sram
