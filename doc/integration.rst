@@ -266,11 +266,11 @@ route no signals over the block on met4 or below.
      - value
      - source
    * - power over the bench's sustained workload
-     - 131.4 mW (60.1 mW SRAMs, 31.4 mW clock network)
-     - run-11 sign-off run (database without the ECO)
+     - 132.7 mW (60.1 mW SRAMs)
+     - run-17 sign-off run
    * - static IR drop inside the block
-     - 0.04% (0.67 mV), with every met5 pin shape as a source
-     - run-11 sign-off run (database without the ECO)
+     - 0.037% (0.67 mV) on VDD and 0.036% (0.64 mV) on VSS, with every met5 pin shape as a source
+     - run-17 sign-off run
    * - limit on the block's own drop
      - 3% per rail (54 mV at 1.80 V)
      - specification
