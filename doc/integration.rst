@@ -247,9 +247,8 @@ Scan
 A capture mode would need more than a constraint file. In SCAN_SHIFT the ring tree reaches its flops
 about 3 ns before the core tree, so every capture path from a ring flop into a core flop would miss
 hold by about that much. Such a mode needs either the two trees balanced in test or a capture clock
-that pulses the two domains separately, and hold repair across the crossings. Route-6 shift hold
-also misses by 2.655 ns at ss on 538 endpoints, the worst from the ring's handshake toggle into the
-configuration's synchroniser, which is a miss of the block and not of the chip.
+that pulses the two domains separately, and hold repair across the crossings. Shift hold itself is
+met at every corner on run-17 (+0.297 ns at ss, +0.057 ns at ff).
 
 
 Power
