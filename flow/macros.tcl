@@ -71,12 +71,31 @@ if {$north < 14.0} {
     utl::error FLW 902 [format "The north strip is %.2f um, below the 14 um that a row of taps needs." $north]
 }
 
+# place_macro moves each macro onto its pin grid, which left the mirrored rows' top edges 1.4 um above
+# a multiple (run-16). Each macro is therefore placed from five requests 0.34 um apart and kept at
+# the one whose top edge lands nearest the wanted height.
 dict for {row columns} $macros {
     dict for {column inst} $columns {
         set x [lindex $column_x $column]
         set y [lindex $rows $row]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $orientations $row]
-        utl::report [format "Macro %s at %.3f %.3f %s" [$inst getName] $x $y [lindex $orientations $row]]
+        set orientation [lindex $orientations $row]
+        set wanted [expr {$y + $macro_height}]
+        set best_miss 1e9
+        foreach shift {-0.68 -0.34 0.0 0.34 0.68} {
+            $inst setPlacementStatus UNPLACED
+            place_macro -macro_name [$inst getName] -location [list $x [expr {$y + $shift}]] -orientation $orientation
+            set miss [expr {abs(double([[$inst getBBox] yMax]) / $dbu - $wanted)}]
+            if {$miss < $best_miss} {
+                set best_miss $miss
+                set best_shift $shift
+            }
+        }
+        $inst setPlacementStatus UNPLACED
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$y + $best_shift}]] -orientation $orientation
+        set top [expr {double([[$inst getBBox] yMax]) / $dbu}]
+        utl::report [format "Macro %s at %.3f %.3f %s, top edge %.3f (%.3f above a multiple of %.1f)" [$inst getName] \
+            [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}] $orientation \
+            $top [expr {$top - floor($top / $pitch) * $pitch}] $pitch]
     }
 }
 

@@ -58,6 +58,7 @@ module dcr_framer #(
   logic        above_loaded_meas;
   logic        above_held_meas;
   logic        rate_seen;
+  logic [1:0]  rate_settling;          // rate_sel_core changed one or two cycles ago
   logic [21:0] sample_time;            // sample index of this cycle's decision
   logic [12:0] holdoff_ref;
   logic [12:0] holdoff_meas;
@@ -183,6 +184,7 @@ module dcr_framer #(
       above_loaded_meas <= 1'b0;
       above_held_meas   <= 1'b0;
       rate_seen         <= 1'b0;
+      rate_settling     <= '0;
       sample_time       <= '0;
     end else begin
       loaded            <= load_working;
@@ -191,13 +193,17 @@ module dcr_framer #(
       above_loaded_meas <= magnitude_meas >= shadow_thresh_meas;
       above_held_meas   <= magnitude_meas >= work_thresh_meas;
       rate_seen         <= rate_sel_core;
+      rate_settling     <= {rate_settling[0], rate_sel_core != rate_seen};
       sample_time       <= sample_time + 22'd1;
     end
   end
 
   // DETECTION
+  // After a change of rate_sel the old clock can still capture samples up to the edge after the one
+  // at which rate_sel_core changes, and the converter launched them on the new clock. Their compares
+  // are judged up to two cycles later, so the framer stays idle for three cycles from the change.
   assign measuring    = configured & work_enable;
-  assign idle         = ~measuring | (rate_sel_core != rate_seen);
+  assign idle         = ~measuring | (rate_sel_core != rate_seen) | (|rate_settling);
   assign above_ref    = loaded ? above_loaded_ref : above_held_ref;
   assign above_meas   = loaded ? above_loaded_meas : above_held_meas;
   assign trigger_ref  = ~idle & armed_ref & above_ref;
