@@ -178,7 +178,11 @@ This gives:
      - 3 T_A + 4.5 T_B = 95.8 ns
      - fails by 12.5 ns
 
-Gate and flop delays add a few hundred picoseconds to these figures. Each side therefore has
+Three delays add one for one to these figures: rate_sel from its pin to each first stage, one
+side's stages through go to the other side's first stage, and the clock path from a pin to the mux
+output. The constraints bound the first two to 2 ns and 3 ns, and the third is budgeted at 0.7 ns,
+so a switch takes at most 70.8 + 5.7 = 76.5 ns from A to B and 72.4 ns from B to A. The switch-over
+report adds the routed worst delays of these paths at ss to its zero-delay figures. Each side has
 exactly two synchroniser stages. During a switch the core clock stops low for at most
 3 T_B - 0.5 T_A = 36.1 ns (A to B) or 3 T_A - 0.5 T_B = 26.4 ns (B to A), and for at least
 2 T_B - 0.5 T_A = 22.2 ns or 2 T_A - 0.5 T_B = 15.3 ns. Every pulse at the output is a whole high
@@ -364,6 +368,14 @@ The framer restarts when lock is lost, when rate_sel_core changes, and while the
 0 or configured is 0, whether it was locked or not. A restart at sample n clears the event history
 (the next reference event is e_0), arms both detectors from sample n + 1 and abandons the average in
 progress, which then gives no result.
+
+A change of rate_sel_core restarts the framer at three samples in a row: m, the sample decided in
+the first cycle that sees the change, and m + 1 and m + 2. Both detectors are therefore armed from
+sample m + 3. The old clock can still capture samples up to m + 2 after the converter has moved to
+the new head, so those samples have no timing relation to the capture registers and are never
+judged. This holds while rate_sel reaches the mux's first stages within T - L of the old clock's
+edge (L the core_clk insertion delay), which the 2 ns bound in the constraints ensures. Lock on the
+new head then comes at its third centerburst, as after any restart.
 
 The offset between the channels is taken at a reference event e_k, with m the latest measurement
 event in (e_(k-1), e_k]:
