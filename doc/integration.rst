@@ -52,8 +52,8 @@ registers" the mean core_clk arrival at the result port's registers.
      - 12 each
      - west
      - selected sample clock
-     - valid from 4.5 ns to 1.5 ns before the next edge at the pin, so the converter's clock-to-out
-       plus board and chip wiring must lie between 1.5 ns and 4.5 ns
+     - valid from 4.5 ns after the edge until 1.5 ns after the next edge at the pin, so the
+       converter's clock-to-out plus board and chip wiring must lie between 1.5 ns and 4.5 ns
    * - res_valid, res_data
      - out
      - 1, 64

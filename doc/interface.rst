@@ -339,7 +339,7 @@ Every other address is unmapped, including 0x20 + j for j >= FILTER_TAPS.
    * - COMMIT
      - [1]
      - transfer in flight, 1 from the copy until the handshake with the core is back at idle
-       (offer or ack_sync is 1)
+       (offer or ack_sync is 1). A read on the edge at which ack_sync falls still gives 1.
    * - STATUS
      - [0]
      - locked
@@ -351,7 +351,7 @@ Every other address is unmapped, including 0x20 + j for j >= FILTER_TAPS.
      - core configured, a transfer has completed since the core reset
    * - STATUS
      - [3]
-     - rate_sel as seen by the core
+     - rate_sel as seen by the core, 0 while the core is in reset
    * - STATUS
      - [7:4]
      - dropped results, count mod 16, in binary
@@ -437,7 +437,7 @@ During a commit
 
 Ring edges are counted here from the rising edge of ring_clk that executes the COMMIT frame (edge
 0). The frame shifts in at edges -40 to -1. With no transfer in flight the copy is made at edge 1,
-and the handshake is idle again after edge 6, from which COMMIT reads 0.
+and the handshake is idle again after edge 6. COMMIT reads 0 from edge 7.
 
 .. list-table::
    :header-rows: 1

@@ -298,8 +298,11 @@ Configuration passes through five copies, each in one clock domain.
 
 C crosses to the shadow by a four-phase handshake on two levels, offer in ring_clk and ack in
 core_clk. Each side sees the other's level through a dcr_sync (offer_sync, ack_sync, need_sync).
+offer_sync is cleared by the core reset, so an offer that stands through a core reset is loaded at
+the fifth core_clk edge after core_clk restarts.
 
-- need (core_clk) is 1 once the core leaves reset and falls when a load completes.
+- need (core_clk) is 1 from the core reset until a load completes, so C is offered while the core
+  is held in reset.
 - A COMMIT write sets commit_pending, which a ring reset clears two edges after the first edge
   that sees it.
 - When offer = 0, ack_sync = 0 and either commit_pending or need_sync is 1, the ring raises offer.

@@ -102,7 +102,7 @@ reason = "the commit copy holds still while its request toggle is outstanding, a
 scheme = "other"
 from = ["rate_sel", "u_clock_mux.stage1_a", "u_clock_mux.stage2_a", "u_clock_mux.stage1_b", "u_clock_mux.stage2_b"]
 to = ["u_clock_mux.stage1_a", "u_clock_mux.stage1_b"]
-reason = "glitch-free clock switch: each side's first stage takes the select qualified by both stages of the other side, so a reversal in mid-switch never opens both gates (bench run switch, unit test of 1,000 reversals)"
+reason = "glitch-free clock switch under the select rule (rate_sel held for 6 T_B after each change). Each side's first stage takes the select qualified by both stages of the other side, so a reversal after the new side's first stage has taken 1 keeps both gates closed. Two first stages that sample within a few hundred picoseconds of each other can both take 1, which the select rule excludes. Evidence: the switch-over report (zero-delay RTL and netlist, 12 reversals each way, 1 to 56 ns after the change) and the bench run switch"
 
 [[crossing]]
 scheme = "reset"
