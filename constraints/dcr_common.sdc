@@ -33,7 +33,7 @@ set_false_path -hold -from [get_ports {rate_sel rst_n ring_rst_n}]
 # 12.5 ns (A to B) and 16.7 ns (B to A) below 6 T_B. With 2 ns from rate_sel to each first stage,
 # 3 ns from one side's stages to the other side's first stage and 0.7 ns from a clock pin to the
 # mux output, a switch takes at most 76.5 ns.
-set mux_first_stages [get_cells {u_clock_mux/stage1_a u_clock_mux/stage1_b}]
+set mux_first_stages [get_cells {u_clock_mux/stage1_a* u_clock_mux/stage1_b*}]
 set_max_delay 2.0 -ignore_clock_latency -from [get_ports rate_sel] -to $mux_first_stages
 set_max_delay 3.0 -ignore_clock_latency -from [get_cells {u_clock_mux/stage1_* u_clock_mux/stage2_*}] \
     -to $mux_first_stages
