@@ -860,7 +860,9 @@ leaves 472 um.
      - about 16 um, at least the 14 um that a row of taps needs
 
 Each row is then moved so that its top edge lies 0.8 um above a multiple of 6.9 um, where the router
-reaches the macro pins. The band channels get most of the height because each holds a correlator
+reaches the macro pins. place_macro snaps each macro to its own pin grid, so the script tries five
+requests 0.34 um apart and keeps the one whose top edge lands nearest. In run-20 the top edges lie
+0.47 to 0.73 um above a multiple (run-15: 1.41 um and 1.35 um on the mirrored rows). The band channels get most of the height because each holds a correlator
 and four averagers (about 12,000 cells, 0.12 mm2 at synthesis) and all of their horizontal wires,
 since met1 to met3 have no track over an SRAM. The first split (0.25, 0.30, 0.09, 0.30) gave the
 south strip 119 um, which only about ten nets between west and east used. At 0.06 (route-4 to
