@@ -47,7 +47,8 @@ check-floorplan-bad: $(PLACED_ODB)
 # SIGN-OFF
 # The whole flow to GDS, then the sign-off command, the hand-off views and every own check. Each
 # runs even when an earlier one fails, and the target fails if any of them does. The routed netlist
-# has a clock tree, so the shift simulation gives its flops a unit delay. The sign-off run writes its
+# has a clock tree, so the shift simulation gives its flops a unit delay. The switch-over report adds
+# the final database's delays with the hand-off's parasitics at ss. The sign-off run writes its
 # figures to runs/signoff.csv.
 SIGNOFF_OWN := clock-report clock-gating utilization scan-shift check-scan check-floorplan-routed
 
@@ -55,7 +56,7 @@ signoff: $(FINAL_GDS)
 	status=0; \
 	$(SIGNOFF) run signoff/dcr.toml --out $(BUILD)/signoff/full -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 handoff || status=1; \
-	$(MAKE) --no-print-directory switch-over NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory switch-over NETLIST=$(FLOW_RESULTS)/6_final.v DB=$(FINAL_ODB) SPEF_DIR=$(HANDOFF) || status=1; \
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$check DB=$(FINAL_ODB) SCAN_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) SCAN_FLOP_DELAY=1 || status=1; \

@@ -138,31 +138,39 @@ The result port is timed against core_clk at its registers. The receiver must cl
 res_data and res_ready with core_clk_out, not with smp_a or smp_b. core_clk_out follows the
 selected head, stops low during rst_n and during a switch, and restarts with a whole high phase.
 
-The Liberty models of route-6 give these delays from the rising sample clock at our pin with 50 fF,
-without derates:
+``make result-clock DB=... SPEF_DIR=...`` times the result port as the receiver sees it, with the
+budgets of the table under Pins counted from core_clk_out at our pin. It runs FUNC_90 and FUNC_72
+at ss, tt and ff, each in an OpenROAD session of its own with propagated clocks, and reads the
+corner's SPEF from SPEF_DIR (as the hand-off writes it) or estimates the wires from placement. It
+reports the core_clk arrival at the port registers, the core_clk_out arrival at its pin, the offset
+between the two, and the worst setup and hold slack of the outputs and of res_ready. Any negative
+slack fails the target.
+
+The figures are still to be measured on the routed database. As an estimate, run-20's clock tree
+database (4_cts.odb, wires estimated from placement) has core_clk_out ahead of the mean core_clk
+arrival at the 69 port registers, and res_ready misses hold by 11 ps at tt and by 25 ps at ff:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - to core_clk_out rising (ns)
-     - to res_data[0] (ns)
-     - to res_valid (ns)
+   * - corner (FUNC_90)
+     - core_clk_out minus registers (ns)
+     - outputs setup / hold (ns)
+     - res_ready setup / hold (ns)
    * - ss_100C_1v60
-     - 4.61
-     - 6.08 to 6.17
-     - 6.58 to 6.63
+     - -0.678
+     - 0.772 / 1.636
+     - 1.063 / 0.066
    * - tt_025C_1v80
-     - 2.59
-     - 3.36 to 3.39
-     - 3.62 to 3.63
+     - -0.379
+     - 2.964 / 0.855
+     - 2.964 / -0.011
    * - ff_n40C_1v95
-     - 1.67
-     - 2.18 to 2.20
-     - 2.34 to 2.35
+     - -0.255
+     - 3.856 / 0.574
+     - 3.692 / -0.025
 
-So at the receiver the result bits change between about 0.5 ns (ff) and 2.0 ns (ss) after
-core_clk_out rises, plus the chip wiring on each side. FUNC_72 gives the same figures within 30 ps.
+FUNC_72 gives the same offsets and hold slacks, and 2.69 ns to 2.78 ns more setup slack.
 
 
 Head select
@@ -318,7 +326,8 @@ truncated model).
      - one per mode and corner, each written with one corner loaded
      - OpenSTA, port by port against dcr.v with the corner's SPEF
    * - switch_over.rst
-     - switch-over report of the final netlist
+     - switch-over report of the final netlist, with the final database's select and clock path
+       delays at ss
      - copied from the own switch-over check
 
 The port comparison sets every data input 0 ns after one clock and requires every output 0 ns after

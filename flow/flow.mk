@@ -274,11 +274,12 @@ $(HANDOFF)/dcr_$(1)_$(2).lib: $(FINAL_ODB) $(HANDOFF)/dcr_$(2).spef $(HANDOFF)/d
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(mode),$(corner)))))
 
-# The switch-over report is the own check's, run on the final netlist.
+# The switch-over report is the own check's, run on the final netlist with the final database's
+# delays at ss.
 HANDOFF_SWITCH_OVER := $(BUILD)/own/switch_over/netlist/report.rst
 
-$(HANDOFF_SWITCH_OVER): $(FLOW_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory switch-over NETLIST=$<
+$(HANDOFF_SWITCH_OVER): $(FLOW_RESULTS)/6_final.v $(FINAL_ODB) $(HANDOFF)/dcr_ss_100C_1v60.spef
+	$(MAKE) --no-print-directory switch-over NETLIST=$< DB=$(FINAL_ODB) SPEF_DIR=$(HANDOFF)
 
 $(HANDOFF)/switch_over.rst: $(HANDOFF_SWITCH_OVER)
 	mkdir -p $(HANDOFF)

@@ -1,16 +1,24 @@
 # OWN CHECKS
 # NETLIST selects a netlist for the two simulations, DB the database for the utilization report.
+# The switch-over report adds the delays of DB only when DB is given, and SPEF_DIR holds the
+# parasitics by corner (dcr_CORNER.spef, as the hand-off writes them).
 OWN := $(BUILD)/own
 OWN_BAD := $(OWN)/bad
 NETLIST ?=
+SWITCH_OVER_DB := $(DB)
 DB ?= $(PLACED_ODB)
+SPEF_DIR ?=
 OWN_SUBJECT := $(if $(NETLIST),netlist,rtl)
 
-.PHONY: switch-over reset-x copy-inputs utilization clock-gating switch-over-bad reset-x-bad copy-inputs-bad \
-    utilization-bad clock-gating-bad own-checks-bad
+.PHONY: switch-over reset-x copy-inputs utilization clock-gating result-clock switch-over-bad switch-over-delays-bad \
+    reset-x-bad copy-inputs-bad utilization-bad clock-gating-bad result-clock-bad own-checks-bad
 
-switch-over:
-	$(PYTHON) scripts/switch_over.py --out $(OWN)/switch_over/$(OWN_SUBJECT) $(if $(NETLIST),--netlist $(NETLIST))
+SWITCH_OVER_DELAYS = --database $(1) $(foreach library,$(FLOW_SLOW_LIBS),--liberty $(library)) --threads $(THREADS) \
+    $(if $(SPEF_DIR),--spef $(SPEF_DIR)/dcr_ss_100C_1v60.spef)
+
+switch-over: $(if $(SWITCH_OVER_DB),$(FLOW_VIEWS))
+	$(PYTHON) scripts/switch_over.py --out $(OWN)/switch_over/$(OWN_SUBJECT) $(if $(NETLIST),--netlist $(NETLIST)) \
+	    $(if $(SWITCH_OVER_DB),$(call SWITCH_OVER_DELAYS,$(SWITCH_OVER_DB)))
 
 reset-x:
 	PYTHON=$(PYTHON) bash scripts/reset_x.sh $(OWN)/reset_x/$(OWN_SUBJECT) $(if $(NETLIST),--netlist $(NETLIST))
@@ -54,6 +62,32 @@ clock-gating: $(DB) scripts/clock_gating.tcl
 	if [ $$status -eq 0 ]; then echo "PASS clock-gating: every mode and corner"; else echo "FAIL clock-gating"; fi; \
 	exit $$status
 
+# RESULT CLOCK
+# The result port against core_clk_out at its pin, one session per mode and corner, because with
+# several corners loaded the forwarded clock's latency mixes them. Wires come from SPEF_DIR when it
+# is given and are otherwise estimated from placement.
+RESULT := $(OWN)/result_clock
+RESULT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RESULT_SRAM_LIB := $(FLOW_WORK)/views/$(FLOW_SRAM).lib
+RESULT_RUN = openroad -no_init -threads $(THREADS) -exit scripts/result_clock.tcl
+
+result-clock: $(DB) $(FLOW_VIEWS) scripts/result_clock.tcl
+	rm -rf $(RESULT)
+	mkdir -p $(RESULT)
+	status=0; for corner in $(RESULT_CORNERS); do \
+	    for mode in FUNC_90 FUNC_72; do \
+	        sdc=$$(echo $$mode | tr A-Z a-z); log=$(RESULT)/$${mode}_$$corner.log; \
+	        RESULT_DB=$(DB) RESULT_SDC=$(abspath constraints)/dcr_$$sdc.sdc RESULT_MODE=$$mode RESULT_CORNER=$$corner \
+	        RESULT_LIBS="$(FLOW_CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(RESULT_SRAM_LIB)" \
+	        RESULT_SPEF=$(if $(SPEF_DIR),$(abspath $(SPEF_DIR))/dcr_$$corner.spef) \
+	        $(RESULT_RUN) > $$log 2>&1 || status=1; \
+	        grep -q "^PASS \|^FAIL " $$log || { echo "FAIL result_clock: $$mode $$corner printed no result, see $$log"; status=1; }; \
+	        grep -h "^CLOCKS\|^ARRIVAL\|^OFFSET\|^SLACK\|^PASS\|^FAIL" $$log; \
+	    done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS result-clock: every mode and corner"; else echo "FAIL result-clock"; fi; \
+	exit $$status
+
 # OWN CHECKS ON A BAD INPUT
 # Each target succeeds only when its check fails on the broken copy for the expected reason.
 
@@ -79,6 +113,21 @@ switch-over-bad:
 	    --swap rtl/dcr_clock_mux.sv=$(OWN_BAD)/dcr_clock_mux_stage2_only.sv > $(OWN_BAD)/switch_over_stage2_only.log 2>&1; then \
 	    cat $(OWN_BAD)/switch_over_stage2_only.log; echo "switch-over check passed a clock mux qualified by stage2 alone"; exit 1; fi
 	grep "^FAIL pulses_a_to_b_reversed: .* [1-9][0-9]* partial" $(OWN_BAD)/switch_over_stage2_only.log
+
+# rate_sel arriving 20 ns late at its pin must put both sums of the zero-delay switch and the
+# database's delays over the bound. Before the tree the mux output drives every register and its
+# clock path alone breaks the bound, so DB must be given and hold a clock tree. The target is not
+# part of own-checks-bad.
+switch-over-delays-bad: $(FLOW_VIEWS)
+	test -n "$(SWITCH_OVER_DB)" || { echo "switch-over-delays-bad needs DB, a database with a clock tree"; exit 1; }
+	mkdir -p $(OWN_BAD)/select_late
+	cp constraints/*.sdc $(OWN_BAD)/select_late
+	printf '%s\n' '' 'set_input_delay 20.0 [get_ports rate_sel]' >> $(OWN_BAD)/select_late/dcr_common.sdc
+	if $(PYTHON) scripts/switch_over.py --out $(OWN_BAD)/switch_over_select_late --constraints $(OWN_BAD)/select_late \
+	    $(call SWITCH_OVER_DELAYS,$(SWITCH_OVER_DB)) > $(OWN_BAD)/switch_over_select_late.log 2>&1; then \
+	    cat $(OWN_BAD)/switch_over_select_late.log; echo "switch-over check passed a select 20 ns late"; exit 1; fi
+	grep "^FAIL routed_a_to_b: .* + select 20\.[0-9]* ns + " $(OWN_BAD)/switch_over_select_late.log
+	grep "^FAIL routed_b_to_a: .* + select 20\.[0-9]* ns + " $(OWN_BAD)/switch_over_select_late.log
 
 # res_valid without its reset must stay X after the reset.
 reset-x-bad:
@@ -151,5 +200,20 @@ clock-gating-bad: $(DB)
 	    cat $(OWN_BAD)/clock_gating_hold_short.log; echo "clock gating check passed a hold uncertainty of 3 ns"; exit 1; fi
 	grep "^FAIL slack: FUNC_90 ss_100C_1v60 u_clock_mux/u_gate_b/GATE hold against smp_b -" $(OWN_BAD)/clock_gating_hold_short.log
 
-own-checks-bad: switch-over-bad reset-x-bad copy-inputs-bad utilization-bad clock-gating-bad
+# core_clk_out generated 5 ns after core_clk brings the capture edge to 5 ns after the launch, which
+# must break the outputs' setup. The wires are estimated from placement, so a placed database will
+# do. The check runs at tt, where the placement already meets the outputs' setup.
+result-clock-bad: $(DB) $(FLOW_VIEWS) scripts/result_clock.tcl
+	mkdir -p $(OWN_BAD)/result_clock_late
+	cp constraints/*.sdc $(OWN_BAD)/result_clock_late
+	sed 's|^\( *\)-divide_by 1 \(\[get_ports core_clk_out\]\)$$|\1-edges {1 2 3} -edge_shift {5.0 5.0 5.0} \2|' \
+	    constraints/dcr_common.sdc > $(OWN_BAD)/result_clock_late/dcr_common.sdc
+	test $$(grep -c -- '-edge_shift {5.0 5.0 5.0}' $(OWN_BAD)/result_clock_late/dcr_common.sdc) -eq 1
+	if RESULT_DB=$(DB) RESULT_SDC=$(abspath $(OWN_BAD))/result_clock_late/dcr_func_90.sdc RESULT_MODE=FUNC_90 \
+	    RESULT_CORNER=tt_025C_1v80 RESULT_LIBS="$(FLOW_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(RESULT_SRAM_LIB)" \
+	    $(RESULT_RUN) > $(OWN_BAD)/result_clock_late.log 2>&1; then \
+	    cat $(OWN_BAD)/result_clock_late.log; echo "result clock check passed core_clk_out 5 ns late"; exit 1; fi
+	grep "^FAIL result_clock: FUNC_90 tt_025C_1v80 outputs setup -" $(OWN_BAD)/result_clock_late.log
+
+own-checks-bad: switch-over-bad reset-x-bad copy-inputs-bad utilization-bad clock-gating-bad result-clock-bad
 	@echo "PASS own-checks-bad: each own check failed on its bad input"

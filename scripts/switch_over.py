@@ -22,6 +22,19 @@ SWITCH_LINE = re.compile(r"^SWITCH (\d+) kind +(plain|reversal|reset) from ([ab]
                          + " ".join(f"{name} {NUMBER}" for name in SWITCH_FIELDS) + "$", re.M)
 STEADY_FIELDS = ["pulses", "high_ps", "low_ps", "partial", "foreign", "unknown", "outside", "lost"]
 STEADY_LINE = re.compile(r"^STEADY " + " ".join(f"{name} {NUMBER}" for name in STEADY_FIELDS) + "$", re.M)
+DELAY_SECONDS = 1800
+DELAY_MODES = [("FUNC_90", "dcr_func_90.sdc"), ("FUNC_72", "dcr_func_72.sdc")]
+DELAY_LINE = re.compile(r"^DELAY (FUNC_90|FUNC_72) (select|stages|clock) (\S+) (\S+) (-?\d+\.\d+)$")
+# Terms of each direction, as term, description, start and end: the select to both first stages, the
+# old side's stages to the new side's first stage, and the new side's clock pin to the mux output.
+DELAY_TERMS = {
+    "a_to_b": [("select", "rate_sel to the first stages", r"rate_sel$", r"u_clock_mux/stage1_[ab]"),
+               ("stages", "stages of A to stage1_b", r"u_clock_mux/stage[12]_a", r"u_clock_mux/stage1_b"),
+               ("clock", "smp_b to the mux output", r"smp_b$", r"u_clock_mux/u_test_mux/Y$")],
+    "b_to_a": [("select", "rate_sel to the first stages", r"rate_sel$", r"u_clock_mux/stage1_[ab]"),
+               ("stages", "stages of B to stage1_a", r"u_clock_mux/stage[12]_b", r"u_clock_mux/stage1_a"),
+               ("clock", "smp_a to the mux output", r"smp_a$", r"u_clock_mux/u_test_mux/Y$")],
+}
 GROUPS = [
     ("a_to_b", "A to B"),
     ("b_to_a", "B to A"),
@@ -47,6 +60,11 @@ def main():
     parser.add_argument("--netlist", default="")
     parser.add_argument("--swap", action="append", default=[],
                         help="RTL=COPY, simulate COPY in place of the design file RTL")
+    parser.add_argument("--database", default="", help="add the select and clock path delays of this database at ss")
+    parser.add_argument("--spef", default="", help="parasitics at ss, else estimated from placement")
+    parser.add_argument("--liberty", action="append", default=[], help="a Liberty view at ss, once per file")
+    parser.add_argument("--constraints", default=str(ROOT / "constraints"), help="folder of the mode SDCs")
+    parser.add_argument("--threads", default="1")
     args = parser.parse_args()
 
     out = Path(os.path.abspath(args.out))
@@ -55,7 +73,8 @@ def main():
     out.mkdir(parents=True)
 
     # TOOLS AND MODELS
-    for tool in ("iverilog", "vvp"):
+    tools = ("iverilog", "vvp", "openroad") if args.database else ("iverilog", "vvp")
+    for tool in tools:
         if shutil.which(tool) is None:
             stop(f"{tool} is not on PATH")
     pdk = os.environ.get("PDK_ROOT", "")
@@ -155,6 +174,8 @@ def main():
         "a_to_b_after_reset": figures["reset_cases"], "b_to_a_after_reset": figures["reset_cases"],
     }
 
+    delays = routed_delays(args, out) if args.database else None
+
     # JUDGEMENT
     # A plain group also holds the switches back after each reversal, so it needs at least its own cases.
     items = []
@@ -209,6 +230,32 @@ def main():
     summary_rows.append(["before the first switch", "", "", "", ns(steady["high_ps"]), ns(steady["low_ps"]),
                          f"{steady['lost']} / {steady['outside']}",
                          "PASS" if all(passed for name, passed, _ in items[-2:]) else "FAIL"])
+    delay_rows = []
+    sums = {}
+    if delays is not None:
+        for group, label in GROUPS[:2]:
+            zero = max((record["time_ps"] for record in records if record["group"] == group), default=-1) / 1000.0
+            total = zero
+            parts = [f"zero-delay {zero:.3f} ns"]
+            missing = [] if zero >= 0 else ["the zero-delay switch"]
+            for term, text, start_pattern, end_pattern in DELAY_TERMS[group]:
+                found = [entry for entry in delays if entry[1] == term and re.match(start_pattern, entry[2])
+                         and re.match(end_pattern, entry[3])]
+                if not found:
+                    missing.append(text)
+                    delay_rows.append([label, text, "not found", "", ""])
+                    continue
+                mode, _, start, end, delay = max(found, key=lambda entry: entry[4])
+                total += delay
+                parts.append(f"{term} {delay:.3f} ns")
+                delay_rows.append([label, text, f"{start} to {end}", mode, f"{delay:.3f}"])
+            passed = not missing and total <= BOUND_PS / 1000.0
+            text = f"{label}: " + " + ".join(parts) + f" = {total:.3f} ns, bound {ns(BOUND_PS)} ns (6 T_B)"
+            if missing:
+                text += ", no path found for " + ", ".join(missing)
+            items.append((f"routed_{group}", passed, text))
+            sums[group] = total
+            delay_rows.append([label, "sum with the zero-delay slowest", "", "", f"{total:.3f}"])
     failed = [name for name, passed, _ in items if not passed]
 
     # REPORT
@@ -225,6 +272,12 @@ def main():
              "Summary", "-------", ""]
     lines += table(["direction", "switches", "slowest (ns)", "fastest (ns)", "narrowest high (ns)",
                     "narrowest low (ns)", "lost / outside", "result"], summary_rows)
+    if delays is not None:
+        lines += ["", "Routed delays", "-------------", "",
+                  f"The select and clock path delays of {args.database} at ss "
+                  f"({'parasitics from ' + args.spef if args.spef else 'wires estimated from placement'}), each the",
+                  "worst of FUNC_90 and FUNC_72, are added to the slowest zero-delay switch of each direction.", ""]
+        lines += table(["direction", "term", "worst path", "mode", "delay (ns)"], delay_rows)
     lines += ["", "Checks", "------", "", "::", ""]
     lines += [f"   {'PASS' if passed else 'FAIL'} {name}: {text}" for name, passed, text in items]
     lines += ["", "Switches", "--------", "",
@@ -255,10 +308,48 @@ def main():
                f"and {ns(times['b_to_a_reversed'])} ns, after a reset {ns(times['a_to_b_after_reset'])} and "
                f"{ns(times['b_to_a_after_reset'])} ns, narrowest pulse {ns(narrowest)} ns, {lost} samples lost, "
                f"{subject}, report {out / 'report.rst'}")
+    if sums:
+        summary = (f"with routed delays A to B {sums['a_to_b']:.3f} ns and B to A {sums['b_to_a']:.3f} ns "
+                   f"({args.database}); " + summary)
     if failed:
         print(f"FAIL switch-over: {', '.join(failed)}; {summary}")
         sys.exit(1)
     print(f"PASS switch-over: {summary}")
+
+
+def routed_delays(args, out):
+    database = Path(args.database)
+    for path in [database] + [Path(name) for name in args.liberty] + ([Path(args.spef)] if args.spef else []):
+        if not path.is_file():
+            stop(f"{path} cannot be read")
+    if not args.liberty:
+        stop("--database needs the Liberty views at ss (--liberty)")
+    delays = []
+    for mode, sdc in DELAY_MODES:
+        constraints = Path(args.constraints) / sdc
+        if not constraints.is_file():
+            stop(f"{constraints} cannot be read")
+        environment = dict(os.environ, SWITCH_DB=str(database.resolve()), SWITCH_SDC=str(constraints.resolve()),
+                           SWITCH_LIBS=" ".join(str(Path(name).resolve()) for name in args.liberty),
+                           SWITCH_MODE=mode, SWITCH_SPEF=str(Path(args.spef).resolve()) if args.spef else "")
+        log_path = out / f"delays_{mode}.log"
+        command = ["openroad", "-no_init", "-threads", args.threads, "-exit", str(ROOT / "scripts/switch_over_delays.tcl")]
+        try:
+            run = subprocess.run(command, capture_output=True, text=True, timeout=DELAY_SECONDS, env=environment)
+        except subprocess.TimeoutExpired:
+            stop(f"openroad took more than {DELAY_SECONDS} s in {mode}")
+        log = run.stdout + run.stderr
+        log_path.write_text(log)
+        if run.returncode != 0 or not re.search(rf"^END {mode}$", log, re.M):
+            stop(f"openroad did not finish in {mode} (exit {run.returncode}), see {log_path}")
+        for line in re.findall(r"^DELAY .*$", log, re.M):
+            match = DELAY_LINE.match(line)
+            if match is None:
+                stop(f"unparsed line in {log_path}: {line}")
+            delays.append(match.groups()[:4] + (float(match.group(5)),))
+        for line in re.findall(r"^MISSING .*$", log, re.M):
+            print(f"switch-over: {line}")
+    return delays
 
 
 def table(header, rows):

@@ -148,3 +148,5 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the sky130A PDK with it
                      # build/handoff, each read back by OpenSTA, OpenROAD or KLayout
     make handoff-bad # each hand-off read-back fails on a broken copy of its view
     make clock-gating DB=X.odb   # the clock mux's gating checks by mode and corner on a routed database
+    make result-clock DB=X.odb SPEF_DIR=build/handoff   # the result port against core_clk_out by mode and corner
+    make switch-over NETLIST=X.v DB=X.odb   # the switch-over report plus the select and clock path delays at ss
