@@ -179,10 +179,10 @@ Head select
 rate_sel comes from the instrument's head sequencer and is synchronised inside the block. It must
 stay stable for at least 83.3 ns (six smp_b periods) after each change, and from at least 100 ns
 before rst_n rises until core_clk runs. A switch completes within 70.8 ns at zero delay and within
-76.5 ns with the delays that the constraints and the clock budget allow, and core_clk stops low for at most 36.1 ns
-during it. A switch during an average abandons that average, and the first result
-on the new head comes after one whole average on it. The converter must switch its data to the new
-head together with rate_sel.
+76.5 ns with the delays that the constraints and the clock budget allow, and core_clk stops low for
+at most 36.1 ns during it. A switch during an average abandons that average, and the first result on
+the new head comes after one whole average on it. The converter must switch its data to the new head
+together with rate_sel.
 
 
 Converter
