@@ -7,6 +7,7 @@ HOLDOFF = 8192
 PERIOD_MIN = 16640
 PERIOD_MAX = 1 << 20
 TOLERANCE = 4
+RATE_RESTARTS = 3                   # restarts in a row from a change of rate_sel_core
 WINDOW = 8192
 DECIMATION = 16
 OUTPUTS = WINDOW // DECIMATION
@@ -261,6 +262,7 @@ class Framer:
         self.average = None
         self.working = None
         self.locked = False
+        self.settled = 0
         self.restart(0)
 
     def shadow(self, n):
@@ -273,8 +275,8 @@ class Framer:
 
     def restart(self, armed):
         self.locked = False
-        self.ref_armed = armed
-        self.meas_armed = armed
+        self.ref_armed = max(armed, self.settled)
+        self.meas_armed = max(armed, self.settled)
         self.previous_event = None
         self.previous_period = None
         self.previous_good = None
@@ -294,6 +296,10 @@ class Framer:
             average["status"] = "abandoned"
         self.trace.append(("average", average["index"], average["status"], average["last_sample"]))
         self.average = None
+
+    def change_rate(self, n, rearm_delay):
+        # The framer restarts at n, n + 1 and n + 2, so no restart arms a detector before the last.
+        self.settled = n + RATE_RESTARTS - 1 + rearm_delay
 
     def lose(self, n, reason):
         if self.locked:
@@ -402,6 +408,8 @@ class Framer:
                 limit = min(limit, timeout + 1)
 
             if not self.locked and not config["enable"]:
+                if limit in self.rate_changes:
+                    self.change_rate(limit, 1)
                 self.restart(limit)
                 if limit in self.rate_changes:
                     limit += 1
@@ -425,6 +433,7 @@ class Framer:
                 n = timeout + 1
             elif limit in self.rate_changes and limit < end:
                 self.trace.append(("rate", limit))
+                self.change_rate(limit, self.rearm_delay)
                 self.lose(limit, "rate")
                 n = limit + 1
             else:

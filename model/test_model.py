@@ -181,6 +181,19 @@ def test_offset_wraps_at_half_period():
         assert framer.averages[0]["offset"] == ((expected + 8) >> 4) << 4
 
 
+def test_rate_change_restarts_three_samples():
+    stream = impulse_stream(model.PERIOD_MIN, 100, 100)
+    config = enabled_config()
+    for change, first in ((99, 100 + model.PERIOD_MIN), (98, 100 + model.PERIOD_MIN), (97, 100)):
+        framer = model.Framer(stream, [(-1, config)], [change], 16).run(2 * model.PERIOD_MIN)
+        assert [entry[1] for entry in framer.trace if entry[0] == "ref"][0] == first, change
+        assert [entry[1] for entry in framer.trace if entry[0] == "meas"][0] == first, change
+    disabled = dict(config, enable=0)
+    commits = [(-1, disabled), (98, config)]
+    framer = model.Framer(stream, commits, [98], 16).run(2 * model.PERIOD_MIN)
+    assert [entry[1] for entry in framer.trace if entry[0] == "ref"][0] == 100 + model.PERIOD_MIN
+
+
 def test_loss_near_average_end_is_refused():
     stream = impulse_stream(model.PERIOD_MIN, 100, 300)
     config = enabled_config()

@@ -359,3 +359,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - 0 route violations, the sign-off's DRC deck clean, LVS clean, 1 antenna net
      - 47.1% of the core
      - run-17.rst
+   * - bench-4
+     - RTL bench, 12 runs, a converter word over a head switch each way (framer idle for three cycles after rate_sel_core changes); fails on the earlier framer, passes on the fixed one; mutants pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-4.rst

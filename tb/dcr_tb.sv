@@ -445,6 +445,8 @@ module dcr_tb;
   longint pause_at = -1;
   int pause_samples = 0;
   longint pin_index = -1;
+  bit switch_word_on = 0;           // the converter drives switch_word in place of the stream
+  logic [11:0] switch_word = '0;
 
   function automatic void converter_edge();
     logic [23:0] value;
@@ -474,6 +476,8 @@ module dcr_tb;
         end
       end
     end
+    if (switch_word_on)
+      value = {switch_word, switch_word};
     adc_ref = value[11:0];
     adc_meas = value[23:12];
     pin_index = index;
@@ -495,7 +499,8 @@ module dcr_tb;
   FramerModel hyps [$];
   longint core_cycle = 0;
   longint capture_index [HISTORY];
-  longint rate_restart_cycle = -1;
+  longint rate_restart_cycle = -1;  // first of the restarts after the last change of rate_sel
+  bit rate_restart_pending = 0;
   int status_locked = -1;           // agreed values, -1 while the hypotheses differ
   int status_configured = -1;
   real status_changed = 0.0;
@@ -550,15 +555,13 @@ module dcr_tb;
     FramerModel forks [$];
     FramerModel other;
     foreach (hyps[i]) begin
-      if (rate_restart_cycle >= 0 && n >= rate_restart_cycle) begin
+      if (rate_restart_cycle >= 0 && n >= rate_restart_cycle && n < rate_restart_cycle + RATE_RESTARTS) begin
         other = hyps[i].lose(n);
         if (other != null)
           forks.push_back(other);
       end
       hyps[i].step(n, sample_ref, sample_meas, forks);
     end
-    if (rate_restart_cycle >= 0 && n >= rate_restart_cycle)
-      rate_restart_cycle = -1;
     if (forks.size() > 0) begin
       foreach (forks[i])
         hyps.push_back(forks[i]);
@@ -603,9 +606,16 @@ module dcr_tb;
     summarize();
   endfunction
 
+  // The core's select synchroniser takes a change of rate_sel at the first core_clk_out edge after
+  // it and passes it on at the second. The sample captured at the first edge is the one decided in
+  // the cycle after the second, so the restarts begin with it.
   always @(posedge core_clk_out)
     if (judging) begin
       core_cycle++;
+      if (rate_restart_pending) begin
+        rate_restart_pending = 0;
+        rate_restart_cycle = core_cycle;
+      end
       capture_index[core_cycle % HISTORY] = pin_index;
       step_hypotheses(core_cycle, $signed(adc_ref), $signed(adc_meas));
     end
@@ -833,13 +843,13 @@ module dcr_tb;
           switch_max = now - switch_start;
         `check(now - switch_start <= SWITCH_LIMIT, $sformatf("switch-over took %0.3f ns", now - switch_start));
         note($sformatf("switch-over to smp_%s in %0.3f ns", selected_source == 1 ? "a" : "b", now - switch_start));
-        rate_restart_cycle = core_cycle + 2;
       end
     end
   end
 
   always @(rate_sel)
     if (judging) begin
+      rate_restart_pending = 1;
       selected_source = rate_sel === 1'b1 ? 2 : 1;
       switching = rst_n === 1'b1 && core_steady;
       switch_start = $realtime;
@@ -1377,6 +1387,50 @@ module dcr_tb;
     ring_read(ADDRESS_STATUS, value);
   endtask
 
+  // The converter drives the word from the change of rate_sel until the first pulse of the new
+  // clock, so the old clock captures it at its last edges and the new clock at its first. The framer
+  // must judge none of these samples and lock at the third centerburst on the new head.
+  task automatic switch_over_word(logic [11:0] word);
+    logic [31:0] value;
+    longint restart;
+    int count;
+    string head;
+    wait_quiet(400);
+    `check(hyps.size() == 1 && magnitude($signed(word)) >= hyps[0].work.thresh_ref
+           && magnitude($signed(word)) >= hyps[0].work.thresh_meas,
+           $sformatf("switch word %h is not over both thresholds", word));
+    sample_edge();
+    #0.5;
+    switch_word = word;
+    switch_word_on = 1;
+    adc_ref = word;
+    adc_meas = word;
+    rate_sel = ~rate_sel;
+    head = rate_sel === 1'b1 ? "smp_b" : "smp_a";
+    for (int guard = 0; guard < 16 && switch_word_on; guard++) begin
+      @(posedge core_clk_out);
+      if ((rate_sel === 1'b1 ? rise_b : rise_a) == $realtime)
+        switch_word_on = 0;
+    end
+    `check(!switch_word_on, $sformatf("no %s pulse on core_clk_out within 16 pulses of the switch", head));
+    switch_word_on = 0;
+    restart = rate_restart_cycle;
+
+    // lock at the third centerburst
+    wait_locked(3 * case_period[stream_case] + 1000);
+    `check(hyps.size() == 1 && hyps[0].locked && core_cycle <= restart + 3 * case_period[stream_case] + 16,
+           $sformatf("model not locked within three periods of the switch to %s", head));
+    note($sformatf("switch to %s over the word %h: restarts from core cycle %0d, model locked at %0d",
+                   head, word, restart, hyps[0].locked_changed));
+    read_status(value);
+    `check(value[0] == 1'b1, $sformatf("not locked at the third centerburst after a switch to %s over the word %h",
+                                      head, word));
+
+    // first result on the new head
+    count = results_seen;
+    wait_results(count + 1, case_period[stream_case] + 20000);
+  endtask
+
   task automatic read_registers(int first, int last);
     for (int address = first; address <= last; address++)
       ring_send(0, address, 32'hFFFF_FFFF);
@@ -1603,6 +1657,10 @@ module dcr_tb;
     flip_rate();
     wait_results(count + 4);
     read_status(value);
+
+    // a word over both thresholds through a switch each way
+    switch_over_word(12'h800);
+    switch_over_word(12'h800);
   endtask
 
   // reset_core
@@ -2172,7 +2230,7 @@ module dcr_tb;
     case (name)
       "workload": return 9.0e6;
       "func72": return 1.0e7;
-      "switch": return 7.0e6;
+      "switch": return 9.0e6;
       "reset_core": return 6.0e6;
       "reset_ring": return 5.0e6;
       "reset_both_min": return 5.0e6;

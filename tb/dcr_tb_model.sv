@@ -8,6 +8,7 @@ package dcr_tb_model;
   localparam longint WINDOW = 8192;
   localparam longint LATENCY_LIMIT = 10000;
   localparam longint DRAIN = 124;        // last windowed sample to its averaged write, at most
+  localparam longint RATE_RESTARTS = 3;  // restarts in a row after a change of rate_sel_core
 
   // REGISTER MAP
   localparam int FILTER_TAPS = 12;       // the default of dcr, which the bench never overrides
