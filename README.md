@@ -69,8 +69,8 @@ were made before this last change, and run-13 is the first run of it.
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
 | switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | zero-delay final netlist: 70.7 ns A to B, 66.6 ns B to A, 59.5 and 67.0 ns with a reversal within the switch, 59.4 and 55.2 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost (the same on run-15's netlist) | run-17 (netlist), run-11 (RTL) |
 | clock mux gating checks | pass in all three modes | 4 checks in every mode and corner (36), none negative: setup at least 8.964 ns, hold at least 0.416 ns (ff) | run-17 |
-| bench runs | twelve, under 40 s | 12 pass, 118 s at four runs at a time on a loaded machine (107 s there without the write sweep of reset_ring_in_commit, 27 to 37 s on a quiet machine before case phase_fine); over the aim | bench-3 |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 in control; the four survivors cannot reach a port in legal operation (tb/README.rst) | bench-3 |
+| bench runs | twelve, under 40 s | 12 pass, 49 s of processor time at three runs at a time beside a layout run; over the aim | bench-4 |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control, one of each draw proved equivalent; the three survivors cannot reach a port in legal operation (tb/README.rst) | bench-4 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | coverage (CI) |
 | cells | about 38,000 planned, at most 1.5 times the ceiling of 76,000 | 84,000 at 12 taps after the flow's synthesis; 85,220 at 16 taps at RTL freeze | taps-12, synth-2 |
 | setup WNS FUNC_90 ss, detailed placement, ideal clocks | within about 5% of 11.111 ns | 0.00 ns (met) | route-2 |
