@@ -196,6 +196,37 @@ dict for {id loads} $long_loads {
 }
 puts "CLEANUP ECO long wires buffered: $edited"
 
+# RESULT READY
+# The receiver launches res_ready on core_clk_out, which reaches its pin 0.26 ns (ff) to 0.68 ns (ss)
+# before core_clk reaches the port registers. Against core_clk_out res_ready missed hold by 25 ps at
+# ff on run-20's clock tree database, with 1.06 ns of setup slack at ss. A buf_2 between its input
+# buffer and the loads brought that estimate to 0.14 ns of hold at ff and 0.50 ns of setup at ss.
+set ready_inputs {}
+foreach iterm [[[$block findBTerm res_ready] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+        lappend ready_inputs [$iterm getInst]
+    }
+}
+if {[llength $ready_inputs] != 1} {
+    error "CLEANUP ECO: res_ready reaches [llength $ready_inputs] cells, expected its input buffer alone"
+}
+set ready_buffer [lindex $ready_inputs 0]
+set ready_net [[$ready_buffer findITerm X] getNet]
+set ready_delay [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] result_ready_delay]
+lassign [[$ready_buffer findITerm X] getAvgXY] found x y
+$ready_delay setLocation $x $y
+$ready_delay setPlacementStatus PLACED
+set ready_delayed [odb::dbNet_create $block result_ready_delayed]
+foreach iterm [$ready_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $ready_delayed
+    }
+}
+[$ready_delay findITerm A] connect $ready_net
+[$ready_delay findITerm X] connect $ready_delayed
+puts "CLEANUP ECO res_ready: sky130_fd_sc_hd__buf_2 after [$ready_buffer getName]"
+
 # The direct database edits above are not followed by the estimator, so the block is estimated and
 # annotated again.
 suppress_message STA 1651
