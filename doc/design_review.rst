@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan alone. Each finding below has a concrete failing case. R1 to R12 come from
 the first round. S1 to S6 come from a second round on the revised plan, because the fix of R1
 changed the architecture. Every fix is in "Ferberite-DCR specification" and "Ferberite-DCR
-interface". No requirement was eased.
+interface". No requirement was eased. P1 to P6 were found later, on the design itself.
 
 Model cases carry a _t12, _t16 or _t24 suffix for the filter length. Bench runs, sign-off checks and own scripts are named by kind.
 
@@ -190,3 +190,27 @@ Model cases carry a _t12, _t16 or _t24 suffix for the filter length. Bench runs,
        (route-7, judged at global route); open
      - global route overflow and detailed-routing violations in runs/, pending item
        detailed_route
+   * - P4
+     - after a head switch the old clock still captures up to two samples that the converter
+       launched on the new clock, and the framer judged the last of them. A mixed word above the
+       threshold became e_0, so lock and the first result on the new head came one interferogram
+       late
+     - serious
+     - the framer stays idle for three cycles after rate_sel_core changes and arms both detectors
+       from sample m + 3 (specification, Period, lock and offset)
+     - bench run switch, a word above the threshold over a switch each way (bench-4)
+   * - P5
+     - the switch-over bound was not held by the constraints: 5 ns from rate_sel and 11.1 ns
+       between the mux sides added to the zero-delay 70.8 ns give 86.9 ns
+     - serious
+     - rate_sel to the first stages bounded to 2 ns and each side's stages to the other side's
+       first stage to 3 ns, 76.5 ns in the worst case with the 0.7 ns clock budget
+     - sign-off timing of the bounds, own script switch-over report with the database's delays
+       at ss
+   * - P6
+     - the result port was timed from the mean core_clk arrival at its registers, while the
+       receiver clocks it with core_clk_out, which leaves the tree earlier; res_ready missed hold
+       against core_clk_out at tt and ff (run-20 clock tree database, estimate)
+     - minor
+     - a buf_2 after the res_ready input buffer in the cleanup ECO
+     - own script result clock, FUNC_90 and FUNC_72 at ss, tt and ff, pending item result_clock
