@@ -197,10 +197,11 @@ dict for {id loads} $long_loads {
 puts "CLEANUP ECO long wires buffered: $edited"
 
 # RESULT READY
-# The receiver launches res_ready on core_clk_out, which reaches its pin 0.26 ns (ff) to 0.68 ns (ss)
-# before core_clk reaches the port registers. Against core_clk_out res_ready missed hold by 25 ps at
-# ff on run-20's clock tree database, with 1.06 ns of setup slack at ss. A buf_2 between its input
-# buffer and the loads brought that estimate to 0.14 ns of hold at ff and 0.50 ns of setup at ss.
+# The receiver launches res_ready on core_clk_out, which reaches its pin 0.23 ns (ff) to 0.65 ns (ss)
+# before core_clk reaches the port registers. Against core_clk_out res_ready had 23 ps of hold at ff
+# on run-20's detailed route, and missed by 25 ps on its clock tree estimate, while setup has more
+# than 1 ns at ss. A buf_2 between its input buffer and the loads added about 0.17 ns of hold at ff
+# and took 0.57 ns of setup at ss on that estimate.
 set ready_inputs {}
 foreach iterm [[[$block findBTerm res_ready] getNet] getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
