@@ -146,31 +146,34 @@ reports the core_clk arrival at the port registers, the core_clk_out arrival at 
 between the two, and the worst setup and hold slack of the outputs and of res_ready. Any negative
 slack fails the target.
 
-The figures are still to be measured on the routed database. As an estimate, run-20's clock tree
-database (4_cts.odb, wires estimated from placement) has core_clk_out ahead of the mean core_clk
-arrival at the 69 port registers, and res_ready misses hold by 11 ps at tt and by 25 ps at ff:
+On run-20's detailed route, before its ECOs (extracted with the kit's maximum rules at ss, nominal
+at tt and minimum at ff), core_clk_out reaches its pin ahead of the mean core_clk arrival at the 69
+port registers, and every slack is positive. The receiver adds the offset to its own timing. The
+figures of the final database are still to be measured.
 
 .. list-table::
    :header-rows: 1
 
    * - corner (FUNC_90)
-     - core_clk_out minus registers (ns)
+     - core_clk_out minus the mean of the registers (ns)
      - outputs setup / hold (ns)
      - res_ready setup / hold (ns)
    * - ss_100C_1v60
-     - -0.678
-     - 0.772 / 1.636
-     - 1.063 / 0.066
+     - -0.649 (-1.064 to -0.470 from each register)
+     - 1.599 / 1.453
+     - 1.913 / 0.219
    * - tt_025C_1v80
-     - -0.379
-     - 2.964 / 0.855
-     - 2.964 / -0.011
+     - -0.345 (-0.563 to -0.248)
+     - 3.469 / 0.721
+     - 3.425 / 0.086
    * - ff_n40C_1v95
-     - -0.255
-     - 3.856 / 0.574
-     - 3.692 / -0.025
+     - -0.233 (-0.360 to -0.173)
+     - 4.230 / 0.480
+     - 4.093 / 0.023
 
-FUNC_72 gives the same offsets and hold slacks, and 2.69 ns to 2.78 ns more setup slack.
+FUNC_72 gives the same offsets and hold slacks, with 2.7 ns more setup slack. On the clock tree
+database res_ready missed hold by 25 ps at ff (placement estimate), so the cleanup ECO puts a buf_2
+after its input buffer.
 
 
 Head select
