@@ -67,7 +67,8 @@ were made before this last change, and run-13 is the first run of it.
 | target | specification | measured | run |
 |---|---|---|---|
 | result latency | at most 10,000 core cycles | 9,545 | bench (CI) |
-| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | zero-delay final netlist: 70.7 ns A to B, 66.6 ns B to A, 59.5 and 67.0 ns with a reversal within the switch, 59.4 and 55.2 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost (the same on run-15's netlist) | run-17 (netlist), run-11 (RTL) |
+| switch-over | within 83.3 ns, no pulse narrower than 5.555 ns, no sample lost outside the switch | zero-delay final netlist: 70.7 ns A to B, 66.6 ns B to A, 59.5 and 67.0 ns with a reversal within the switch, 59.4 and 55.2 ns in the first cycles after a reset; narrowest pulse 5.555 ns, no sample lost (run-17). With the select, stage and clock path delays at ss of run-20's detailed route: 73.5 ns A to B, 69.3 ns B to A | run-17 (netlist), run-20 (delays) |
+| result port against core_clk_out | valid 5.5 ns before the next core_clk_out edge, 0 ns hold; res_ready 0 to 5.5 ns after it | every slack positive in FUNC_90 and FUNC_72 at ss, tt and ff; res_ready hold 0.023 ns at ff, core_clk_out 0.233 ns (ff) to 0.649 ns (ss) ahead of the port registers' mean | run-20 (detailed route, before the ECOs) |
 | clock mux gating checks | pass in all three modes | 4 checks in every mode and corner (36), none negative: setup at least 8.964 ns, hold at least 0.416 ns (ff) | run-17 |
 | bench runs | twelve, under 40 s | 12 pass, 49 s of processor time at three runs at a time beside a layout run; over the aim | bench-4 |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 in control, one of each draw proved equivalent; the three survivors cannot reach a port in legal operation (tb/README.rst) | bench-4 |
