@@ -74,6 +74,26 @@ proc split_net {net span_limit sink_limit} {
         }
     }
 
+    # The driver keeps the group nearest to it when its own group ends empty. On run-20 a branch
+    # buffer lost every sink to its copies, and the router stopped on its output pin without a
+    # guide (DRT-0222).
+    if {[llength [lindex $members 0]] == 0} {
+        lassign [center $driver] dx dy
+        set nearest ""
+        set nearest_distance -1
+        for {set group 1} {$group < $groups} {incr group} {
+            if {[llength [lindex $members $group]] == 0} continue
+            lassign [lindex $seeds $group] sx sy
+            set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+            if {$nearest_distance < 0 || $distance < $nearest_distance} {
+                set nearest $group
+                set nearest_distance $distance
+            }
+        }
+        lset members 0 [lindex $members $nearest]
+        lset members $nearest {}
+    }
+
     set input [[$driver findITerm A] getNet]
     set master [$driver getMaster]
     set added 0

@@ -148,9 +148,11 @@ foreach row {0 1 2 3} {
             lappend text "row [expr {$row + 1}] macro is $status"
         }
     }
+    # Top edges within 0.4 um of the planned 0.8 um routed clean on run-20 (0.47 to 0.73 um). Run-15's
+    # mirrored rows at 1.35 and 1.41 um sat in gcell rows of vertical capacity 2 (run-16).
     foreach top [list $west_y2 $east_y2] {
         set offset [expr {fmod($top - [microns [$die yMin]], 6.9)}]
-        if {$offset < 0.6 || $offset > 1.6} {
+        if {$offset < 0.4 || $offset > 1.2} {
             lappend grid_faults [format "row %d top %.2f um is %.2f um above the 6.9 um grid" [expr {$row + 1}] $top $offset]
         }
     }
@@ -169,7 +171,7 @@ for {set row 1} {$row < 4} {incr row} {
 }
 result macro_legality $legal [expr {$legal ? "placed and fixed, inside the core, no overlap, pairs 60 um apart or more" : [join $text ", "]}]
 result macro_grid [expr {![llength $grid_faults]}] [expr {[llength $grid_faults] ? [join $grid_faults ", "] \
-    : "every top edge 0.6 to 1.6 um above a multiple of 6.9 um"}]
+    : "every top edge 0.4 to 1.2 um above a multiple of 6.9 um"}]
 
 set column_west [tcl::mathfunc::min {*}$west_edges]
 set column_east [tcl::mathfunc::max {*}$east_edges]
