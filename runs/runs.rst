@@ -368,3 +368,12 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - n/a
      - n/a
      - bench-4.rst
+   * - run-20
+     - make gds THREADS=12 from an empty build folder, framer idle for three cycles after a head switch, mux select bounds, SRAM top edges held to the grid: global route 0 overflow after 9 extra iterations, detailed route 0 after 14 iterations in 38 min; the routed ECO stopped on DRT-0222 (a ring branch buffer left without a load), fixed, and the run went on from that stage; sign-off items on the detailed route: slack 72 of 72, clocks and electrical open on the ring tree and antenna diode slews that the ECOs mend
+     - +0.097 (sign-off, detailed route)
+     - 0
+     - met in every mode at every corner, +0.059 at ff (detailed route)
+     - 0 (9 extra iterations)
+     - 0 route violations after the detailed route
+     - 84,779 cells at synthesis, utilization 44.6% at global placement
+     - run-20.rst

@@ -1,0 +1,138 @@
+======
+run-20
+======
+
+Run-20 is the first layout of the framer that stays idle for three cycles after a head switch
+(bench-4), with the clock mux's select paths bounded to 2 ns and 3 ns, and with the macro script
+that holds each SRAM's top edge to the routing grid. It is ``make gds THREADS=12`` from an empty
+build folder, in a clone of commit e67a1bc, brought forward between stages to later commits of the
+same day that change only the ECO scripts, documents and own checks.
+
+Floorplan
+---------
+
+place_macro snaps each SRAM to its own pin grid, which on run-15 left the mirrored rows' pin edges
+1.41 and 1.35 um above a multiple of 6.9 um, in gcell rows of vertical capacity 2 (run-16). The
+macro script now tries five requests 0.34 um apart and keeps the nearest::
+
+   Macro u_avg_b0_ref_i\/u_sram/u_macro at 553.910 39.590 MX, top edge 456.130 (0.730 above a multiple of 6.9)
+   Macro u_avg_b0_meas_i\/u_sram/u_macro at 553.910 667.230 R0, top edge 1083.770 (0.470 above a multiple of 6.9)
+   Macro u_avg_b1_ref_i\/u_sram/u_macro at 553.910 1122.830 MX, top edge 1539.370 (0.670 above a multiple of 6.9)
+   Macro u_avg_b1_meas_i\/u_sram/u_macro at 553.910 1695.390 R0, top edge 2111.930 (0.530 above a multiple of 6.9)
+
+The R0 rows came out below the floorplan check's window of 0.6 to 1.6 um, and the CI rehearsal
+failed on it (macro_grid). The window now lies 0.4 um either side of the planned 0.8 um, which
+run-15's 1.35 and 1.41 um would miss.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 3 min 23 s
+     - 84,779 cells (run-17's synthesis: 84,876)
+   * - floorplan to detailed placement
+     - 15 min
+     - global placement utilization 44.6%
+   * - clock tree and shift hold
+     - 4 min
+     - placement estimate: core_clk 4.460 ns, spread 0.271 ns (own clock report)
+   * - global route
+     - 7 min 39 s
+     - 0 overflow after 9 extra iterations (run-15: 30), 6,300,983 um; setup after repair +0.206 ns
+       against a 0.3 ns margin
+   * - detailed route
+     - 38 min 13 s
+     - 0 violations after 14 iterations, 4,831,704 um
+   * - routed ECO
+     - stopped
+     - DRT-0222, see below
+
+Detailed route, violations after each iteration::
+
+   86,917  53,337  49,866  9,579  1,332  389  216  125  52  30  26  24  24  0
+
+Sign-off items on the detailed route
+------------------------------------
+
+``signoff run signoff/dcr.toml --only slack,clocks,electrical,sdc,exceptions -D stage=run20_drt -j 4``
+on a copy of 5_2_drt.odb, before any ECO::
+
+   PASS  slack        72 of 72 items passed, 231 s
+   FAIL  clocks       21 of 24 items passed, 518 s
+           fail slew/FUNC_90/tt_025C_1v80: 646.95 ps (at most 150), u_ring/u_sync_resets/stage1[0]$_DFF_P_/CLK; 651 of 9566 pins over
+   PASS  sdc          32 of 32 items passed, 518 s
+   PASS  exceptions   3 of 3 items passed, 518 s
+   OPEN  electrical   22 of 28 items passed, 231 s
+           fail slew/FUNC_90/ss_100C_1v60: 241 pins over; worst ANTENNA_2030/DIODE 1.603 ns (at most 1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup ss / tt / ff (ns)
+     - hold ss / tt / ff (ns)
+   * - FUNC_90
+     - +0.097 / +1.541 / +1.715
+     - +0.187 / +0.117 / +0.059
+   * - FUNC_72
+     - +1.098 / +1.541 / +1.715
+     - +0.192 / +0.117 / +0.059
+   * - SCAN_SHIFT
+     - +1.098 / +1.541 / +1.715
+     - +0.222 / +0.117 / +0.059
+
+The clock slew misses are the ring tree, which the routed ECO splits (flow/ring_clock.tcl), and
+the slew misses are the global router's antenna diodes, which the ECO's repair and its new route
+replace. Run-17's ECOs had cleared both kinds.
+
+Switch-over and result port on the detailed route
+-------------------------------------------------
+
+The switch-over report with this database's delays at ss (maximum rules), ``make switch-over
+DB=... SPEF_DIR=...``::
+
+   PASS routed_a_to_b: A to B: zero-delay 70.734 ns + select 0.673 ns + stages 1.310 ns + clock 0.796 ns = 73.513 ns, bound 83.334 ns (6 T_B)
+   PASS routed_b_to_a: B to A: zero-delay 66.567 ns + select 0.673 ns + stages 1.292 ns + clock 0.817 ns = 69.349 ns, bound 83.334 ns (6 T_B)
+
+The clock term is over its 0.7 ns budget by about 0.1 ns, and the select and stage terms are well
+inside their 2 ns and 3 ns bounds, so the sum keeps 9.8 ns of the margin.
+
+``make result-clock`` with SPEFs extracted from this database (maximum rules at ss, nominal at tt,
+minimum at ff) passed in both modes at every corner. In FUNC_90::
+
+   OFFSET FUNC_90 ss_100C_1v60 core_clk_out -0.649 ns from the mean, -1.064 to -0.470 ns from the registers
+   SLACK FUNC_90 ss_100C_1v60 res_ready setup 1.913 ns (res_ready) hold 0.219 ns (res_ready)
+   OFFSET FUNC_90 tt_025C_1v80 core_clk_out -0.345 ns from the mean, -0.563 to -0.248 ns from the registers
+   SLACK FUNC_90 tt_025C_1v80 res_ready setup 3.425 ns (res_ready) hold 0.086 ns (res_ready)
+   OFFSET FUNC_90 ff_n40C_1v95 core_clk_out -0.233 ns from the mean, -0.360 to -0.173 ns from the registers
+   SLACK FUNC_90 ff_n40C_1v95 res_ready setup 4.093 ns (res_ready) hold 0.023 ns (res_ready)
+
+On the clock tree database with a placement estimate res_ready had missed hold by 11 ps at tt and
+25 ps at ff. The cleanup ECO now puts a buf_2 after the res_ready input buffer, which on that
+estimate gave 0.141 ns of hold at ff and 0.495 ns of setup at ss. A dlygate4sd1_1 there took setup
+at ss to -0.487 ns and a clkdlybuf4s15_1 to -0.712 ns.
+
+Routed ECO
+----------
+
+The routed ECO splits the ring tree's long nets among copies of their drivers. On this route the
+branch net clknet_2_1_0_ring_tree_clk lost every sink to its copies, and the ECO's route stopped::
+
+   [ERROR DRT-0222] Pin clkbuf_2_1_0_ring_tree_clk/X is not visited by any guide
+
+flow/ring_clock.tcl now gives the driver the group nearest to it when its own group ends empty.
+Run on a copy of this route, the split before the change left one clock net without a load
+(clknet_2_1_0_ring_tree_clk) and after it none. The run went on from the routed ECO with that
+change.
+
+What is still open
+------------------
+
+- The ECO stages, fill, the final database, the GDS and the full sign-off of this run.
+- The own checks on the final database, the hand-off views and the layout picture.
