@@ -11,14 +11,25 @@ SCAN_SHIFT.
 ## Status
 
 The design is **not signed off**. Release 1.0 is not signed off either (see Release 1.0 below).
-The best routed database is run-17's (runs/run-17.rst). Run-17 added a cleanup ECO to run-15's
-final route: three long-wire buffers, a setup and hold repair of 20 cells, the whole block routed
-again on the kept guides and three antenna rounds, all of which ended at zero route violations. Its
-sign-off command (`-j 10 --record`) read
+
+The RTL and the constraints changed after run-17. The framer now stays idle for three cycles after
+a head switch, so no detector judges a sample that the old clock captured after rate_sel changed
+(bench-4), and the clock mux's select paths are bounded to 2 ns and 3 ns, which keeps a switch
+within 76.5 ns. Run-17's routed database is therefore of the earlier RTL and constraints. Its
+figures below stay the best measured on a finished layout, and they are marked run-17.
+
+Run-20 (runs/run-20.rst) lays out the current RTL from an empty build folder. Its detailed route
+reached 0 violations after 14 iterations in 38 minutes, and on that route, before any ECO, the
+sign-off's slack check passed 72 of 72 items (FUNC_90 setup +0.097 ns at ss, hold +0.059 ns at ff),
+the switch-over with its routed delays is 73.5 ns, and the result port meets every slack against
+core_clk_out. Its routed ECO stopped on a ring clock buffer left without a load, which is fixed,
+and the run was going on from that stage when this was written. Its ECO stages, GDS and the full
+sign-off are still to come.
+
+Run-17's sign-off command (`-j 10 --record`) read
 `SIGNOFF FAIL dcr (not signed off): 24 passed; failed: routing, antenna, lvs, slack; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`.
-Routing, lvs and slack failed only on their pending rows from run-15, which are now removed. Setup and hold are met in every mode at every corner (FUNC_90 setup +0.032 ns
-at ss, hold +0.057 ns at ff), LVS is clean, no pin is over the slew limit, and DRC, IR drop, power,
-clocks and the hand-off read-backs pass. What is left:
+Routing, lvs and slack failed only on their pending rows from run-15, which are now removed. What
+run-17 left open:
 
 - one net over the antenna ratio (net28456, the enable of thirteen clock gates, 497.13 against 400
   on met1), which the last of the three antenna rounds left;
@@ -27,13 +38,9 @@ clocks and the hand-off read-backs pass. What is left:
 - core_clk insertion (4.665 ns against 4.0 ns) and spread (0.745 ns against 0.6 ns; run-15 0.700
   ns), which three tree designs have missed;
 - utilization on the routed database (47.4% against 45% -1 to +2 points);
-- a `make signoff` run from an empty build folder that ends, which at about 9 h does not fit a
-  working session.
+- a `make signoff` run from an empty build folder that ends, which run-20 is.
 
-Run-16 (runs/run-16.rst) had shown that an ECO that reroutes a few nets among run-15's kept wires
-does not converge at the southwest SRAM's northwest corner, so the cleanup ECO routes the whole
-block again. The antenna rounds after it route only the new diodes' nets, and this time each of
-them converged. `signoff/pending` lists every open item with its figure.
+`signoff/pending` lists every open item with its figure.
 
 ![final placement of run-14, cells coloured by unit: extractors blue, correlators red, averagers green, ring pink, configuration olive, framer teal, CORDICs orange, interpolators yellow, solver purple; the clock keep-out hatched in the northeast](runs/layout_placed_run14.png)
 
