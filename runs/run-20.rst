@@ -91,6 +91,15 @@ The clock slew misses are the ring tree, which the routed ECO splits (flow/ring_
 the slew misses are the global router's antenna diodes, which the ECO's repair and its new route
 replace. Run-17's ECOs had cleared both kinds.
 
+The own clock report on the same route (``make clock-report``, the kit's maximum rules, no
+derates)::
+
+   CLOCK FUNC_90 core_clk sinks 8584 insertion max 4.667 ns (u_nco0/phase[22]$_DFF_PN0_/CLK) min 4.037 ns (u_solver/operand_x[8]$_DFF_P_/CLK) spread 0.631 ns mean 4.339 ns
+   CLASS FUNC_90 slowest total     4.013 ns, budget  3.750 ns, over by 0.263 ns, arrival 4.667 ns with the balance cells
+
+Run-17's final database read 4.665 ns and a spread of 0.745 ns, so the insertion miss stands and the
+spread is nearer its 0.6 ns limit before the ECOs.
+
 Switch-over and result port on the detailed route
 -------------------------------------------------
 
