@@ -112,6 +112,12 @@ DB=... SPEF_DIR=...``::
 The clock term is over its 0.7 ns budget by about 0.1 ns, and the select and stage terms are well
 inside their 2 ns and 3 ns bounds, so the sum keeps 9.8 ns of the margin.
 
+``make switch-over-delays-bad`` on the same database and parasitics sets rate_sel 20 ns late at its
+pin, and both sums fail as they must::
+
+   FAIL routed_a_to_b: A to B: zero-delay 70.734 ns + select 20.673 ns + stages 1.310 ns + clock 0.796 ns = 93.513 ns, bound 83.334 ns (6 T_B)
+   FAIL routed_b_to_a: B to A: zero-delay 66.567 ns + select 20.673 ns + stages 1.292 ns + clock 0.817 ns = 89.349 ns, bound 83.334 ns (6 T_B)
+
 ``make result-clock`` with SPEFs extracted from this database (maximum rules at ss, nominal at tt,
 minimum at ff) passed in both modes at every corner. In FUNC_90::
 
