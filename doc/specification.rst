@@ -195,7 +195,7 @@ Select rule
 rate_sel must stay stable for at least 6 T_B = 83.3 ns after each change, and from at least 100 ns
 before rst_n rises until core_clk runs. The testbench asserts this rule.
 
-Because a switch completes within 70.8 ns, a change that is held for 83.3 ns has finished before
+Because a switch completes within 76.5 ns, a change that is held for 83.3 ns has finished before
 the next one starts. Qualifying each side by the other side's whole synchroniser, and not only by
 its stage2, keeps both gates closed when rate_sel reverses after the new side's stage1 has already
 taken 1. The rule is still needed because two stage1 flops that sample within the same few hundred
