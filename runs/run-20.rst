@@ -24,7 +24,7 @@ The R0 rows came out below the floorplan check's window of 0.6 to 1.6 um, and th
 failed on it (macro_grid). The window now lies 0.4 um either side of the planned 0.8 um, which
 run-15's 1.35 and 1.41 um would miss.
 
-The detailed placement (``make placed-image`` on 3_place.odb), cells coloured by unit as in the
+The detailed placement (flow/layout_image.tcl and flow/layout_image.py on 3_place.odb), cells coloured by unit as in the
 README's run-14 picture:
 
 .. image:: layout_placed_run20.png
