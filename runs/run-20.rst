@@ -55,8 +55,8 @@ Stages
      - 38 min 13 s
      - 0 violations after 14 iterations, 4,831,704 um
    * - routed ECO
-     - stopped
-     - DRT-0222, see below
+     - stopped, then about 1 h 55 min
+     - DRT-0222, see below; after the fix 0 violations and 0 antenna nets
 
 Detailed route, violations after each iteration::
 
@@ -150,6 +150,20 @@ flow/ring_clock.tcl now gives the driver the group nearest to it when its own gr
 Run on a copy of this route, the split before the change left one clock net without a load
 (clknet_2_1_0_ring_tree_clk) and after it none. The run went on from the routed ECO with that
 change.
+
+The routed ECO then split 29 leaf and 4 branch nets of the ring tree (41 buffers), repaired setup
+and hold (worst setup +0.15 ns and hold +0.10 ns in its own report, on the extracted route with
+estimates for the changed nets) and routed the block globally again (6,360,295 um). Its detailed
+route and antenna rounds, violations after each iteration::
+
+   full route     87,288  53,340  48,475  8,968  1,210  373  153  97  44  39  14  13  0
+   round 1 (464 antenna nets)   31,070 ... 3  3  0 (23 iterations)
+   round 2 (71 nets)            7,887 ... 1  1  0 (20 iterations)
+   round 3 (11 nets)            2,092  816  548  73  27  19  19  7  7  0
+   round 4 (3 nets)             275  62  49  0
+   ECO after: antenna nets 0
+
+The stage took about 1 h 55 min, 40 min of it in the full route and 70 min in the antenna rounds.
 
 What is still open
 ------------------
