@@ -165,6 +165,24 @@ route and antenna rounds, violations after each iteration::
 
 The stage took about 1 h 55 min, 40 min of it in the full route and 70 min in the antenna rounds.
 
+The same sign-off items on a copy of its result (``-D stage=run20_eco_route -j 3``, with antenna)::
+
+   FAIL  antenna      1 of 2 items passed, 125 s
+           fail pending/*: nothing fails under the pending row dcr:antenna: remove the row
+   FAIL  slack        71 of 72 items passed, 280 s
+           fail setup/FUNC_90/ss_100C_1v60: -0.019499 ns (at least 0), u_avg_b1_meas_q/u_sram/u_macro/dout0[31] to u_avg_b1_meas_q/u_sram/read_data[31]$_DFF_P_/D; 2 of 21881 endpoints miss, by 0.02227 ns in all
+   FAIL  clocks       21 of 24 items passed, 652 s
+           fail slew/FUNC_90/tt_025C_1v80: 170.67 ps (at most 150), u_avg_b0_meas_i/wait_data[21]$_DFF_P_/CLK; 14 of 9566 pins over
+   OPEN  electrical   22 of 28 items passed, 280 s
+           fail slew/FUNC_90/ss_100C_1v60: 36 pins over; worst GRT_ANTENNA_2885/DIODE 1.323 ns (at most 1)
+           fail capacitance/FUNC_90/ss_100C_1v60: 1 pins over; worst u_avg_b0_meas_i/u_sram/u_macro/dout0[13] 27.65 fF (at most 27.56)
+
+So the ring tree's slew is mended and no net breaks the antenna rule, while one SRAM read path
+misses setup by 19.5 ps, 14 core_clk pins are 21 ps over the clock slew limit at tt, 36 pins of
+global-route diodes are over the slew limit at ss and one SRAM output is 0.09 fF over its
+capacitance. Worst hold is +0.017 ns. The final and cleanup ECOs repair on the extracted route and
+route again, and run-17's had cleared the same kinds of miss.
+
 What is still open
 ------------------
 
