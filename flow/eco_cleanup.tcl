@@ -5,8 +5,8 @@
 # for a 21 um span) were over their slew or capacitance limits at sign-off. Its full route was clean,
 # and its antenna rounds, which route the new diodes' nets among the kept wires, left six violations
 # at the southwest SRAM's northwest corner. This stage buffers the long wires, repairs setup and hold,
-# and routes the whole block again on the kept guides, with the antenna diodes of the final ECO in
-# place. It runs between the final ECO and fill, and writes the 5_2_route.odb that fill reads.
+# and routes the whole block again on a new global route, with the antenna diodes of the final ECO
+# in place. It runs between the final ECO and fill, and writes the 5_2_route.odb that fill reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_final_route.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -86,8 +86,6 @@ set pins_before [dict create]
 foreach net [$block getNets] {
     dict set pins_before [$net getId] [net_pins $net]
 }
-
-global_route -start_incremental
 
 # LONG WIRES
 # A load over the slew limit that lies more than LONG_WIRE um from its driver gets a buffer halfway
@@ -267,25 +265,11 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTE AGAIN
-# The global router routes again the nets that the repair changed. The nets of the capacitance misses
-# keep their pins, so each is marked changed by taking one pin off and on again.
-set reroute {}
-foreach name $cap_pins {
-    set iterm [pin_iterm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend reroute [$iterm getNet]
-    }
-}
-foreach net [lsort -unique $reroute] {
-    set iterm [lindex [$net getITerms] end]
-    $iterm disconnect
-    $iterm connect $net
-}
-global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# Every signal wire is removed and the block routed in full on the guides. Routing the changed nets
-# alone among the kept wires did not converge at the southwest SRAM's northwest corner (run-16: 185
-# to 2,541 violations left), where the final ECO's full route had reached zero.
+# Every signal wire is removed, and the block is routed globally and then in full again, as in the
+# routed and final ECOs, whose repair had stopped inside the global router's incremental mode
+# (GRT-0703). Routing the changed nets alone among the kept wires did not converge at the southwest
+# SRAM's northwest corner (run-16: 185 to 2,541 violations left), where the final ECO's full route
+# had reached zero.
 proc remove_wires {} {
     global block
     set removed 0
@@ -301,6 +285,9 @@ proc remove_wires {} {
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_cleanup_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 remove_wires
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_cleanup_eco.rpt
 detailed_route {*}$route_args
 puts "CLEANUP ECO full route: [detailed_route_num_drvs] violations"
 

@@ -3,9 +3,8 @@
 # routes the whole block again, so its own figures move at sign-off: run-14's ECO ended at +0.118 ns
 # of setup and the sign-off read -0.322 ns on the routed result, since the new global route had
 # taken other paths than the route that the repair had read. This stage repairs once more on the
-# extracted parasitics of the routed ECO's result, gives new global routes to the changed nets alone,
-# and routes the block again on the routed ECO's guides. It runs between the routed ECO and fill, and
-# writes the 5_2_route.odb that fill reads.
+# extracted parasitics of the routed ECO's result and routes the block again, globally and in full,
+# on the same placement. It runs between the routed ECO and the cleanup ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco_route.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -44,8 +43,6 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
-
-global_route -start_incremental
 
 # SRAM CLOCK PINS
 # The tree builder put each SRAM's clock pin into a leaf cluster of flops in the channel above it,
@@ -183,12 +180,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTE AGAIN
-# The changed nets get new global routes, and the others keep the routed ECO's guides. Every signal
-# wire is then removed and the block routed in full on those guides. A trial of this stage on
+# Every signal wire is removed, and the block is routed globally and then in full again, as in the
+# routed ECO. On run-20 the setup repair stopped inside the global router's incremental mode on a net
+# whose route missed a pin (GRT-0703), which the routed ECO had met before. A trial of this stage on
 # run-14's route (run-15 record) routed only the changed nets and kept the other wires: the router
 # stopped twice on a pin without access point (DRT-1231) and, once that net's wire was removed too,
 # ended with 3,708 violations that 30 iterations did not clear.
-global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 set removed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -198,6 +195,9 @@ foreach net [$block getNets] {
     }
 }
 puts "FINAL ECO wires removed: $removed"
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_final_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_final_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
