@@ -183,8 +183,25 @@ global-route diodes are over the slew limit at ss and one SRAM output is 0.09 fF
 capacitance. Worst hold is +0.017 ns. The final and cleanup ECOs repair on the extracted route and
 route again, and run-17's had cleared the same kinds of miss.
 
+Final ECO
+---------
+
+The final ECO gave each of the eight SRAM clock pins a driver of its own and found no detoured net
+to buffer. Its setup repair, inside the global router's incremental mode, then stopped::
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco_final.tcl, 164 GRT-0703
+
+The routed ECO had met the same error before, and routes the block globally in full after its
+repair instead. The final and cleanup ECOs now do the same: every signal wire is removed, the
+block is routed globally on the same placement and then in detail. Started again, the final ECO
+read -0.06 ns of setup before its repair and +0.06 ns after it (its own report, on the routed
+ECO's extracted route), resized 175 cells, added 36 buffers and 91 hold buffers, and routed
+globally to 6,374,433 um.
+
 What is still open
 ------------------
 
-- The ECO stages, fill, the final database, the GDS and the full sign-off of this run.
+- The final ECO's route and antenna rounds, the cleanup ECO, fill, the final database, the GDS and
+  the full sign-off of this run.
 - The own checks on the final database, the hand-off views and the layout picture.
