@@ -22,9 +22,11 @@ Run-20 (runs/run-20.rst) lays out the current RTL from an empty build folder. It
 reached 0 violations after 14 iterations in 38 minutes, and on that route, before any ECO, the
 sign-off's slack check passed 72 of 72 items (FUNC_90 setup +0.097 ns at ss, hold +0.059 ns at ff),
 the switch-over with its routed delays is 73.5 ns, and the result port meets every slack against
-core_clk_out. Its routed ECO stopped on a ring clock buffer left without a load, which is fixed,
-and the run was going on from that stage when this was written. Its ECO stages, GDS and the full
-sign-off are still to come.
+core_clk_out. Its routed ECO stopped on a ring clock buffer left without a load and, once that was
+fixed, ended at 0 route violations and 0 antenna nets. The final ECO then stopped inside the global
+router's incremental mode (GRT-0703), so the final and cleanup ECOs now route the block globally in
+full, and the run was in the final ECO's route when this was written. Its cleanup ECO, GDS and the
+full sign-off are still to come.
 
 Run-17's sign-off command (`-j 10 --record`) read
 `SIGNOFF FAIL dcr (not signed off): 24 passed; failed: routing, antenna, lvs, slack; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`.
