@@ -48,7 +48,8 @@ check-floorplan-bad: $(PLACED_ODB)
 # The whole flow to GDS, then the sign-off command, the hand-off views and every own check. Each
 # runs even when an earlier one fails, and the target fails if any of them does. The routed netlist
 # has a clock tree, so the shift simulation gives its flops a unit delay. The switch-over report adds
-# the final database's delays with the hand-off's parasitics at ss. The sign-off run writes its
+# the final database's delays with the hand-off's parasitics at ss, and the result port is timed
+# against core_clk_out with the hand-off's parasitics by corner. The sign-off run writes its
 # figures to runs/signoff.csv.
 SIGNOFF_OWN := clock-report clock-gating utilization scan-shift check-scan check-floorplan-routed
 
@@ -58,6 +59,7 @@ signoff: $(FINAL_GDS)
 	$(MAKE) --no-print-directory -k -j 3 handoff || status=1; \
 	$(MAKE) --no-print-directory switch-over NETLIST=$(FLOW_RESULTS)/6_final.v DB=$(FINAL_ODB) SPEF_DIR=$(HANDOFF) || status=1; \
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory result-clock DB=$(FINAL_ODB) SPEF_DIR=$(HANDOFF) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$check DB=$(FINAL_ODB) SCAN_DB=$(FINAL_ODB) CLOCK_DB=$(FINAL_ODB) SCAN_FLOP_DELAY=1 || status=1; \
 	done; \
