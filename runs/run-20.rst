@@ -199,6 +199,26 @@ read -0.06 ns of setup before its repair and +0.06 ns after it (its own report, 
 ECO's extracted route), resized 175 cells, added 36 buffers and 91 hold buffers, and routed
 globally to 6,374,433 um.
 
+Its full route reached 0 violations after 13 iterations::
+
+   87,611  52,648  48,671  8,810  1,271  360  154  86  62  39  12  12  0
+
+The sign-off items on a copy of that route, before its antenna rounds (``-D stage=run20_final_drt
+-j 3``)::
+
+   PASS  slack        72 of 72 items passed, 272 s
+   PASS  clocks       24 of 24 items passed, 655 s
+   OPEN  electrical   25 of 28 items passed, 272 s
+           fail slew/FUNC_90/ss_100C_1v60: 32 pins over; worst GRT_ANTENNA_5207/DIODE 1.383 ns (at most 1)
+   OPEN  antenna      0 of 1 items passed, 119 s
+           fail nets: 205 nets break an antenna rule
+
+Worst setup is +0.086 ns and worst hold +0.023 ns, so the full global route kept the repair's
+timing, the SRAM read path that missed on the routed ECO's result is met, and the clock slew and
+SRAM capacitance misses are gone. The 205 antenna nets go to the stage's antenna rounds. The 32
+slew pins are global-route diodes (GRT_ANTENNA_*), which the cleanup ECO's long-wire buffers skip,
+so they may stand at the end.
+
 What is still open
 ------------------
 
