@@ -219,9 +219,17 @@ SRAM capacitance misses are gone. The 205 antenna nets go to the stage's antenna
 slew pins are global-route diodes (GRT_ANTENNA_*), which the cleanup ECO's long-wire buffers skip,
 so they may stand at the end.
 
+The antenna rounds then went from 205 nets to 16, 3 and 0, each routed to 0 violations::
+
+   round 1 (205 nets)   15,911  4,512  3,655  750 ... 4  1  1  1  0 (17 iterations)
+   round 2 (16 nets)    1,728  380  245  29  10  0
+   round 3 (3 nets)     515  53  67  0
+   FINAL ECO antenna round 4: 0 nets
+
+The final ECO took about 1 h 25 min from its start again, and the cleanup ECO followed.
+
 What is still open
 ------------------
 
-- The final ECO's route and antenna rounds, the cleanup ECO, fill, the final database, the GDS and
-  the full sign-off of this run.
+- The cleanup ECO, fill, the final database, the GDS and the full sign-off of this run.
 - The own checks on the final database, the hand-off views and the layout picture.
