@@ -369,7 +369,7 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - n/a
      - bench-4.rst
    * - run-20
-     - make gds THREADS=12 from an empty build folder, framer idle for three cycles after a head switch, mux select bounds, SRAM top edges held to the grid: global route 0 overflow after 9 extra iterations, detailed route 0 after 14 iterations in 38 min; the routed ECO stopped on DRT-0222 (a ring branch buffer left without a load) and, fixed, ended at 0 violations and 0 antenna nets; the final ECO stopped on GRT-0703 in incremental global routing and was started again with a full global route; sign-off items on the detailed route: slack 72 of 72, clocks and electrical open on the ring tree and antenna diode slews, which the routed ECO mended but for 14 clock pins 21 ps over at tt, 36 diode slews, one SRAM output 0.09 fF over and a 19.5 ps setup miss
+     - make gds THREADS=12 from an empty build folder, framer idle for three cycles after a head switch, mux select bounds, SRAM top edges held to the grid: global route 0 overflow after 9 extra iterations, detailed route 0 after 14 iterations in 38 min; the routed ECO stopped on DRT-0222 (a ring branch buffer left without a load) and, fixed, ended at 0 violations and 0 antenna nets; the final ECO stopped on GRT-0703 in incremental global routing and, started again with a full global route, ended at 0 violations and 0 antenna nets (slack 72 of 72 and clocks 24 of 24 on its full route); sign-off items on the detailed route: slack 72 of 72, clocks and electrical open on the ring tree and antenna diode slews, which the routed ECO mended but for 14 clock pins 21 ps over at tt, 36 diode slews, one SRAM output 0.09 fF over and a 19.5 ps setup miss
      - +0.097 (sign-off, detailed route)
      - 0
      - met in every mode at every corner, +0.059 at ff (detailed route)

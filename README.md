@@ -25,8 +25,9 @@ the switch-over with its routed delays is 73.5 ns, and the result port meets eve
 core_clk_out. Its routed ECO stopped on a ring clock buffer left without a load and, once that was
 fixed, ended at 0 route violations and 0 antenna nets. The final ECO then stopped inside the global
 router's incremental mode (GRT-0703), so the final and cleanup ECOs now route the block globally in
-full, and the run was in the final ECO's route when this was written. Its cleanup ECO, GDS and the
-full sign-off are still to come.
+full. Started again, the final ECO ended at 0 route violations and 0 antenna nets, and on its full
+route the sign-off's slack and clocks checks passed (72 of 72 and 24 of 24). The run was in the
+cleanup ECO when this was written. Its GDS and the full sign-off are still to come.
 
 Run-17's sign-off command (`-j 10 --record`) read
 `SIGNOFF FAIL dcr (not signed off): 24 passed; failed: routing, antenna, lvs, slack; open: electrical; not applicable: frozen, rebuilt, levels, faults, record`.
