@@ -228,6 +228,19 @@ The antenna rounds then went from 205 nets to 16, 3 and 0, each routed to 0 viol
 
 The final ECO took about 1 h 25 min from its start again, and the cleanup ECO followed.
 
+The same items on a copy of its result (``-D stage=run20_final_route -j 4``)::
+
+   PASS  slack        72 of 72 items passed, 223 s
+   PASS  clocks       24 of 24 items passed, 478 s
+   FAIL  antenna      1 of 2 items passed, 101 s
+           fail pending/*: nothing fails under the pending row dcr:antenna: remove the row
+   OPEN  electrical   25 of 28 items passed, 222 s
+           fail slew/FUNC_90/ss_100C_1v60: 32 pins over; worst u_extract_b0_ref/u_decimator_q/out_data[16]$_DFFE_PP_/D 1.384 ns (at most 1), GRT_ANTENNA_5198/DIODE 1.384 ns (at most 1)
+
+Worst setup is +0.086 ns and worst hold +0.060 ns. No net breaks the antenna rule, so the antenna
+item failed only on run-17's pending row, which stays until a final database of this run is
+signed. The slew misses are at ss only, on the pins of one decimator output net and its diodes.
+
 What is still open
 ------------------
 
