@@ -239,7 +239,10 @@ The same items on a copy of its result (``-D stage=run20_final_route -j 4``)::
 
 Worst setup is +0.086 ns and worst hold +0.060 ns. No net breaks the antenna rule, so the antenna
 item failed only on run-17's pending row, which stays until a final database of this run is
-signed. The slew misses are at ss only, on the pins of one decimator output net and its diodes.
+signed. The slew misses are at ss only, on two nets: a decimator output net
+(u_extract_b0_ref/u_decimator_q/out_data[16]) with 22 global-route diodes, at 1.384 ns, and the ring
+tree's first-level net, which drives the branch buffers and the routed ECO's copies of them, at
+1.26 to 1.28 ns. The cleanup ECO buffers loads of such nets that lie over 300 um from their driver.
 
 What is still open
 ------------------
