@@ -244,6 +244,19 @@ signed. The slew misses are at ss only, on two nets: a decimator output net
 tree's first-level net, which drives the branch buffers and the routed ECO's copies of them, at
 1.26 to 1.28 ns. The cleanup ECO buffers loads of such nets that lie over 300 um from their driver.
 
+Cleanup ECO
+-----------
+
+The cleanup ECO read 78 slew pins at 95% of the limit on the final ECO's extracted route and
+buffered five long wires, among them both nets above::
+
+   CLEANUP ECO long wire: u_extract_b0_ref/u_decimator_q/net22462, 1 loads 956 um from the driver, sky130_fd_sc_hd__buf_8 at (761, 486)
+   CLEANUP ECO long wire: clknet_1_0_0_ring_tree_clk, 8 loads 549 um from the driver, sky130_fd_sc_hd__clkbuf_16 at (707, 1093)
+   CLEANUP ECO res_ready: sky130_fd_sc_hd__buf_2 after input309
+
+Its own report read +0.04 ns of setup before its repair and +0.07 ns after, with +0.06 ns of hold.
+It was in its full route when this record was written.
+
 What is still open
 ------------------
 
