@@ -63,6 +63,7 @@ $(eval $(call flow_stamp,eco,ROUTED ECO,flow/eco_extract.tcl flow/eco.tcl flow/r
 $(eval $(call flow_stamp,eco_route,ROUTED ECO,flow/eco_route.tcl))
 $(eval $(call flow_stamp,eco_final,ROUTED ECO$(,)FINAL ECO,flow/eco_final_extract.tcl flow/eco_final.tcl))
 $(eval $(call flow_stamp,eco_cleanup,ROUTED ECO$(,)CLEANUP ECO,flow/eco_cleanup_extract.tcl flow/eco_cleanup.tcl))
+$(eval $(call flow_stamp,eco_patch,ROUTED ECO$(,)PATCH ECO,flow/eco_patch_extract.tcl flow/eco_patch.tcl))
 
 # MACRO VIEWS
 $(FLOW_VIEWS) &: $(FLOW_STAMPS)/views.sha
@@ -166,11 +167,22 @@ $(FLOW_RESULTS)/5_2_final_route.odb: $(FLOW_RESULTS)/5_2_eco_route.odb $(FLOW_ST
 
 # CLEANUP ECO
 # The final ECO's result is extracted, and flow/eco_cleanup.tcl mends what it left over a limit and
-# routes the block again. It writes the 5_2_route.odb that fill reads.
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_final_route.odb $(FLOW_STAMPS)/eco_cleanup.sha
-	rm -f $@
+# routes the block again. It writes 5_2_route.odb, which is kept as 5_2_cleanup_route.odb for the
+# patch ECO.
+$(FLOW_RESULTS)/5_2_cleanup_route.odb: $(FLOW_RESULTS)/5_2_final_route.odb $(FLOW_STAMPS)/eco_cleanup.sha
+	rm -f $@ $(FLOW_RESULTS)/5_2_route.odb
 	$(call ECO_EXTRACT,flow/eco_cleanup_extract.tcl,5_2_final_route,5_2_cleanup_eco_extract)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_cleanup.tcl) RUN_LOG_NAME_STEM=5_2_cleanup_eco
+	test -s $(FLOW_RESULTS)/5_2_route.odb
+	mv $(FLOW_RESULTS)/5_2_route.odb $@
+
+# PATCH ECO
+# The cleanup ECO's result is extracted, and flow/eco_patch.tcl mends what its route left over a
+# limit, routing the changed nets alone. It writes the 5_2_route.odb that fill reads.
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_2_cleanup_route.odb $(FLOW_STAMPS)/eco_patch.sha
+	rm -f $@
+	$(call ECO_EXTRACT,flow/eco_patch_extract.tcl,5_2_cleanup_route,5_2_patch_eco_extract)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_patch.tcl) RUN_LOG_NAME_STEM=5_2_patch_eco
 	test -s $@
 
 # FILL
