@@ -116,9 +116,9 @@ export SKIP_REPORT_METRICS = 1
 # PATCH ECO
 # flow/eco_patch.tcl runs after the cleanup ECO: it splits the long wires that the cleanup ECO's
 # route left over the slew limit, takes the diodes off macro outputs near their capacitance limit,
-# repairs setup and hold and routes the changed nets alone. At a setup margin of 0.04 ns the repair
-# read +0.044 ns on its estimates for the changed nets, and the sign-off -0.0013 ns once they were
-# routed (run-20), so the margin is 0.1 ns.
+# repairs setup and hold and routes the changed nets alone. With a setup margin of 0.04 ns the
+# repair read +0.044 ns on its estimates for the changed nets, and the sign-off -0.0013 ns once they
+# were routed (run-20), so the margin is 0.1 ns.
 export ECO_PATCH_SETUP_MARGIN = 0.1
 export ECO_PATCH_HOLD_MARGIN = 0.04
 

@@ -277,8 +277,11 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Setup and hold only, with small margins, as in the cleanup ECO.
-repair_timing -setup -setup_margin $::env(ECO_PATCH_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+# Setup is repaired by sizing alone. On run-20 the repair with buffers and clones split the
+# configuration's load enable tree on placement estimates, which read +0.16 ns, and the routed tree
+# gave -0.03 ns at sign-off. Sizing leaves the routed wires where they are.
+repair_timing -setup -setup_margin $::env(ECO_PATCH_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal \
+    -skip_buffering -skip_gate_cloning
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_PATCH_HOLD_MARGIN) -repair_tns 100
 report_state repaired
