@@ -170,7 +170,9 @@ Model cases carry a _t12, _t16 or _t24 suffix for the filter length. Bench runs,
      - open: with the clock gates copied into the tiles of their registers and a trunk of its own
        for each group of taps, insertion on the placed tree fell from 5.86 ns to 4.87 ns at a
        spread of 0.30 ns (clock-2); the far-east logic is about 2.8 mm of trunk from the pins and
-       the farthest sink 3.36 mm, so 4.0 ns needs the east logic pulled inside the reach
+       the farthest sink 3.36 mm, so 4.0 ns needs the east logic pulled inside the reach; with
+       the column at x 554 to 1,985 um and the farthest sink at 3,012 um, run-20's final database
+       reads 4.695 ns at a spread of 0.683 ns
      - CI floorplan check item clock_reach (listed as a miss), own script clock report after the
        tree
    * - P3
@@ -187,9 +189,9 @@ Model cases carry a _t12, _t16 or _t24 suffix for the filter length. Bench runs,
        comes down to 116 after 22 iterations at about ten minutes each (route-6), because the ring,
        configuration and framer share the channel with band 0's logic; routability-driven
        placement and met1 at 0.3 for the global router thin the channel's west mouth by a sixth
-       (route-7, judged at global route); open
-     - global route overflow and detailed-routing violations in runs/, pending item
-       detailed_route
+       (route-7, judged at global route); with the SRAM top edges held to the routing grid,
+       run-20 routed globally with no overflow and in detail to 0 violations in 38 minutes
+     - global route overflow and detailed-routing violations in runs/ (run-20)
    * - P4
      - after a head switch the old clock still captures up to two samples that the converter
        launched on the new clock, and the framer judged the last of them. A mixed word above the
@@ -206,11 +208,12 @@ Model cases carry a _t12, _t16 or _t24 suffix for the filter length. Bench runs,
      - rate_sel to the first stages bounded to 2 ns and each side's stages to the other side's
        first stage to 3 ns, 76.5 ns in the worst case with the 0.7 ns clock budget
      - sign-off timing of the bounds, own script switch-over report with the database's delays
-       at ss
+       at ss (run-20's final database: 73.5 ns A to B, 69.3 ns B to A)
    * - P6
      - the result port was timed from the mean core_clk arrival at its registers, while the
        receiver clocks it with core_clk_out, which leaves the tree earlier; res_ready missed hold
        against core_clk_out at tt and ff (run-20 clock tree database, estimate)
      - minor
      - a buf_2 after the res_ready input buffer in the cleanup ECO
-     - own script result clock, FUNC_90 and FUNC_72 at ss, tt and ff, pending item result_clock
+     - own script result clock, FUNC_90 and FUNC_72 at ss, tt and ff (run-20's final database: every
+       slack positive, res_ready hold 0.134 ns at ff)

@@ -146,10 +146,9 @@ reports the core_clk arrival at the port registers, the core_clk_out arrival at 
 between the two, and the worst setup and hold slack of the outputs and of res_ready. Any negative
 slack fails the target.
 
-On run-20's detailed route, before its ECOs (extracted with the kit's maximum rules at ss, nominal
-at tt and minimum at ff), core_clk_out reaches its pin ahead of the mean core_clk arrival at the 69
-port registers, and every slack is positive. The receiver adds the offset to its own timing. The
-figures of the final database are still to be measured.
+On run-20's final database, with the hand-off's SPEF of each corner, core_clk_out reaches its pin
+ahead of the mean core_clk arrival at the 69 port registers, and every slack is positive. The
+receiver adds the offset to its own timing.
 
 .. list-table::
    :header-rows: 1
@@ -159,21 +158,21 @@ figures of the final database are still to be measured.
      - outputs setup / hold (ns)
      - res_ready setup / hold (ns)
    * - ss_100C_1v60
-     - -0.649 (-1.064 to -0.470 from each register)
-     - 1.599 / 1.453
-     - 1.913 / 0.219
+     - -0.760 (-1.145 to -0.589 from each register)
+     - 1.420 / 1.591
+     - 1.379 / 0.585
    * - tt_025C_1v80
-     - -0.345 (-0.563 to -0.248)
-     - 3.469 / 0.721
-     - 3.425 / 0.086
+     - -0.413 (-0.616 to -0.321)
+     - 3.351 / 0.804
+     - 3.145 / 0.252
    * - ff_n40C_1v95
-     - -0.233 (-0.360 to -0.173)
-     - 4.230 / 0.480
-     - 4.093 / 0.023
+     - -0.267 (-0.394 to -0.208)
+     - 4.164 / 0.522
+     - 3.898 / 0.134
 
-FUNC_72 gives the same offsets and hold slacks, with 2.7 ns more setup slack. On the clock tree
-database res_ready missed hold by 25 ps at ff (placement estimate), so the cleanup ECO puts a buf_2
-after its input buffer.
+FUNC_72 gives the same offsets and hold slacks, with 2.8 ns more setup slack. res_ready passes a
+buf_2 after its input buffer, which the cleanup ECO adds, because on the clock tree database it
+missed hold by 25 ps at ff (placement estimate).
 
 
 Head select

@@ -6,7 +6,8 @@
 # and its antenna rounds, which route the new diodes' nets among the kept wires, left six violations
 # at the southwest SRAM's northwest corner. This stage buffers the long wires, repairs setup and hold,
 # and routes the whole block again on a new global route, with the antenna diodes of the final ECO
-# in place. It runs between the final ECO and fill, and writes the 5_2_route.odb that fill reads.
+# in place. It runs between the final ECO and the patch ECO, and writes 5_2_route.odb, which the
+# Makefile keeps as 5_2_cleanup_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_final_route.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)

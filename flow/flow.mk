@@ -124,7 +124,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 
 # DETAILED ROUTE
-# The router's database is kept as 5_2_drt.odb, and the routed ECO writes the 5_2_route.odb that fill reads.
+# The router's database is kept as 5_2_drt.odb, and the ECO stages that follow write the 5_2_route.odb
+# that fill reads.
 # The flow's run target pipes the tool through tee, so the ECO's result is judged by its database.
 $(FLOW_RESULTS)/5_2_drt.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
 	$(ORFS) do-5_2_route

@@ -5,8 +5,9 @@ run-20
 Run-20 is the first layout of the framer that stays idle for three cycles after a head switch
 (bench-4), with the clock mux's select paths bounded to 2 ns and 3 ns, and with the macro script
 that holds each SRAM's top edge to the routing grid. It is ``make gds THREADS=12`` from an empty
-build folder, in a clone of commit e67a1bc, brought forward between stages to later commits of the
-same day that change only the ECO scripts, documents and own checks.
+build folder, in a clone of commit e67a1bc, brought forward between stages to later commits that
+change only the ECO stages still to run, documents and own checks, and ended with ``make signoff``
+at commit abd7649. The last of those commits adds the patch ECO (below).
 
 Floorplan
 ---------
@@ -255,10 +256,189 @@ buffered five long wires, among them both nets above::
    CLEANUP ECO res_ready: sky130_fd_sc_hd__buf_2 after input309
 
 Its own report read +0.04 ns of setup before its repair and +0.07 ns after, with +0.06 ns of hold.
-It was in its full route when this record was written.
+Its full route reached 0 violations after 13 iterations, and three antenna rounds (162, 12 and 1
+nets) each routed to 0::
+
+   full route           86,533  52,437  49,141  9,478  1,298  483  138  63  13  10  7  7  0
+   round 1 (162 nets)   14,393  4,138  3,468  778  191  140  74  57  57  1  1  0
+   round 2 (12 nets)    1,619  325  274  55  46  44  44  0
+   round 3 (1 net)      288  43  28  6  6  0
+   CLEANUP ECO after: antenna nets 0
+
+The stage took about 1 h 10 min from the start of this session, and fill and the GDS followed.
+The sign-off items on the result (``--only slack,clocks,electrical,antenna -j 4``)::
+
+   FAIL  antenna      1 of 2 items passed, 125 s
+           fail pending/*: nothing fails under the pending row dcr:antenna: remove the row
+   OPEN  electrical   19 of 28 items passed, 370 s
+           fail slew/FUNC_90/ss_100C_1v60: 35 pins over; worst clkbuf_2_0_0_ring_tree_clk_split_1/A 1.867 ns (at most 1), ANTENNA_3740/DIODE 1.866 ns (at most 1)
+           fail capacitance/FUNC_90/ss_100C_1v60: 1 pins over; worst u_avg_b1_ref_q/u_sram/u_macro/dout0[1] 27.57 fF (at most 27.56)
+   FAIL  slack        71 of 72 items passed, 370 s
+           fail setup/FUNC_90/ss_100C_1v60: -0.005683 ns (at least 0), u_sync_rate_sel/q$_DFF_PN0_/Q to u_config/working[156]$_DFFE_PN0P_/D; 1 of 21884 endpoints miss, by 0.005683 ns in all
+   PASS  clocks       24 of 24 items passed, 645 s
+
+So the full route again left misses of its own. The ring tree's first-level net had got worse: the
+long-wire buffer sat at the mean of eight branch buffers that lie 0.15 to 1.5 mm from it in three
+directions, so it drove 0.77 pF of wire and read 1.17 ns at its own output. The decimator net had
+moved from out_data[16] to out_data[18] (a buf_12 at (523, 238) driving one flop at (976, 480)
+with 19 global-route diodes, 1.08 ns). The SRAM output carried one global-route diode (0.98 fF)
+beside a buf_2 95 um away. The setup miss is the head-select path from u_sync_rate_sel through the
+framer to the configuration's load enable, which the cleanup ECO's own report had read at +0.07 ns
+on its estimates before the route.
+
+Patch ECO
+---------
+
+A fourth full route would move other marginal nets again, so a new stage (flow/eco_patch.tcl)
+mends these misses on the cleanup ECO's extracted route and routes only the nets it changes, in
+the global router's incremental mode. It gives each cluster of far loads (500 um) a buffer of its
+own halfway from the driver, with every diode going to the nearest of the driver and the clusters,
+takes the diodes off macro outputs within 0.5% of their capacitance limit, repairs setup and hold,
+and legalizes only new and resized cells::
+
+   PATCH ECO diode removed: GRT_ANTENNA_317 from u_avg_b1_ref_q\/u_sram/macro_data\[1\] (27.57 fF against 27.56 fF)
+   PATCH ECO long wire: u_corr0/net16644, cluster of 1 loads, sky130_fd_sc_hd__buf_8 at (842, 486)
+   PATCH ECO long wire: u_extract_b0_ref/u_decimator_q/net22460, cluster of 1 loads, sky130_fd_sc_hd__buf_8 at (750, 486)
+   PATCH ECO long wire: cleanup_buffer_1_out, cluster of 1 loads, sky130_fd_sc_hd__clkbuf_16 at (1060, 637)
+   PATCH ECO long wire: cleanup_buffer_1_out, cluster of 4 loads, sky130_fd_sc_hd__clkbuf_16 at (484, 845)
+   PATCH ECO long wire: cleanup_buffer_1_out, cluster of 1 loads, sky130_fd_sc_hd__clkbuf_16 at (363, 1520)
+
+It took four attempts, each on the same cleanup result and each about 10 minutes to its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - stage
+     - sign-off items (slack, electrical, antenna)
+   * - 1
+     - diodes off macro outputs within 3% of the limit
+     - route 0 violations, then signal 11 in repair_antennas (setDiodeLoc on a removed cell)
+     - not run
+   * - 2
+     - diodes removed before the incremental mode starts, within 0.5%; no buffer removal in the
+       repair; setup margin 0.04 ns
+     - route 0, antenna rounds 1 and 0 nets; repair read +0.044 ns
+     - electrical and antenna pass; setup -0.0013 ns on 3 endpoints (u_config/working[384])
+   * - 3
+     - setup margin 0.1 ns
+     - 6 buffers, 4 clones, 3 resized; repair read +0.162 ns; antenna rounds 3, 1, 0 nets
+     - electrical and antenna pass; setup -0.029 ns on 14 endpoints, the configuration's load
+       enable tree (wire29134 at 342 fF after the clones)
+   * - 4
+     - setup repaired by sizing alone
+     - 5 resized, 2 pin swaps, 3 hold buffers; repair read +0.027 ns; 13 cells and 31 nets changed;
+       route 318, 36, 17, 0; antenna rounds 1, 1 and 0 nets, each routed to 0
+     - all pass: setup +0.066 ns, hold +0.054 ns
+
+The third attempt shows the cause of the cleanup ECO's miss as well: the repair buffers the
+configuration's load enable tree (about 500 loads) on placement estimates, which the routed tree
+does not keep. Sizing changes no wire but those of the resized cells.
+
+The fourth attempt's result, ``signoff run signoff/dcr.toml --only slack,electrical,antenna -j 6``::
+
+   PASS  antenna      1 of 1 items passed, 132 s
+   PASS  electrical   28 of 28 items passed, 386 s
+   PASS  slack        72 of 72 items passed, 387 s
+   figures: period_ns=11.111 setup_slack_ns=0.066318 hold_slack_ns=0.053987
+
+Sign-off
+--------
+
+``make signoff THREADS=12`` in the same clone, at commit abd7649, found every stage up to date and
+ran the sign-off command, the hand-off and the project's own scripts on the final database. The
+sign-off command (``signoff run signoff/dcr.toml --out build/signoff/full -j 12 --record``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  structure    6 of 6 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 68 s
+   PASS  bench        18 of 18 items passed, 189 s
+   PASS  crossings    12 of 12 items passed, 280 s
+   PASS  coverage     3 of 3 items passed, 289 s
+   PASS  grid         7 of 7 items passed, 386 s
+   PASS  placement    4 of 4 items passed, 433 s
+   PASS  antenna      1 of 1 items passed, 581 s
+   PASS  power        5 of 5 items passed, 799 s
+   PASS  macros       7 of 7 items passed, 917 s
+   PASS  ir           2 of 2 items passed, 932 s
+   PASS  lvs          10 of 10 items passed, 964 s
+   PASS  gatesim      24 of 24 items passed, 982 s
+   PASS  parasitics   3 of 3 items passed, 1017 s
+   PASS  electrical   28 of 28 items passed, 1017 s
+   PASS  slack        72 of 72 items passed, 1019 s
+   PASS  corners      15 of 15 items passed, 1019 s
+   PASS  rtl          7 of 7 items passed, 1050 s
+   PASS  mutants      2 of 2 items passed, 1163 s
+   PASS  clocks       24 of 24 items passed, 1209 s
+   PASS  constrained  26 of 26 items passed, 1209 s
+   PASS  sdc          32 of 32 items passed, 1209 s
+   PASS  exceptions   3 of 3 items passed, 1209 s
+   PASS  routing      6 of 6 items passed, 1287 s
+   PASS  drc          3 of 3 items passed, 1562 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS dcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv: setup +0.066 ns (FUNC_90, ss, an SRAM read path) and hold
++0.054 ns (ff), 133.7 mW over the workload at tt, 84,771 cells at synthesis, a die of 6.933 mm2
+and 4,811,330 um of wire. The crossings item passed 12 of 12 and notes the waivers on rate_sel
+and on the ring's crossings as listed with a reason and not verified by the command. The three
+mutant survivors are those of bench-4.
+
+The project's own scripts on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - hand-off
+     - PASS, 14 read-back checks; netlist and SPEF against the timing models within 18 ps on
+       every port in every mode and corner
+   * - switch-over
+     - PASS: zero-delay netlist 70.734 ns A to B and 66.567 ns B to A, with the routed delays at
+       ss 73.513 ns and 69.334 ns against 83.334 ns; narrowest pulse 5.555 ns, no sample lost
+   * - reset-x
+     - PASS, 0 of 19 control outputs and 0 of 40 internal control nodes X after reset
+   * - result-clock
+     - PASS in FUNC_90 and FUNC_72 at ss, tt and ff; core_clk_out 0.760 ns (ss) to 0.267 ns (ff)
+       ahead of the port registers' mean, res_ready hold 0.585, 0.252 and 0.134 ns
+   * - clock-report
+     - FAIL: insertion 4.695 ns (FUNC_90) and 4.689 ns (FUNC_72) against 4.0 ns, spread 0.683 ns
+       against 0.6 ns; ring_clk 5.289 ns with 0.766 ns spread
+   * - clock-gating
+     - PASS, 4 checks in each mode and corner, setup at least 8.853 ns, hold at least 0.471 ns
+   * - utilization
+     - PASS, 47.1% of the core (45% +- 2.1 points), die 3,218.2 x 2,154.2 um (1.494)
+   * - scan-shift
+     - PASS, 16 chains of 597 or 598 flops, 662 bits each shifted out in order
+   * - check-scan
+     - PASS, 9,556 scan flops, 0 ring-to-core hops, every SCE on scan_en
+   * - check-floorplan-routed
+     - FAIL on utilization: 47.4% of the core against 45% -1 to +2 points (48.5% with taps);
+       the other 15 items pass, the farthest core_clk sink 3,012 um from the pins
+
+So the sign-off command passes, and the design stays not signed off on the two own scripts that
+fail. Both misses stand in signoff/pending with these figures.
+
+The routed layout (flow/routed_image.py on 6_final.gds):
+
+.. image:: layout_run20.png
 
 What is still open
 ------------------
 
-- The cleanup ECO, fill, the final database, the GDS and the full sign-off of this run.
-- The own checks on the final database, the hand-off views and the layout picture.
+- core_clk insertion and spread (clock-report), which four tree designs have missed.
+- Utilization on the routed database (check-floorplan-routed), 0.4 points over the upper bound
+  after the ECOs' diodes and buffers.
+- The run was brought forward between stages to later commits, which changed only the ECO stages
+  that had not yet run, their settings and the own checks, so every stage's inputs equal those of
+  abd7649. No single ``make signoff`` has run at one commit from an empty build folder to the end.
+  The commit after abd7649 changed only comments, among them one in flow/eco_cleanup.tcl, which is
+  an input of the cleanup ECO's stamp, so a later ``make`` in this build folder redoes the cleanup
+  and patch ECOs.
+- The patch ECO's setup repair reads its changed nets from placement estimates. Its first three
+  attempts show how far those can be from the routed nets, and only the sign-off's extraction
+  judges the result.

@@ -369,11 +369,11 @@ timing uses ideal clocks and placement parasitics, so hold is not meaningful bef
      - n/a
      - bench-4.rst
    * - run-20
-     - make gds THREADS=12 from an empty build folder, framer idle for three cycles after a head switch, mux select bounds, SRAM top edges held to the grid: global route 0 overflow after 9 extra iterations, detailed route 0 after 14 iterations in 38 min; the routed ECO stopped on DRT-0222 (a ring branch buffer left without a load) and, fixed, ended at 0 violations and 0 antenna nets; the final ECO stopped on GRT-0703 in incremental global routing and, started again with a full global route, ended at 0 violations and 0 antenna nets (slack 72 of 72 and clocks 24 of 24 on its full route); sign-off items on the detailed route: slack 72 of 72, clocks and electrical open on the ring tree and antenna diode slews, which the routed ECO mended but for 14 clock pins 21 ps over at tt, 36 diode slews, one SRAM output 0.09 fF over and a 19.5 ps setup miss
-     - +0.097 (sign-off, detailed route)
+     - make gds THREADS=12 from an empty build folder, then make signoff at abd7649: framer idle for three cycles after a head switch, mux select bounds, SRAM top edges held to the grid; global route 0 overflow after 9 extra iterations, detailed route 0 after 14 iterations in 38 min; the routed ECO stopped on DRT-0222 and, fixed, ended clean; the final ECO stopped on GRT-0703 and, with a full global route, ended clean; the cleanup ECO's full route left two slew nets, an SRAM output 0.01 fF over and a 5.7 ps setup miss, which the new patch ECO mended in its fourth attempt by routing 31 changed nets alone; SIGNOFF PASS (29 passed); own scripts: clock-report fails (4.695 ns, spread 0.683 ns) and check-floorplan-routed fails on utilization (47.4%), every other one passes
+     - +0.066 (sign-off)
      - 0
-     - met in every mode at every corner, +0.059 at ff (detailed route)
+     - met in every mode at every corner, +0.054 at ff
      - 0 (9 extra iterations)
-     - 0 route violations after the detailed route
-     - 84,779 cells at synthesis, utilization 44.6% at global placement
+     - 0 route violations, the sign-off's DRC deck clean, LVS clean, no antenna net
+     - 84,771 cells at synthesis, 47.1% of the core
      - run-20.rst
