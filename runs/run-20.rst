@@ -436,9 +436,9 @@ What is still open
 - The run was brought forward between stages to later commits, which changed only the ECO stages
   that had not yet run, their settings and the own checks, so every stage's inputs equal those of
   abd7649. No single ``make signoff`` has run at one commit from an empty build folder to the end.
-  The commit after abd7649 changed only comments, among them one in flow/eco_cleanup.tcl, which is
-  an input of the cleanup ECO's stamp, so a later ``make`` in this build folder redoes the cleanup
-  and patch ECOs.
+  The commit after abd7649 changed documents and two comments of the flow. One of them is in
+  flow/eco_cleanup.tcl, an input of the cleanup ECO's stamp, so a later ``make`` in this build
+  folder redoes the cleanup and patch ECOs.
 - The patch ECO's setup repair reads its changed nets from placement estimates. Its first three
   attempts show how far those can be from the routed nets, and only the sign-off's extraction
   judges the result.
