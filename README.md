@@ -10,10 +10,12 @@ SCAN_SHIFT.
 
 ## Status
 
-Run-20 is the first `make` from an empty build folder that ends with **SIGNOFF PASS**. Its sign-off
-command (`signoff run signoff/dcr.toml -j 12 --record`, runs/run-20.rst) read
+Run-20 is the first run from an empty build folder that ends with **SIGNOFF PASS**. It was brought
+forward between stages to later commits that changed only the ECO stages still to run, and ended
+with `make signoff` at commit abd7649 (runs/run-20.rst). Its sign-off command
+(`signoff run signoff/dcr.toml -j 12 --record`) read
 `SIGNOFF PASS dcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with FUNC_90
-setup +0.066 ns at ss and hold +0.054 ns.
+setup +0.066 ns at ss and hold +0.054 ns at ff.
 
 The design is still **not signed off**, because two of the project's own scripts fail on the same
 database:
@@ -29,10 +31,10 @@ core_clk_out, the four-state reset simulation, the clock mux's gating checks, th
 shift simulation, the utilization report and the hand-off read-backs. `signoff/pending` lists the
 two misses with their figures.
 
-Run-20 lays out the current RTL and constraints. The framer stays idle
-for three cycles after a head switch, so no detector judges a sample that the old clock captured
-after rate_sel changed (bench-4), and the clock mux's select paths are bounded to 2 ns and 3 ns,
-which keeps a switch within 76.5 ns. After the detailed route, four ECO stages run on the routed
+Run-20 lays out the current RTL and constraints. The framer stays idle for three cycles after a
+head switch, so no detector judges a sample that the old clock captured after rate_sel changed
+(bench-4), and the clock mux's select paths are bounded to 2 ns and 3 ns, which keeps a switch
+within 76.5 ns. After the detailed route, four ECO stages run on the routed
 database: the routed ECO, the final ECO and the cleanup ECO each repair and route the block again in
 full, and the patch ECO mends what the last full route left and routes only the nets it changes.
 
